@@ -1,0 +1,500 @@
+Olifants-RBF interface
+======================
+
+Olifants-RBF takes eight ADC channels on a DDR link, forms two receive lines
+per firing, and sends one 16-bit partial sum per line every four core cycles
+on a byte-wide DDR link. An SPI slave loads the focal laws and the registers.
+This note fixes what is seen at the pads and in the registers. The derivations
+behind the numbers are in the plan.
+
+Ports
+-----
+
+All signal pads are 3.3 V I/O cells of the kit. Inputs use the plain input
+pad. Outputs use the 30 mA pad on the output link and the 16 mA pad elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - edge
+     - clock
+     - function
+   * - ``adc_clk``
+     - in
+     - south
+     - own
+     - ADC link clock, 50 MHz, frequency-locked to ``clk_core``/2
+   * - ``adc_frame``
+     - in
+     - south
+     - ``adc_clk``, both edges
+     - word frame, 1 on the first two edges of each word
+   * - ``adc_data[23:0]``
+     - in
+     - south
+     - ``adc_clk``, both edges
+     - channel c on bits 3c+2..3c; scan-in of chain i on ``adc_data[i]``
+   * - ``out_frame``
+     - out
+     - south
+     - ``out_clk``, both edges
+     - 1 on the two bytes of each line-0 sum
+   * - ``out_clk``
+     - out
+     - south
+     - ``clk_core``/2
+     - forwarded clock, centred in each byte
+   * - ``out_data[7:0]``
+     - out
+     - south
+     - ``out_clk``, both edges
+     - sum bytes; scan-out of chain i on ``out_data[i]``
+   * - ``test_mode``
+     - in
+     - west
+     - static
+     - 1 selects scan and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - west
+     - ``clk_core``
+     - scan shift enable, used only while ``test_mode`` is 1
+   * - ``spi_sclk``
+     - in
+     - north
+     - async
+     - SPI clock, at most 12.5 MHz, mode 0
+   * - ``spi_cs_n``
+     - in
+     - north
+     - async
+     - SPI chip select, active low
+   * - ``spi_mosi``
+     - in
+     - north
+     - async
+     - SPI data in
+   * - ``clk_core``
+     - in
+     - north
+     - own
+     - core clock, 100 MHz, duty cycle 45 to 55%; scan clock in test mode
+   * - ``spi_miso``
+     - out
+     - north
+     - async
+     - SPI data out, driven only while ``spi_cs_n`` is low
+   * - ``trig``
+     - in
+     - north
+     - async
+     - firing trigger, rising edge; high and low for at least 50 ns each
+   * - ``rst_n``
+     - in
+     - north
+     - async
+     - chip reset, active low
+   * - ``irq``
+     - out
+     - north
+     - ``clk_core``
+     - 1 while any flag that ``IRQ_MASK`` enables is set
+
+The pad order of every edge, supply pads included, is in the plan. Every
+input is driven by a board driver of the strength of the kit's
+``sg13g2_buf_4`` for timing. Every output other than the output link drives
+10 pF. The output link pads (``out_clk``, ``out_frame``, ``out_data``) drive
+8 pF.
+
+Core schedule
+-------------
+
+A two-bit phase counter runs from the release of the core reset, one step per
+``clk_core`` cycle. Four cycles, phases 0 to 3, form one slot, and one slot is
+one sample time (40 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - channel buffer port A
+     - channel buffer port B
+     - other
+   * - 0
+     - idle
+     - read for line 0
+     - FIFO word taken
+   * - 1
+     - write of the slot's sample
+     - idle
+     -
+   * - 2
+     - idle
+     - read for line 1
+     -
+   * - 3
+     - idle
+     - idle
+     -
+
+Port A and port B of a channel buffer therefore never meet in one cycle, and
+the order of a write and a read of one address is fixed by the phases.
+
+ADC link
+--------
+
+Each channel sends one 12-bit two's-complement sample every two ``adc_clk``
+cycles, three bits on each edge, most significant bits first. The four edges
+of a word are called r0, f0, r1 and f1 (rising, falling, rising, falling).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ``adc_frame``
+     - ``adc_data[3c+2]``
+     - ``adc_data[3c+1]``
+     - ``adc_data[3c]``
+   * - r0
+     - 1
+     - bit 11
+     - bit 10
+     - bit 9
+   * - f0
+     - 1
+     - bit 8
+     - bit 7
+     - bit 6
+   * - r1
+     - 0
+     - bit 5
+     - bit 4
+     - bit 3
+   * - f1
+     - 0
+     - bit 2
+     - bit 1
+     - bit 0
+
+Data and frame change 1.0 to 4.5 ns after each edge at the pins and are
+captured on the opposite edge inside the chip. The receiver aligns to the
+frame: a word starts at each edge where ``adc_frame`` is 1 after a 0. Each
+channel word is written into the 4-deep sample FIFO as one entry of eight
+samples, after its f1 edge.
+
+``adc_clk`` must be frequency-locked to ``clk_core``/2. The FIFO absorbs only
+phase. After each reset, the core side takes no word until the first word
+written after both sides were released. From then on it takes one word at
+phase 0 of every slot. A slot in which the FIFO is empty sets ``UNDERFLOW``.
+A word that arrives while the FIFO holds four unread words is dropped and
+sets ``OVERFLOW``.
+
+Focal laws
+----------
+
+Two single-port 1024 x 64 law memories hold one 64-bit law word for each
+element e (0 to 7, equal to the ADC channel) and each line l (0 to 255). The
+west memory holds elements 0 to 3, the east memory elements 4 to 7, each at
+address {l[7:0], e[1:0]}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 63:51
+     - ``TAU0``
+     - unsigned, 9 integer and 4 fraction bits, in samples
+   * - 50:31
+     - ``PD``
+     - signed, preset of the decision variable
+   * - 30:11
+     - ``PK``
+     - signed, preset of the increment
+   * - 10:0
+     - ``W``
+     - unsigned, 1 integer and 10 fraction bits, apodization weight
+
+A firing covers lines 2k and 2k+1, where k is the ``LINE_PAIR`` register.
+Line 0 of the firing is line 2k, line 1 is line 2k+1.
+
+Delay recursion
+---------------
+
+Each element has one engine per line. The engine holds ``tau`` (13 bits,
+unsigned, in sixteenths of a sample), the decision variable ``d`` (22 bits,
+signed) and the increment ``k`` (21 bits, signed). The law load presets them:
+
+- ``tau = min(max(TAU0, TAU_MIN), TAU_MAX)``, and ``RANGE`` is set if the
+  clamp changed the value
+- ``d = PD`` and ``k = PK``, sign-extended
+
+with ``TAU_MIN = 32`` (2.0 samples) and ``TAU_MAX = 16 * (512 - TAPS) + 15``.
+
+In the engine's read cycle of output sample n (n = 0, 1, ...), all from the
+registers of the previous sample:
+
+- ``e = d + k`` (23 bits, exact)
+- ``adv = (e >= 0)``
+- ``tau_n = tau + 1`` if ``adv`` and ``tau < TAU_MAX``, else ``tau``; ``RANGE``
+  is set if ``adv`` and ``tau = TAU_MAX``
+- ``d_n = e - 2^19`` if ``adv``, else ``max(e, -2^21)``
+- ``k_n = max(k - 1, -2^20)`` if ``adv``, else ``k``
+
+So the first output sample already uses one step (``tau_0`` is ``TAU0`` plus
+``adv``). ``d`` stays below 2^19 and ``k`` below 2^19, so ``tau`` advances by at
+most one sixteenth per output sample.
+
+The newest tap of output sample n is sample ``m_n = n - (tau_n >> 4)`` of the
+firing, and the fractional phase is ``f_n = tau_n & 15``. The read address on
+port B is the write address of sample n less ``tau_n >> 4``, modulo 512. The
+bounds on ``tau`` keep the newest tap at least 2 samples behind the sample
+written in the same slot and the oldest tap at most 511 behind it.
+
+Interpolation, apodization and sums
+-----------------------------------
+
+The window of output sample n holds the samples ``m_n - j`` for
+``j = 0 .. TAPS-1`` (j = 0 is the newest). A tap whose sample index is below 0
+reads as 0, so a firing never sees data from before its own sample 0.
+
+The interpolator is a TAPS-point Lagrange filter sampled at 16 phases. The
+coefficient ``c[f][j]`` is the Lagrange basis polynomial of node j (nodes
+0 .. TAPS-1) at ``x = (TAPS - 2) / 2 + f / 16``, scaled by 1024, rounded to the
+nearest integer, and then the largest coefficient of each phase is adjusted so
+that the phase sums to exactly 1024. The table is 12-bit signed and is
+generated by ``model/coefficients.py``, which also asserts the worst-case gain
+(``max over f of sum over j of |c[f][j]| / 1024``; 1.25 at TAPS = 4). The
+interpolation point lies ``(TAPS - 2) / 2`` samples behind the newest tap, a
+fixed group delay that the laws include.
+
+For element e and line l of output sample n, with ``floor`` the largest
+integer not above its argument:
+
+- interpolator: ``y = sat13(floor((sum_j c[f][j] * x[j] + 512) / 1024))``
+- apodizer: ``a = floor((y * W + 256) / 512)``, 16 bits, never saturates
+- adder tree: ``s = sat16(floor((a_0 + ... + a_7 + 1) / 2))``
+
+``satN`` clamps to the N-bit two's-complement range. Every stage rounds half
+up. At full scale and ``W = 2047`` the sum saturates, and a true sum of
++32767.5 gives +32767.
+
+Output link
+-----------
+
+Each output sample of a firing leaves as four bytes in four consecutive core
+cycles: line 0 high byte, line 0 low byte, line 1 high byte, line 1 low byte.
+``out_frame`` is 1 on the two bytes of line 0 and 0 on those of line 1. Outside
+a firing, ``out_data`` and ``out_frame`` are 0.
+
+Bytes change on rising ``clk_core`` edges. ``out_clk`` toggles on falling
+edges, delayed by a fixed delay line of about 1 ns. It rises in each high byte
+and falls in each low byte, and keeps running outside firings. The receiver
+captures each byte on the ``out_clk`` edge inside it, with 4.0 ns setup and
+1.5 ns hold at the pins.
+
+Latency
+-------
+
+Edge 0 is the rising edge of ``clk_core`` that clocks a line's read address
+into port B. The high byte of that line's sum is launched at edge 11 and the
+low byte at edge 12. Both lines and every firing have the same latency. The
+last byte is valid at the pad at most 13 core cycles after edge 0, pad delay
+at 8 pF and the slow corner included.
+
+Firing sequence
+---------------
+
+``trig`` passes a two-flop synchronizer into ``clk_core``. The edge detector's
+history resets to 1, so a ``trig`` held high through a reset starts nothing.
+A rising edge is accepted only if the chip is idle: no firing, law load or
+MBIST, and neither the core nor the ADC domain in reset. Otherwise it is
+ignored and sets ``TRIG_IGNORED``.
+
+At an accepted edge ``LINE_PAIR`` and ``FIRE_LEN`` are latched. The law load
+takes the four slots after the next slot boundary (slot L is the first slot
+that begins after the accepted edge, and the load runs in slots L to L+3). It
+reads eight words of each law memory, presets the eight engines of that
+memory's half of the chip, and clears the tap windows. Slot L+4 is output sample 0, whose
+sample is sample 0 of the firing, the word that the FIFO delivers in that slot.
+Output samples 0 to ``FIRE_LEN``-1 follow in consecutive slots. The chip is
+busy from the accepted edge to the end of slot L + 4 + ``FIRE_LEN`` + 3, so
+the last sum has left before another trigger is accepted.
+
+The channel buffers are written in every slot, firing or not. A slot whose
+FIFO word is missing writes 0, so read and write positions stay aligned
+through an ADC-domain reset. During a firing such a slot also sets
+``UNDERFLOW``.
+
+SPI
+---
+
+SPI is mode 0 and is sampled by ``clk_core`` through two-flop synchronizers.
+One frame is 24 bits while ``spi_cs_n`` is low: a read bit (1 reads), a 7-bit
+register address and 16 data bits, each most significant bit first. The slave
+samples ``spi_mosi`` at synchronized rising edges of ``spi_sclk``. It moves
+``spi_miso`` just after each synchronized rising edge, so the master samples
+data bit 15 of a read at the ninth rising edge and bit 0 at the 24th.
+``spi_miso`` is 0 before the data bits and the pad is off while ``spi_cs_n`` is
+high. A write takes effect after the 24th rising edge. A frame cut short by
+``spi_cs_n`` does nothing, and bits after the 24th are ignored. After a reset
+the slave arms only once it has seen ``spi_cs_n`` high, so a reset released in
+the middle of a frame ignores the rest of that frame. SPI clock high and low
+times must each be at least 40 ns, and ``spi_cs_n`` must be high for at least
+80 ns between frames.
+
+Registers
+---------
+
+Unused bits read 0 and writes to them are ignored. A read of an unused address
+returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xB510 + TAPS
+     - identification and TAPS
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0000
+     - [0] ``ADC_RESET``: 1 holds the ADC domain and both sides of the FIFO in reset
+   * - 0x02
+     - ``COMMAND``
+     - WO
+     - 
+     - [0] ``MBIST_START``, [1] ``LAW_WRITE``, [2] ``LAW_READ``; writing 1 requests
+       the action, reads return 0
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - 
+     - [0] firing, [1] law load, [2] MBIST running, [3] ADC domain in reset,
+       [4] law write pending
+   * - 0x04
+     - ``FLAGS``
+     - RW1C
+     - 0x0000
+     - sticky: [0] ``TRIG_IGNORED``, [1] ``RANGE``, [2] ``OVERFLOW``,
+       [3] ``UNDERFLOW``, [4] ``LAW_REFUSED``, [5] ``MBIST_REFUSED``,
+       [6] ``MBIST_DONE``, [7] ``MBIST_FAIL``
+   * - 0x05
+     - ``IRQ_MASK``
+     - RW
+     - 0x00FF
+     - [7:0] enables each flag onto ``irq``
+   * - 0x06
+     - ``FIRE_LEN``
+     - RW
+     - 0x0200
+     - [11:0] output samples per line of a firing
+   * - 0x07
+     - ``LINE_PAIR``
+     - RW
+     - 0x0000
+     - [6:0] k, the firing covers lines 2k and 2k+1
+   * - 0x08
+     - ``MBIST_RESULT``
+     - RO
+     - 0x0000
+     - [7:0] channel buffers 0 to 7 failed, [8] west law memory, [9] east law memory
+   * - 0x09
+     - ``LAW_ADDR``
+     - RW
+     - 0x0000
+     - [10:8] element, [7:0] line
+   * - 0x0A to 0x0D
+     - ``LAW_DATA0`` to ``LAW_DATA3``
+     - RW
+     - 0x0000
+     - word to write, ``LAW_DATA0`` is bits 15:0 and ``LAW_DATA3`` bits 63:48
+   * - 0x0E to 0x11
+     - ``LAW_RDATA0`` to ``LAW_RDATA3``
+     - RO
+     - 0x0000
+     - word of the last ``LAW_READ``, in the same order
+
+``FIRE_LEN`` = 0 runs the law load and gives no sums.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``LAW_WRITE`` or ``LAW_READ`` while a law load uses that memory
+     - the access waits (``STATUS`` bit 4) and is done in the first cycle after
+       the load's last read of that memory; the firing uses the old word
+   * - ``LAW_WRITE`` or ``LAW_READ`` during a firing but outside its law load
+     - done at once; it affects later firings only
+   * - ``LAW_WRITE`` or ``LAW_READ`` during MBIST
+     - refused, memory unchanged, ``LAW_REFUSED`` set
+   * - trigger during a firing, a law load, MBIST or a reset
+     - ignored, ``TRIG_IGNORED`` set
+   * - ``MBIST_START`` while not idle
+     - refused, ``MBIST_REFUSED`` set
+   * - ``MBIST_START`` and an accepted trigger edge in the same cycle
+     - the trigger is accepted, the MBIST start is refused and sets ``MBIST_REFUSED``
+   * - port A write and port B read of one address
+     - never in one cycle (phases 1 and 0, 2); a read in phase 0 or 2 of
+       slot n never addresses sample n or n-1 of a firing
+   * - MBIST against functional access
+     - MBIST owns all ten memories through their BIST ports; the FIFO is
+       emptied every slot and its words are dropped
+   * - SPI access while the core is in reset
+     - ignored; the slave arms after it sees ``spi_cs_n`` high
+   * - two flags set and cleared in one cycle
+     - the set wins
+
+MBIST
+-----
+
+``MBIST_START`` runs a March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0) on all ten memories at once through their BIST ports, with
+word-wide solid data. The two-port buffers are written through port A and read
+through port B. Before the switch to the BIST ports and after the switch back,
+the enables of both sets of ports are low for one cycle on each side of the
+``BIST_EN`` change. The run takes about 10,250 core cycles, set by the law memories.
+At the end ``MBIST_RESULT`` holds one fail bit per memory, and ``MBIST_DONE``
+and, for any failure, ``MBIST_FAIL`` are set. Every memory then holds zeros, so
+the laws must be loaded again before the next firing.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n`` low
+     - 100 ns, with both clocks running
+     - every register; ``out_clk``, ``out_frame`` and ``out_data`` are held at 0
+     - memory contents
+   * - ``CTRL.ADC_RESET`` = 1
+     - 100 ns (any SPI write sequence is longer)
+     - ADC receiver and both FIFO sides
+     - registers, flags, laws, a running firing (which writes 0 samples and sets
+       ``UNDERFLOW`` while words are missing)
+
+``rst_n`` asserts at once and is released in each clock domain by a two-flop
+reset synchronizer. ``out_clk`` stops low within one cycle of ``rst_n`` falling,
+without a pulse shorter than a ``clk_core`` half period, and starts again after
+the release. While ``test_mode`` is 1 the synchronizers pass ``rst_n`` straight
+through and ``ADC_RESET`` has no effect. ``test_mode`` may change only while
+``rst_n`` is low.
