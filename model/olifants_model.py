@@ -1,0 +1,186 @@
+from dataclasses import dataclass
+from typing import NamedTuple
+
+import coefficients
+
+# LAW WORD
+TAU_BITS = 13
+PRESET_BITS = 20
+WEIGHT_BITS = 11
+
+# ENGINE
+TAU_MIN = 32
+DECISION_BITS = 22
+INCREMENT_BITS = 21
+STEP = 1 << 19
+DECISION_FLOOR = -(1 << 21)
+INCREMENT_FLOOR = -(1 << 20)
+
+# DATAPATH
+CHANNELS = 8
+LINES = 2
+SAMPLE_BITS = 12
+BUFFER_WORDS = 512
+INTERP_BITS = 13
+APOD_BITS = 16
+SUM_BITS = 16
+
+
+def tau_max(taps):
+    return 16 * (BUFFER_WORDS - taps) + 15
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        return value - (1 << bits)
+    return value
+
+
+def fits(value, bits):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return min(max(value, -high - 1), high)
+
+
+@dataclass(frozen=True)
+class Law:
+    tau0: int
+    pd: int
+    pk: int
+    weight: int
+
+    @classmethod
+    def unpack(cls, word):
+        if not 0 <= word < 1 << 64:
+            raise ValueError(f"law word {word:#x} is not 64 bits")
+        return cls(tau0=word >> 51,
+                   pd=signed(word >> 31, PRESET_BITS),
+                   pk=signed(word >> 11, PRESET_BITS),
+                   weight=word & 0x7FF)
+
+    def pack(self):
+        if not 0 <= self.tau0 < 1 << TAU_BITS:
+            raise ValueError(f"TAU0 {self.tau0} out of range")
+        if not fits(self.pd, PRESET_BITS) or not fits(self.pk, PRESET_BITS):
+            raise ValueError(f"PD {self.pd} or PK {self.pk} out of range")
+        if not 0 <= self.weight < 1 << WEIGHT_BITS:
+            raise ValueError(f"W {self.weight} out of range")
+        mask = (1 << PRESET_BITS) - 1
+        return (self.tau0 << 51) | ((self.pd & mask) << 31) | ((self.pk & mask) << 11) | self.weight
+
+
+class Sample(NamedTuple):
+    tau: int          # tau_n, sixteenths
+    d: int            # after the step
+    k: int            # after the step
+    adv: int
+    range_flag: int   # sticky, this engine alone
+    y: int            # interpolator output
+    a: int            # apodizer output
+
+
+class Engine:
+
+    def __init__(self, law, taps):
+        self.tau_max = tau_max(taps)
+        self.tau = min(max(law.tau0, TAU_MIN), self.tau_max)
+        self.range_flag = int(self.tau != law.tau0)
+        self.d = law.pd
+        self.k = law.pk
+
+    def step(self):
+        e = self.d + self.k
+        assert fits(e, DECISION_BITS + 1)
+        adv = int(e >= 0)
+
+        if adv and self.tau == self.tau_max:
+            self.range_flag = 1
+        if adv and self.tau < self.tau_max:
+            self.tau += 1
+
+        if adv:
+            self.d = e - STEP
+            self.k = max(self.k - 1, INCREMENT_FLOOR)
+        else:
+            self.d = max(e, DECISION_FLOOR)
+        assert fits(self.d, DECISION_BITS) and fits(self.k, INCREMENT_BITS)
+        return adv
+
+
+def interpolate(row, window):
+    total = sum(c * x for c, x in zip(row, window, strict=True))
+    return saturate((total + 512) >> 10, INTERP_BITS)
+
+
+def apodize(y, weight):
+    a = (y * weight + 256) >> 9
+    assert fits(a, APOD_BITS)
+    return a
+
+
+def add_tree(products):
+    return saturate((sum(products) + 1) >> 1, SUM_BITS)
+
+
+@dataclass
+class Firing:
+    sums: list       # sums[n] = (line 0, line 1)
+    totals: list     # totals[n] = (a_0 + ... + a_7 of line 0, of line 1)
+    trace: list      # trace[line][element][n] = Sample
+    range_flag: int  # FLAGS.RANGE after the firing
+
+
+def beamform(taps, laws, fire_len, streams, table=None):
+    """Run one firing. laws[line][element] are 64-bit law words and
+    streams[channel][m] is sample m of the firing on that channel."""
+    if table is None:
+        table = coefficients.table(taps)
+    if len(laws) != LINES or any(len(line) != CHANNELS for line in laws):
+        raise ValueError("laws must be 2 lines of 8 words")
+    if len(streams) != CHANNELS:
+        raise ValueError("streams must hold 8 channels")
+    for channel, stream in enumerate(streams):
+        for m, value in enumerate(stream):
+            if not fits(value, SAMPLE_BITS):
+                raise ValueError(f"channel {channel} sample {m} = {value} is not 12-bit")
+
+    # LAW LOAD
+    decoded = [[Law.unpack(word) for word in line] for line in laws]
+    engines = [[Engine(law, taps) for law in line] for line in decoded]
+    trace = [[[] for _ in range(CHANNELS)] for _ in range(LINES)]
+
+    # OUTPUT SAMPLES
+    sums = []
+    totals = []
+    for n in range(fire_len):
+        line_sums = []
+        line_totals = []
+        for line in range(LINES):
+            products = []
+            for element in range(CHANNELS):
+                engine = engines[line][element]
+                adv = engine.step()
+                newest = n - (engine.tau >> 4)
+                stream = streams[element]
+                window = []
+                for j in range(taps):
+                    m = newest - j
+                    if m >= len(stream):
+                        raise ValueError(f"channel {element} has no sample {m}")
+                    window.append(stream[m] if m >= 0 else 0)
+                y = interpolate(table[engine.tau & 15], window)
+                a = apodize(y, decoded[line][element].weight)
+                products.append(a)
+                trace[line][element].append(Sample(engine.tau, engine.d, engine.k, adv,
+                                                   engine.range_flag, y, a))
+            line_totals.append(sum(products))
+            line_sums.append(add_tree(products))
+        sums.append(tuple(line_sums))
+        totals.append(tuple(line_totals))
+
+    range_flag = int(any(engine.range_flag for line in engines for engine in line))
+    return Firing(sums, totals, trace, range_flag)

@@ -1,0 +1,241 @@
+import tempfile
+import unittest
+from pathlib import Path
+
+import coefficients
+import make_cases
+from olifants_model import (Engine, Law, add_tree, apodize, beamform, interpolate,
+                            tau_max)
+
+TAPS = 4
+TAU_MAX = 8143
+
+
+def word(tau0, pd=-1, pk=0, weight=1024):
+    return Law(tau0, pd, pk, weight).pack()
+
+
+def engine(tau0, pd=-1, pk=0):
+    return Engine(Law(tau0, pd, pk, 0), TAPS)
+
+
+def run(laws, fire_len, streams):
+    return beamform(TAPS, laws, fire_len, streams)
+
+
+class LawWordTest(unittest.TestCase):
+
+    def test_fields(self):
+        packed = word(0x1FFF, -2**19, 2**19 - 1, 2047)
+        self.assertEqual(packed, 0xFFFC00003FFFFFFF)
+        self.assertEqual(Law.unpack(packed), Law(8191, -524288, 524287, 2047))
+        self.assertEqual(Law.unpack(0x0010_0000_8000_0801), Law(2, 1, 1, 1))
+
+    def test_field_limits(self):
+        for bad in (Law(8192, 0, 0, 0), Law(0, 2**19, 0, 0), Law(0, 0, -2**19 - 1, 0),
+                    Law(0, 0, 0, 2048)):
+            with self.assertRaises(ValueError):
+                bad.pack()
+
+
+class RecursionTest(unittest.TestCase):
+
+    def test_tau_max_by_taps(self):
+        self.assertEqual([tau_max(taps) for taps in range(2, 7)],
+                         [8175, 8159, 8143, 8127, 8111])
+
+    def test_constant_law(self):
+        unit = engine(100, pd=-1, pk=0)
+        advances = [unit.step() for _ in range(2000)]
+        self.assertEqual(sum(advances), 0)
+        self.assertEqual((unit.tau, unit.d, unit.k, unit.range_flag), (100, -1, 0, 0))
+
+    def test_zero_decision_advances(self):
+        unit = engine(100, pd=0, pk=0)
+        steps = []
+        for _ in range(3):
+            adv = unit.step()
+            steps.append((adv, unit.tau, unit.d, unit.k))
+        self.assertEqual(steps, [(1, 101, -524288, -1),
+                                 (0, 101, -524289, -1),
+                                 (0, 101, -524290, -1)])
+
+    def test_large_increment_advances_every_sample(self):
+        unit = engine(32, pd=0, pk=2**19 - 1)
+        advances = [unit.step() for _ in range(1023)]
+        self.assertEqual(advances, [1] * 1023)
+        self.assertEqual((unit.tau, unit.d, unit.k), (1055, -523776, 523264))
+
+        self.assertEqual(unit.step(), 0)
+        self.assertEqual((unit.tau, unit.d, unit.k), (1055, -512, 523264))
+        self.assertEqual(unit.step(), 1)
+
+    def test_decision_floor(self):
+        unit = engine(100, pd=-2**19, pk=-2**19)
+        decisions = []
+        for _ in range(5):
+            self.assertEqual(unit.step(), 0)
+            decisions.append(unit.d)
+        self.assertEqual(decisions, [-1048576, -1572864, -2097152, -2097152, -2097152])
+        self.assertEqual(unit.k, -524288)
+
+    def test_tau_clamps(self):
+        presets = [(0, 32, 1), (31, 32, 1), (32, 32, 0), (8143, 8143, 0),
+                   (8144, 8143, 1), (8191, 8143, 1)]
+        for tau0, tau, range_flag in presets:
+            unit = engine(tau0)
+            self.assertEqual((unit.tau, unit.range_flag), (tau, range_flag), tau0)
+
+    def test_step_into_tau_max(self):
+        unit = engine(8141, pd=0, pk=2**19 - 1)
+        steps = []
+        for _ in range(4):
+            unit.step()
+            steps.append((unit.tau, unit.range_flag))
+        self.assertEqual(steps, [(8142, 0), (8143, 0), (8143, 1), (8143, 1)])
+
+    def test_range_at_tau_max_needs_advance(self):
+        unit = engine(8143, pd=0, pk=0)
+        unit.step()
+        self.assertEqual((unit.tau, unit.range_flag), (8143, 1))
+
+
+class StageTest(unittest.TestCase):
+
+    def test_table_rows(self):
+        self.assertEqual(coefficients.table(TAPS)[0], [0, 1024, 0, 0])
+        self.assertEqual(coefficients.table(TAPS)[8], [-64, 576, 576, -64])
+        self.assertEqual(coefficients.gain(TAPS), 1.25)
+
+    def test_dc_gain_every_phase(self):
+        for taps in range(2, 7):
+            for phase, row in enumerate(coefficients.table(taps)):
+                self.assertEqual(len(row), taps)
+                self.assertEqual(sum(row), 1024, (taps, phase))
+
+    def test_interpolator_rounding(self):
+        row = coefficients.table(TAPS)[8]
+        self.assertEqual(interpolate(row, [1000, 0, 0, 0]), -62)
+        self.assertEqual(interpolate(row, [1000, 1000, 0, 0]), 500)
+        self.assertEqual(interpolate(row, [-2048, 2047, 2047, -2048]), 2559)
+        self.assertEqual(interpolate(row, [2047, -2048, -2048, 2047]), -2560)
+
+    def test_interpolator_saturation(self):
+        # No generated table reaches 13 bits, so this row only exercises the clamp.
+        row = [2047, 2047, 2047, 2047]
+        self.assertEqual(interpolate(row, [2047] * 4), 4095)
+        self.assertEqual(interpolate(row, [-2048] * 4), -4096)
+
+    def test_apodizer_rounding(self):
+        self.assertEqual(apodize(1, 256), 1)
+        self.assertEqual(apodize(-1, 256), 0)
+        self.assertEqual(apodize(2559, 2047), 10231)
+        self.assertEqual(apodize(-2560, 2047), -10235)
+        self.assertEqual(apodize(-4096, 2047), -16376)
+
+    def test_adder_rounding(self):
+        self.assertEqual(add_tree([1, 0, 0, 0, 0, 0, 0, 0]), 1)
+        self.assertEqual(add_tree([-1, 0, 0, 0, 0, 0, 0, 0]), 0)
+        self.assertEqual(add_tree([-7, 0, 0, 0, 0, 0, 0, 0]), -3)
+        self.assertEqual(add_tree([8192] * 7 + [8191]), 32767)
+        self.assertEqual(add_tree([-8192] * 8), -32768)
+        self.assertEqual(add_tree([-8192] * 7 + [-8193]), -32768)
+
+
+class FiringTest(unittest.TestCase):
+
+    def test_taps_before_sample_zero(self):
+        laws = [[word(32)] * 8, [word(40)] * 8]
+        streams = [[1000] * 12] * 8
+        firing = run(laws, 8, streams)
+        self.assertEqual([sums[0] for sums in firing.sums], [0, 0, 0, 8000, 8000, 8000, 8000, 8000])
+        self.assertEqual([sums[1] for sums in firing.sums], [0, 0, -496, 4000, 8504, 8000, 8000, 8000])
+        self.assertEqual(firing.range_flag, 0)
+
+    def test_stale_samples_are_not_read(self):
+        streams = [[0] * 4 + [-2048] * 4] * 8
+        firing = run([[word(32)] * 8] * 2, 8, streams)
+        self.assertEqual(firing.sums[:7], [(0, 0)] * 7)
+        self.assertEqual(firing.sums[7], (-16384, -16384))
+
+    def test_dc_gain(self):
+        values = [1000, -1234, 2047, -2048, 1, -1, 0, 517]
+        laws = [[word(48 + 2 * element, weight=1024) for element in range(8)],
+                [word(49 + 2 * element, weight=1536) for element in range(8)]]
+        streams = [[value] * 24 for value in values]
+        firing = run(laws, 24, streams)
+        self.assertEqual(firing.sums[6:], [(282, 423)] * 18)
+
+    def test_dc_gain_every_taps(self):
+        values = [2047, -2048, 300, -300, 5, 6, -7, 0]
+        weights = [1024, 512, 2047, 1, 0, 1000, 333, 1536]
+        for taps in range(2, 7):
+            laws = [[word(32 + element, weight=weights[element]) for element in range(8)],
+                    [word(tau_max(taps) - element, weight=1024) for element in range(8)]]
+            streams = [[value] * 600 for value in values]
+            firing = beamform(taps, laws, 600, streams)
+            products = [(value * weight + 256) >> 9 for value, weight in zip(values, weights)]
+            self.assertEqual(firing.sums[-1], ((sum(products) + 1) >> 1, 3), taps)
+
+    def test_full_scale_saturation(self):
+        block = [-2048, 2047, 2047, -2048, 2047, -2048, -2048, 2047]
+        laws = [[word(40, weight=2047)] * 8] * 2
+        firing = run(laws, 12, [block * 2] * 8)
+        self.assertEqual(firing.trace[0][0][5].y, 2559)
+        self.assertEqual(firing.trace[0][0][9].y, -2560)
+        self.assertEqual(firing.totals[5], (81848, 81848))
+        self.assertEqual(firing.totals[9], (-81880, -81880))
+        self.assertEqual(firing.sums[5], (32767, 32767))
+        self.assertEqual(firing.sums[9], (-32768, -32768))
+        self.assertEqual(firing.sums[6], (-4092, -4092))
+
+    def test_half_above_full_scale(self):
+        laws = [[word(40, weight=2047)] * 7 + [word(40, weight=1997)]] * 2
+        streams = [[2030, 2047, 2047, 2030, 0, 0]] * 7 + [[1624, 2047, 2047, 1624, 0, 0]]
+        firing = run(laws, 6, streams)
+        self.assertEqual([samples[5].a for samples in firing.trace[0]], [8192] * 7 + [8191])
+        self.assertEqual(firing.totals[5][0], 65535)
+        self.assertEqual(firing.sums[5][0], 32767)
+
+    def test_range_flag(self):
+        quiet = word(32)
+        for law, expected in [(word(31), 1), (word(8143), 0), (word(8144), 1),
+                              (word(8141, pd=0, pk=2**19 - 1), 1)]:
+            laws = [[quiet] * 8, [quiet] * 7 + [law]]
+            self.assertEqual(run(laws, 3, [[0] * 3] * 8).range_flag, expected)
+        laws = [[quiet] * 8, [quiet] * 7 + [word(8141, pd=0, pk=2**19 - 1)]]
+        self.assertEqual(run(laws, 2, [[0] * 3] * 8).range_flag, 0)
+
+
+class CaseFileTest(unittest.TestCase):
+
+    def read(self, path):
+        lines = path.read_text().splitlines()
+        self.assertEqual(lines[0], make_cases.HEADER)
+        return [int(line, 16) for line in lines[1:]]
+
+    def test_short_case_files(self):
+        case, firing = make_cases.short(TAPS)
+        with tempfile.TemporaryDirectory() as folder:
+            folder = Path(folder)
+            make_cases.write_case(folder, case, firing, TAPS)
+            params = self.read(folder / "params.hex")
+            laws = self.read(folder / "laws.hex")
+            adc = self.read(folder / "adc.hex")
+            sums = self.read(folder / "sums.hex")
+
+        self.assertEqual(params, [16, 0x55, TAPS, 16, firing.range_flag, 1])
+        self.assertEqual(laws, case.laws[0] + case.laws[1])
+        streams = [[] for _ in range(8)]
+        for row in adc:
+            for channel in range(8):
+                value = (row >> (12 * channel)) & 0xFFF
+                streams[channel].append(value - (value >> 11 << 12))
+        self.assertEqual(streams, case.streams)
+
+        expected = beamform(TAPS, [laws[:8], laws[8:]], params[0], streams)
+        self.assertEqual(sums, [(line0 & 0xFFFF) << 16 | (line1 & 0xFFFF)
+                                for line0, line1 in expected.sums])
+
+if __name__ == "__main__":
+    unittest.main()
