@@ -226,7 +226,7 @@ Delay recursion
 
 Each element has one engine per line. The engine holds ``tau`` (13 bits,
 unsigned, in sixteenths of a sample), the decision variable ``d`` (22 bits,
-signed) and the increment ``k`` (21 bits, signed). The law load presets them:
+signed) and the increment ``k`` (20 bits, signed). The law load presets them:
 
 - ``tau = min(max(TAU0, TAU_MIN), TAU_MAX)``, and ``RANGE`` is set if the
   clamp changed the value
@@ -242,11 +242,12 @@ registers of the previous sample:
 - ``tau_n = tau + 1`` if ``adv`` and ``tau < TAU_MAX``, else ``tau``; ``RANGE``
   is set if ``adv`` and ``tau = TAU_MAX``
 - ``d_n = e - 2^19`` if ``adv``, else ``max(e, -2^21)``
-- ``k_n = max(k - 1, -2^20)`` if ``adv``, else ``k``
+- ``k_n = k - 1`` if ``adv``, else ``k``
 
 So the first output sample already uses one step (``tau_0`` is ``TAU0`` plus
-``adv``). ``d`` stays below 2^19 and ``k`` below 2^19, so ``tau`` advances by at
-most one sixteenth per output sample.
+``adv``), and ``tau`` advances by at most one sixteenth per output sample. ``d``
+stays below 2^19. An advance needs ``k >= -d``, so ``k`` never falls below
+-2^19 and always fits its 20 bits.
 
 The newest tap of output sample n is sample ``m_n = n - (tau_n >> 4)`` of the
 firing, and the fractional phase is ``f_n = tau_n & 15``. The read address on
@@ -274,13 +275,17 @@ fixed group delay that the laws include.
 For element e and line l of output sample n, with ``floor`` the largest
 integer not above its argument:
 
-- interpolator: ``y = sat13(floor((sum_j c[f][j] * x[j] + 512) / 1024))``
-- apodizer: ``a = floor((y * W + 256) / 512)``, 16 bits, never saturates
+- interpolator: ``y = floor((sum_j c[f][j] * x[j] + 512) / 1024)``, 13 bits
+- apodizer: ``a = floor((y * W + 256) / 512)``, 16 bits
 - adder tree: ``s = sat16(floor((a_0 + ... + a_7 + 1) / 2))``
 
-``satN`` clamps to the N-bit two's-complement range. Every stage rounds half
-up. At full scale and ``W = 2047`` the sum saturates, and a true sum of
-+32767.5 gives +32767.
+``sat16`` clamps to the 16-bit two's-complement range. Every stage rounds half
+up. The worst-case gain is below 2 at every accepted TAPS (at most 89/64), so
+the interpolator and the apodizer are sized never to overflow, and only the
+adder tree narrows and saturates. At full scale and ``W = 2047`` the sum
+saturates without a wrap, and ``a_0 + ... + a_7 = 65535`` (a true sum of
++32767.5) gives +32767. At TAPS = 2 the gain is 1 and the sum cannot reach
+the 16-bit range.
 
 Output link
 -----------

@@ -11,10 +11,9 @@ WEIGHT_BITS = 11
 # ENGINE
 TAU_MIN = 32
 DECISION_BITS = 22
-INCREMENT_BITS = 21
+INCREMENT_BITS = 20
 STEP = 1 << 19
 DECISION_FLOOR = -(1 << 21)
-INCREMENT_FLOOR = -(1 << 20)
 
 # DATAPATH
 CHANNELS = 8
@@ -104,7 +103,7 @@ class Engine:
 
         if adv:
             self.d = e - STEP
-            self.k = max(self.k - 1, INCREMENT_FLOOR)
+            self.k -= 1
         else:
             self.d = max(e, DECISION_FLOOR)
         assert fits(self.d, DECISION_BITS) and fits(self.k, INCREMENT_BITS)
@@ -113,7 +112,9 @@ class Engine:
 
 def interpolate(row, window):
     total = sum(c * x for c, x in zip(row, window, strict=True))
-    return saturate((total + 512) >> 10, INTERP_BITS)
+    y = (total + 512) >> 10
+    assert fits(y, INTERP_BITS)
+    return y
 
 
 def apodize(y, weight):

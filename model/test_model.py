@@ -120,11 +120,15 @@ class StageTest(unittest.TestCase):
         self.assertEqual(interpolate(row, [-2048, 2047, 2047, -2048]), 2559)
         self.assertEqual(interpolate(row, [2047, -2048, -2048, 2047]), -2560)
 
-    def test_interpolator_saturation(self):
-        # No generated table reaches 13 bits, so this row only exercises the clamp.
-        row = [2047, 2047, 2047, 2047]
-        self.assertEqual(interpolate(row, [2047] * 4), 4095)
-        self.assertEqual(interpolate(row, [-2048] * 4), -4096)
+    def test_interpolator_sizing(self):
+        for taps in range(2, 7):
+            for row in coefficients.table(taps):
+                worst = [-2048 if c > 0 else 2047 for c in row]
+                best = [2047 if c > 0 else -2048 for c in row]
+                self.assertLessEqual(interpolate(row, best), 4095)
+                self.assertGreaterEqual(interpolate(row, worst), -4096)
+        with self.assertRaises(AssertionError):
+            interpolate([2047, 2047, 2047, 2047], [2047] * 4)
 
     def test_apodizer_rounding(self):
         self.assertEqual(apodize(1, 256), 1)
