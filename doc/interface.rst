@@ -346,8 +346,9 @@ data bit 15 of a read at the ninth rising edge and bit 0 at the 24th.
 ``spi_miso`` is 0 before the data bits and the pad is off while ``spi_cs_n`` is
 high. A write takes effect after the 24th rising edge. A frame cut short by
 ``spi_cs_n`` does nothing, and bits after the 24th are ignored. After a reset
-the slave arms only once it has seen ``spi_cs_n`` high, so a reset released in
-the middle of a frame ignores the rest of that frame. SPI clock high and low
+the slave arms only once it has seen ``spi_cs_n`` high, from the fourth core
+cycle after the release on, so a reset released in the middle of a frame
+ignores the rest of that frame. SPI clock high and low
 times must each be at least 40 ns, and ``spi_cs_n`` must be high for at least
 80 ns between frames.
 
@@ -432,6 +433,18 @@ returns 0.
 
 ``FIRE_LEN`` = 0 runs the law load and gives no sums.
 
+``STATUS`` bits 0 and 1 rise in the cycle after an accepted trigger edge. Bit 1
+falls at the end of slot L+3 and bit 0 at the end of the busy time. Bit 4 is 1
+while a law access waits. A flag is set in the cycle after its event, and
+``irq`` follows the flags in the same cycle. ``MBIST_RESULT`` reads 0 while
+MBIST runs and holds its value until the next start.
+
+An SPI write takes effect at the fourth rising ``clk_core`` edge after the
+24th rising ``spi_sclk`` edge at the pin. A read returns the register as it was
+when the eighth rising ``spi_sclk`` edge was synchronized. ``spi_miso`` moves at
+the third rising ``clk_core`` edge after each rising ``spi_sclk`` edge, and is 0
+after bit 0.
+
 Requests that meet
 ------------------
 
@@ -440,17 +453,27 @@ Requests that meet
 
    * - case
      - outcome
-   * - ``LAW_WRITE`` or ``LAW_READ`` while a law load uses that memory
+   * - ``LAW_WRITE`` or ``LAW_READ`` from the cycle after an accepted trigger
+       edge to the law load's last read (in slot L+1)
      - the access waits (``STATUS`` bit 4) and is done in the first cycle after
-       the load's last read of that memory; the firing uses the old word
+       that read; the firing uses the old word
    * - ``LAW_WRITE`` or ``LAW_READ`` during a firing but outside its law load
      - done at once; it affects later firings only
    * - ``LAW_WRITE`` or ``LAW_READ`` during MBIST
      - refused, memory unchanged, ``LAW_REFUSED`` set
+   * - ``LAW_WRITE`` and ``LAW_READ`` in one ``COMMAND`` write
+     - the write is done first, so the read returns the new word
+   * - ``LAW_WRITE`` or ``LAW_READ`` with ``MBIST_START`` in one ``COMMAND`` write
+     - the law access is done before MBIST starts
+   * - ``LINE_PAIR`` or ``FIRE_LEN`` written during a firing
+     - applies to the next firing
    * - trigger during a firing, a law load, MBIST or a reset
      - ignored, ``TRIG_IGNORED`` set
-   * - ``MBIST_START`` while not idle
+   * - ``MBIST_START`` while not idle (a firing, a law load, MBIST, or the ADC
+       domain in reset)
      - refused, ``MBIST_REFUSED`` set
+   * - a trigger edge in the cycle after a granted ``MBIST_START``
+     - ignored, ``TRIG_IGNORED`` set, because the chip is busy from that cycle
    * - ``MBIST_START`` and an accepted trigger edge in the same cycle
      - the trigger is accepted, the MBIST start is refused and sets ``MBIST_REFUSED``
    * - port A write and port B read of one address
@@ -472,7 +495,8 @@ down r1 w0; up r0) on all ten memories at once through their BIST ports, with
 word-wide solid data. The two-port buffers are written through port A and read
 through port B. Before the switch to the BIST ports and after the switch back,
 the enables of both sets of ports are low for one cycle on each side of the
-``BIST_EN`` change. The run takes about 10,250 core cycles, set by the law memories.
+``BIST_EN`` change. The run takes 10,250 core cycles from the cycle after the request, set by the
+law memories.
 At the end ``MBIST_RESULT`` holds one fail bit per memory, and ``MBIST_DONE``
 and, for any failure, ``MBIST_FAIL`` are set. Every memory then holds zeros, so
 the laws must be loaded again before the next firing.
