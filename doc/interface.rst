@@ -514,7 +514,7 @@ Resets
    * - ``rst_n`` low
      - 100 ns, with both clocks running
      - every register; ``out_clk``, ``out_frame`` and ``out_data`` are held at 0
-     - memory contents
+     - memory contents, except a word written in the cycle in which ``rst_n`` falls
    * - ``CTRL.ADC_RESET`` = 1
      - 100 ns (any SPI write sequence is longer)
      - ADC receiver and both FIFO sides

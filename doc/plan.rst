@@ -1,0 +1,614 @@
+Olifants-RBF plan
+=================
+
+Olifants-RBF is one flat chip with its pad ring, top module ``olifants``. Eight
+ADC channels arrive on a DDR link and fill eight two-port channel buffers. For
+every element and both receive lines of a firing, a focal-law engine steps a
+delay through its buffer, an interpolator reads the buffer at that delay, an
+apodization weight scales the result, and an adder tree forms one 16-bit
+partial sum per line every four core cycles. The sums leave on a byte-wide DDR
+link with a frame and a forwarded clock. What is seen at the pads and in the
+registers is fixed in the Olifants-RBF interface, and the numbers behind it are
+derived here together with the floorplan, the clocks and the power grid.
+
+We lay the chip out flat. At a few tens of thousands of cells and ten macros one
+layout takes minutes, flat timing is the sign-off timing, and the eight slices share one
+clock tree and one grid. A hardened slice would add block-edge antennas, port
+budgets and an IR share without making the runs shorter.
+
+Figures taken from kit data name the library and corner they come from. Figures
+that rest on a typical-only model, or on an area or activity that no run has
+given yet, are marked as the plan's estimates.
+
+Units
+-----
+
+================ ========= ============================================================ =====================
+unit             instances contents                                                     clock
+================ ========= ============================================================ =====================
+``olifants``     1         pad ring, pad wrappers, ``olifants_core``                     all
+``adc_rx``       8         DDR capture of three data pins and the frame, deserializer   ``adc_clk``
+``sample_fifo``  1         4-deep FIFO of eight 12-bit samples, one Gray pointer pair   ``adc_clk`` to ``clk_core``
+``chan_slice``   8         channel buffer, write address, two engines, two tap windows,  ``clk_core``
+                           one interpolator, one apodizer, MBIST collar
+``focal_law``    16        delay recursion and read address for one element and line    ``clk_core``
+``interp``       8         TAPS-tap filter at 16 phases, used by both lines              ``clk_core``
+``apodize``      8         weight multiply, used by both lines                           ``clk_core``
+``adder_tree``   1         eight to one in three pipelined levels                        ``clk_core``
+``out_link``     1         transport register, byte select, pad registers, out_clk      ``clk_core``
+``spi_regs``     1         SPI slave, register file, law access, flags and ``irq``       ``clk_core``
+``firing_ctrl``  1         trigger, phase counter, law load, sample counters            ``clk_core``
+``law_mem``      2         1024 x 64 law SRAM, firing read and SPI access               ``clk_core``
+``mbist``        1         March C- sequencer for the ten collars                        ``clk_core``
+================ ========= ============================================================ =====================
+
+SRAMs, clock gates, clock muxes, synchronizers and pads sit behind wrappers
+(``sram_2p_512x16``, ``sram_1p_1024x64``, ``clock_gate``, ``clock_mux``,
+``sync_2ff``, ``reset_sync``, ``delay_line`` and the pad wrappers). The sizing
+parameter ``TAPS`` lives in the RTL package. It is planned at 4 and accepted
+from 2 to 6, and throughput does not depend on it.
+
+Schedule and firing
+-------------------
+
+The phase counter splits each 40 ns sample time into four core cycles, and the
+use of each channel buffer port per phase is the table in the interface,
+section Core schedule. Port A writes in phase 1 and port B reads in phases 0
+and 2, so the ports do not meet in one cycle. The interpolator and the apodizer
+serve line 0 and then line 1, two cycles apart, so the adder tree delivers line
+0 and two cycles later line 1, which is also the byte order on the link.
+
+Each line keeps a window of TAPS samples in flip-flops. Because ``tau`` grows by
+at most a sixteenth of a sample per output sample, the newest tap moves by at
+most one sample, and one port B read per line and slot is enough.
+
+A firing runs through slots counted from slot L, the first slot that begins
+after the accepted trigger edge. ``trig`` reaches the edge detector two or
+three core cycles after it rises at the pin, and slot L begins one to four
+cycles later.
+
+=============== ===============================================================
+slot            activity
+=============== ===============================================================
+L to L+3        law load: eight words from each law SRAM, engine presets,
+                tap windows cleared
+L+4+n           output sample n: FIFO word taken in phase 0, line 0 read in
+                phase 0, sample n written in phase 1, line 1 read in phase 2
+L+7+n           the four bytes of sample n on the pins, one per phase
+L+4+N+3         last busy slot for ``FIRE_LEN`` = N, one slot after the last
+                byte has left
+=============== ===============================================================
+
+The bytes of sample n are launched 11 to 14 edges after the start of its slot,
+so they fill the four phases of slot L+7+n, with both high bytes in
+phases 0 and 2.
+
+Latency
+-------
+
+Edge 0 is the core clock edge that clocks a line's read address into port B.
+
+===== ===================================================================
+edge  stage
+===== ===================================================================
+0     read address into port B
+1     SRAM output registered beside the macro
+2     window update, coefficient lookup
+3-4   TAPS products and tap sum
+5-6   apodization product and rounding
+7-9   adder tree levels 1 to 3, level 3 rounds and saturates to 16 bits
+10    transport register at the east end
+11    pad register, high byte (byte select in front of it)
+12    pad register, low byte
+===== ===================================================================
+
+The SRAM stage needs its full cycle. The kit's slow SRAM Liberty gives 6.42 ns
+from B_CLK to B_DOUT for the 512 x 16 macro at a 0.1 ns clock slew and a 10 fF
+load, which leaves about 3 ns for the register beside the macro.
+
+The limit counts to the last byte valid at the pad, measured from edge 0 at the
+``clk_core`` pin. At the slow corner, with 5% late derate:
+
+- 12 cycles to the launch of the low byte, 120.0 ns
+- clock latency to the pad register, at most the 3.5 ns target, 3.68 ns
+- clock to output of the pad register at 47 fF (the kit's slow cell Liberty), 0.56 ns
+- 30 mA output pad at 8 pF, slower edge (the kit's slow I/O Liberty), 4.10 ns
+
+The last byte is valid 128.3 ns after edge 0, or 12.83 cycles, which is 1.7 ns
+inside the limit of 13 cycles. A project script takes the same sum from the
+routed slow-corner timing.
+
+Recursion path
+--------------
+
+The recursion step and the read address it yields form one single-cycle path
+from the engine registers into the B_ADDR pins. No multicycle path is allowed
+on it. ``focal_law`` is synthesized for delay, and the budget below assumes
+parallel-prefix adders.
+
+=============================================================== ==============
+step                                                            slow (ns)
+=============================================================== ==============
+clock to output of ``d`` and ``k``                              0.40
+23-bit sum ``e = d + k`` to its sign bit                        1.40
+sign fanned out to the ``tau`` select                           0.30
+``tau`` select and TAU_MAX clamp (compare done ahead)           0.30
+9-bit subtract from the write address                           1.00
+line select (phase 0 or 2)                                      0.30
+wire and buffers to the macro pins                              0.30
+SRAM address setup (the kit's slow SRAM Liberty)                -0.60
+clock uncertainty                                               0.30
+skew between the engine and its macro clock pin                 0.20
+5% derate                                                       0.20
+total of the 10 ns period                                       3.90
+=============================================================== ==============
+
+The address setup is negative because the macro latches its address after the
+clock edge. The same Liberty gives an address hold of 0.85 to 0.94 ns at slow
+(clock slew 0.1 to 0.2 ns) and up to 1.38 ns at its slowest table entry, and
+0.34 to 0.42 ns at fast. The shortest paths into B_ADDR start at the line
+select and at the write address, and reach the pins in about 0.7 ns at slow.
+They need about 0.5 ns more. Hold delay goes on those short inputs and not at
+the SRAM pins, because a delay at the pins would also lengthen the sign path.
+The margin is wide for a build mapped for delay. An area-mapped build of the
+loop missed setup (Olifants-RBF design review, finding R12), which is why the
+unit is synthesized for delay.
+
+Clocks, modes and resets
+------------------------
+
+=============== ================================ ========= ====== =================
+clock           source                           period    mode   uncertainty
+                                                                  hold / setup
+=============== ================================ ========= ====== =================
+``clk_core``    port ``clk_core``, north pad     10 ns     func   0.05 / 0.30 ns
+``adc_clk``     port ``adc_clk``, south pad      20 ns     func   0.05 / 0.60 ns
+``out_clk``     generated on port ``out_clk``    20 ns     func   0.05 / 0.30 ns
+``scan_clk``    port ``clk_core``                50 ns     shift  0.05 / 0.30 ns
+=============== ================================ ========= ====== =================
+
+``adc_clk`` is frequency-locked to ``clk_core``/2 and has no fixed phase to it.
+The ``clk_core`` duty cycle is 45 to 55%, and timing takes the falling edge
+0.5 ns early for setup and 0.5 ns late for hold.
+
+There are two modes:
+
+- ``func``, with ``test_mode`` at 0.
+- ``shift``, with ``test_mode`` at 1. ``clock_mux`` puts the ADC-domain flops on
+  the core clock pad and all flops shift at 20 MHz. ``scan_en`` stays free in
+  the timing of this mode, so the capture paths are timed on ``scan_clk`` as
+  well and no asynchronous exception covers them.
+
+While ``test_mode`` is 1 each ``reset_sync`` passes ``rst_n`` straight through
+and ``ADC_RESET`` is gated off, so shifting never resets a chain.
+``clock_mux`` is a plain mux. It can switch without a runt pulse only because
+``test_mode`` changes while ``rst_n`` is low, and a reset of the full length
+follows.
+
+What each reset clears and keeps is the table in the interface, section
+Resets. Both resets assert asynchronously. Their minimum length comes from the
+release side. The longer synchronizer is the one on ``adc_clk``, two cycles or
+40 ns. After it, each domain needs three more cycles of its own clock:
+
+- one for the logic that stops on a clock edge rather than at once (the clock
+  gate latches, and the ``out_clk`` divider, which is cleared through its data
+  input so that it cannot cut a high phase short)
+- two for the reset state to cross into the other domain through its
+  synchronizer, so that each side of the FIFO, and the trigger logic, see the
+  other side in reset before either is released
+
+Three ``adc_clk`` cycles after the synchronizer give 2 + 3 = 5 cycles of 20 ns,
+which is the 100 ns of the interface. Three ``clk_core`` cycles after the same
+synchronizer take 70 ns and fit inside it. ``ADC_RESET`` needs the same 100 ns,
+and any SPI write that clears it comes far later.
+
+Port timing
+-----------
+
+All pad figures below come from the kit's slow and fast I/O Liberty, with the
+board driver of the interface (``sg13g2_buf_4``, giving a 0.36 ns slew at the
+pad at slow and 0.15 ns at fast) and 50 fF on the pad's core side. The input
+pad delays a falling edge more than a rising one, by 0.64 ns at slow and 0.27
+ns at fast. That one figure shapes both links.
+
+Output link
+~~~~~~~~~~~
+
+Bytes are launched on rising ``clk_core`` edges and ``out_clk`` toggles on the
+falling edges, so each forwarded edge nominally sits half a cycle after its byte
+changes. The receiver needs 4.0 ns setup and 1.5 ns hold at the pins. All ten
+pins use the 30 mA pad at 8 pF, whose two edges differ by 0.17 ns at slow and
+0.36 ns at fast. The falling clock edge also gains the input pad's extra
+falling delay. Without a delay in the clock path, setup at the fast corner and
+45% duty would fail. We put two ``sg13g2_dlygate4sd3_1`` cells in the
+forwarded-clock path, kept from optimization. They delay it 1.39 ns at slow,
+about 0.9 ns at typical and 0.62 ns at fast.
+
+================================================ ========= =========
+setup, 45% duty (ns)                             slow      fast
+================================================ ========= =========
+falling ``clk_core`` edge at the pin             4.50      4.50
+clock path: pad fall extra, divider, delay line, 6.09      2.42
+pad, faster edge
+derate on the clock path, 5% early               -0.30     -0.12
+data path: pad register, pad, slower edge        -4.43     -1.97
+derate on the data path, 5% late                 -0.22     -0.10
+receiver setup                                   -4.00     -4.00
+uncertainty and register skew                    -0.40     -0.40
+slack                                            1.23      0.33
+================================================ ========= =========
+
+================================================ ========= =========
+hold, 55% duty (ns)                              slow      fast
+================================================ ========= =========
+next byte launched                               10.00     10.00
+data path: pad register, pad, faster edge        4.21      1.59
+derate on the data path, 5% early                -0.21     -0.08
+falling ``clk_core`` edge at the pin             -5.50     -5.50
+clock path: pad fall extra, divider, delay line, -6.29     -2.79
+pad, slower edge
+derate on the clock path, 5% late                -0.31     -0.14
+receiver hold                                    -1.50     -1.50
+uncertainty and register skew                    -0.15     -0.15
+slack                                            0.25      1.44
+================================================ ========= =========
+
+The delay scales with the corner, so the worst margins sit at opposite ends,
+hold at slow and setup at fast. One cell would leave 0.07 ns of setup at fast,
+and three would fail hold at slow by 0.38 ns. The inverter that clocks the
+divider on the falling edge must fit in the 0.1 ns allowed for register skew. The sign-off
+timing replaces these figures once the tree is built.
+
+ADC input window
+~~~~~~~~~~~~~~~~
+
+ADC data change 1.0 to 4.5 ns after each ``adc_clk`` edge at the pins and are
+captured on the opposite edge. Setup has over 4 ns to spare, and hold binds.
+The kit has no falling-edge flip-flop, so the falling-edge capture registers
+are rising-edge flops on an inverted branch of the ``adc_clk`` tree.
+
+For one capture register let L be its clock latency from the ``adc_clk`` pin,
+pad included, and h the delay from the data pad's core pin to its D pin, wire
+and hold cells included. With 5% derates, the flop's setup and hold from the
+kit's cell Liberty, and the uncertainties above, the window is:
+
+- slow: 1.105 L - 1.40 ns <= h <= 3.53 ns + 0.905 L
+- fast: 1.105 L - 1.16 ns <= h <= 4.20 ns + 0.905 L
+
+The clock pad's edge sits inside L, and that is where the two edges differ. We
+build the falling branch 0.64 ns shorter at slow than the rising one, so both
+kinds of capture register reach about the same L. That keeps them inside the
+sign-off window for port registers (3% of the 20 ns period, 0.6 ns, about the
+mean) and lets one hold rule serve both edges.
+
+=========== ======== ============== ===================== =============
+edge        corner   clock pad (ns) L, plan estimate (ns)  h window (ns)
+=========== ======== ============== ===================== =============
+rising      slow     0.16           1.31                  0.05 to 4.72
+falling     slow     0.80           1.30                  0.04 to 4.71
+rising      fast     0.07           0.59                  -0.51 to 4.73
+falling     fast     0.33           0.56                  -0.54 to 4.71
+=========== ======== ============== ===================== =============
+
+If the falling branch had the same tree as the rising one, its L at slow would
+be 1.95 ns and it would need 0.76 ns of hold delay. We aim for 0.1 ns of hold
+slack at slow, which means about 0.15 ns of wire or one small delay cell on
+each capture path. Each data pin feeds one register of each kind, and each
+branch carries its own hold delay.
+
+SPI
+~~~
+
+SPI is mode 0 at up to 12.5 MHz (80 ns period) and is sampled by ``clk_core``.
+``spi_miso`` moves after the synchronized rising edge of ``spi_sclk``, which
+the master has already used to sample. The next bit must be valid at the master
+before the next rising edge:
+
+- input pad and wire, 0.3 ns
+- synchronizer sampling, up to one core cycle, 10 ns
+- two more core edges to the edge detector and the MISO register, 20 ns
+- MISO register and 16 mA tristate pad at 10 pF at slow, 4.9 ns
+
+The clock latency is the same for the synchronizer and the MISO register and
+drops out. MISO is valid at most about 35 ns after the rising edge at the pin,
+which leaves about 45 ns of the 80 ns period for the board and the master's
+setup. The constraints bound the MISO register to pad path at 12 ns from the
+clock pin, which keeps the worst case under 43 ns even with the full tree
+latency.
+
+Floorplan
+---------
+
+The die is a rectangle with its long side south. The south edge keeps the pad
+order of the previous instrument, and the core supply pads sit on the other
+three edges.
+
+======= ======== ==========================================================================
+edge    pads     order (west to east, or south to north)
+======= ======== ==========================================================================
+south   36       ``adc_clk``, ``adc_frame``, ``adc_data[0..23]`` (channel c on bits 3c to
+                 3c+2), ``out_frame``, ``out_clk``, ``out_data[0..7]``
+west    8        IOVSS, IOVDD, VSS, VDD, ``test_mode``, ``scan_en``, VSS, VDD
+north   14       IOVDD, IOVSS, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, VDD, VSS,
+                 ``clk_core``, VSS, VDD, ``spi_miso``, ``trig``, ``rst_n``, ``irq``
+east    8        IOVSS, IOVDD, IOVSS, IOVDD, VSS, VDD, VSS, VDD
+======= ======== ==========================================================================
+
+That is 66 pads, with 6 VDD and 6 VSS core pads and 4 I/O supply pairs. Two of
+the I/O pairs sit at the south-east corner beside the output drivers. The north
+core supply pads sit in the middle third of the north row, beside the clock
+pad, because the other supply pads are near a short end and the worst drop runs
+along the long axis.
+
+Pad ring
+~~~~~~~~
+
+Each side of the ring takes 350 um from the die edge to the core:
+
+- 70 um seal-ring offset
+- 70 um bond pad
+- 180 um I/O cell, the same depth as the corner cell
+- 30 um for the core ring
+
+A pad row runs between the corner cells, over the die width less 640 um.
+
+Bands
+~~~~~
+
+From south to north the core holds these bands:
+
+=================== =============== =================================================================
+band                height (um)     contents
+=================== =============== =================================================================
+ADC band            70              ``adc_rx`` and the FIFO storage beside their pads, ADC domain
+                                    only, and at the south-east the output registers beside their pads
+halo                7.56            two rows, so that the ADC band under the SRAMs stays usable
+channel SRAM strip  219.77          eight 2P macros in channel order, west to east, mirrored so that
+                                    their pins face north, with 40 um channels between them
+halo                40              pin side of the SRAMs
+slice band          H_s             each ``chan_slice`` above its macro's pins, the adder tree along
+                                    the band to its root at the east end
+halo                40              pin side of the law SRAMs
+law strip           336.46          law west at the north-west corner, law east at the north-east
+                                    corner, pins facing south, and between them ``spi_regs``,
+                                    ``firing_ctrl``, the ``mbist`` sequencer and the clock root
+=================== =============== =================================================================
+
+The channels between the SRAMs carry only buffers, the FIFO read data and the
+clock branches. The east end beyond channel 7 stays open (200 um) for the tree
+root and the way down to the output pads. The slice band holds the eight slices
+at no more than 60% local density, so H_s = A_slices / (0.60 W), where A_slices
+is the synthesized area of the eight slices and W the core width. The core
+height is then H = 713.8 um + H_s.
+
+Outline
+~~~~~~~
+
+Utilization is the area of all cells, macros included, over the core area. The
+macros take 1.236 mm2 (eight 402.61 x 219.77 um and two 784.48 x 336.46 um). At
+52% starting utilization with a standard-cell area A:
+
+- W x H = (A + 1.236 mm2) / 0.52, solved together with H = 713.8 um + H_s
+- W at least 8 x 402.61 + 7 x 40 + 40 + 200 = 3,741 um, the SRAM strip with its
+  west halo and open east end
+- die width = max(W + 700 um, 640 um + 36 x 80 um), so the south pads keep more
+  than 80 um each
+- die height = H + 700 um
+
+The outline is fixed at RTL freeze. Until the first synthesis the table holds
+the plan's estimate, which takes a synthesized slice at these widths (about
+4,850 cells and 0.065 mm2 at TAPS = 4) and scales the rest of the chip to about
+48,000 cells.
+
+====================================== ============ ========== =========== ============= ============= ==========
+case                                   A (mm2)      A_slices   H_s (um)    core (mm)     die (mm)      south pad
+                                                    (mm2)                                              pitch (um)
+====================================== ============ ========== =========== ============= ============= ==========
+first synthesis (plan's estimate)      0.643        0.520      225         3.85 x 0.94   4.55 x 1.64   108.6
+====================================== ============ ========== =========== ============= ============= ==========
+
+The estimate gives an aspect of 2.8 to 1. The SRAM strip alone needs 3.74 mm, so
+the width is close to its floor, and a smaller synthesis result will leave the
+die at about 4.45 mm wide with the south pad pitch still above 100 um.
+
+Clock structure
+---------------
+
+``clk_core`` enters at the north pad, whose core output allows 0.51 pF. A root
+buffer right after the pad drives three children: a west trunk driver, an east
+trunk driver and the branch for the control area in the law strip. The trunks
+run on double-width, double-spacing wires, on Metal4 down from the root to the
+slice band and on Metal5 along it, with via arrays at each layer change.
+
+- The west trunk has one branch point for each of slices 0 to 3.
+- The east trunk has one for each of slices 4 to 7 and one for the east end
+  (tree root, transport register and output registers).
+
+No driver has a fanout above 8. Leaf trees are built below the branch points,
+three levels of fanout 8 for the 470 flops of a slice. The ten output registers sit beside their
+pads on two leaf nets from one parent placed mid-row. The targets are an
+insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at slow, SRAM
+clock pins included. A rough sum at slow (pad 0.16, root 0.25, trunk driver
+and wire 0.40, branch buffer 0.25, three leaf levels 0.75, clock gate 0.30,
+leaf wires 0.20) gives about 2.3 ns, which is the plan's estimate.
+
+``adc_clk`` enters at the west end of the south row, passes ``clock_mux``, and
+runs east along the ADC band. It splits near the pad into the rising branch and
+the inverted falling branch, balanced as in the ADC input window above. The
+FIFO's ADC side sits on the rising branch.
+
+The forwarded clock leaves the divider in ``out_link``, passes the delay line
+and drives the ``out_clk`` pad. The generated clock is defined on that port, and
+the link data are timed against it at the pins.
+
+Power
+-----
+
+Peak power is the workload with both lines active, full-scale noise on all
+channels and each delay stepping once per sample, so no clock gate closes. The
+count below is the plan's estimate at typical (1.2 V, 25 C, 100 MHz). It rests
+on the cell and flip-flop counts of the size table and on the typical SRAM
+model, and only the sign-off power run can replace it.
+
+======================== ================================================================ ==========
+part                     basis                                                            mW
+======================== ================================================================ ==========
+clock                    5,300 flops at 0.021 pJ per cycle (the kit's typical cell           19.8
+                         Liberty), clock pins, wires and tree at about four times the pin
+                         load of 2.9 fF
+logic                    39,000 gates, 0.4 toggles per cycle including glitches, 9 fF per    13.2
+                         node
+flop outputs             a quarter of the flops toggling each cycle                         2.6
+channel SRAMs            per 40 ns one write (23.5 pJ) and two reads (19.6 pJ) in each of    12.5
+                         eight (the kit's typical SRAM Liberty)
+law SRAMs                idle while samples run                                             0
+core total               40 mA at 1.2 V                                                     48
+output pads (IOVDD)      550 million transitions per second at 8 pF and 3.3 V               24
+======================== ================================================================ ==========
+
+The core figure lies inside the 40 to 70 mW that the architecture expected. The
+output pads draw from IOVDD through the pad ring and do not load the core grid.
+The I/O Liberty adds about 10 pJ per rising and 42 pJ per falling output edge
+of pad energy, which may already hold part of the load's charge. The core grid
+is designed for 1.25 times peak, 50 mA per rail.
+
+IR drop
+~~~~~~~
+
+The limit is 2% (24 mV) per rail at 1.25 times peak. Drop scales with current,
+so the sign-off limit at the peak itself is 1.6% (19.2 mV). We share it out as
+follows, at peak:
+
+================================================= ============= ======================
+part                                              budget (mV)   plan's estimate (mV)
+================================================= ============= ======================
+pads, bond and core ring                          4             below 1
+TopMetal2 and TopMetal1 along the long axis       8             1.1
+Metal5 straps and via stacks                      4             0.3
+Metal1 rails between straps                       3             below 0.1
+================================================= ============= ======================
+
+The long-axis figure treats the TopMetal2 straps (8 um every 120 um per net) as
+a sheet fed at the west, north-middle and east pads, about 1.9 mm apart.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Grid segments and vias must stay at or below 60% of the LEF DC limit at
+1.25 times peak. We read the tech LEF's DCCURRENTDENSITY as the LEF standard
+defines it, in mA per um of width for wires and in mA per um2 of cut area for
+vias. For the 0.19 um cuts of Via1 to Via4 the 0.4 mA/um2 limit is 14.4 uA per
+cut, and 8.7 uA at 60%.
+
+================= ===================== ====================== ============
+element           LEF limit             one unit               at 60%
+================= ===================== ====================== ============
+Metal1 rail       1 mA/um               0.44 um, 0.44 mA       0.26 mA
+Metal2 to Metal5  2 mA/um               0.40 um, 0.80 mA       0.48 mA
+Via1 to Via4      0.4 mA/um2            0.19 um cut, 14.4 uA   8.7 uA
+TopVia1           1.4 mA/um2            0.42 um cut, 0.25 mA   0.15 mA
+TopMetal1         15 mA/um              6 um, 90 mA            54 mA
+TopVia2           10 mA/um2             0.9 um cut, 8.1 mA     4.9 mA
+TopMetal2         16 mA/um              8 um, 128 mA           77 mA
+================= ===================== ====================== ============
+
+The slice band is the densest logic, so its via stacks set the Metal5 strap
+pitch there. About 80% of the logic and clock power, 24 mA at peak, falls in a
+band of 3.85 mm by 225 um, which is 3.4e-5 mA/um2 at 1.25 times peak. We take
+twice that for the multiplier areas. Each Metal1 rail serves one row height
+(3.78 um) of cells along its length, so a stack at a rail crossing collects
+j x 3.78 um x P for a strap pitch P:
+
+- one cut per via layer allows P up to 33 um
+- a 1 x 2 array allows P up to 67 um
+
+We run the slice band's Metal5 straps north to south, 2 um wide, every 30 um
+per net, with a 1 x 2 array on each via layer at a rail crossing. That
+leaves a factor of two on the estimate. A stack then carries 7.8 uA and a strap
+0.46 mA, which reaches TopMetal2 through 2 x 2 TopVia1 arrays at each crossing.
+Because these straps cross the band north to south, Metal5 carries no
+west-to-east signal inside the slice band, and the adder tree runs on Metal3
+there. Over the SRAM strip and the law strip the Metal5 straps run west to east,
+cross the upright Metal4 power pins of each macro and carry their current through
+Via4 arrays. The SRAM current (about 1.6 mA per channel macro at 1.25 times
+peak) needs far fewer cuts than those crossings hold.
+
+The ``clk_core`` trunk is held to the same 60% on its average current, the
+charge C x V that it delivers each cycle times the frequency. A trunk of about
+1.9 mm at 0.2 fF/um plus five branch buffers is 0.42 pF, which draws 56 uA at
+1.32 V (fast) and 70 uA at 1.25 times that. The double-width wire allows 480 uA
+at 60%, but one cut allows only 8.7 uA, so each layer change of the trunk
+needs at least nine cuts, a 3 x 3 array on a widened landing.
+
+Test
+----
+
+Every flop is a scan flop. Eight chains run from ``adc_data[0..7]`` to
+``out_data[0..7]`` and are stitched by location, west to east. They are
+balanced within 5%, about 660 flops each at the plan's estimate of 5,300. The
+falling-edge flops stand at the chain heads, and a lockup latch sits wherever a
+chain passes from one clock tree to another. Each chain ends in the
+``out_data`` pad register, so the link pins carry scan-out with no logic after
+the register. Shift runs at 20 MHz from the core clock pad.
+
+``clock_gate`` is a test-enabled latch gate. Its test enable is ``scan_en`` gated
+with ``test_mode``. It gates:
+
+- each slice's datapath while no firing runs
+- the law load path
+- the MBIST collars
+- the register file, enabled on writes
+
+``mbist`` runs a March C- on all ten SRAMs through their BIST ports, with one
+collar per macro. It starts over SPI only when the chip is idle. The switch-over
+follows the macros' rule that MEN and BIST_MEN are low in the cycle before and
+after a BIST_EN change, and a wrapper assertion checks it. The law SRAMs set the
+run at about 10,250 core cycles. The MBIST run is simulated on the final
+netlist.
+
+Size
+----
+
+The size is an estimate, and TAPS moves it most. TAPS is set at the first
+synthesis to come nearest the planned 32,000 placed cells. The table holds the
+plan's estimate and is filled from the first synthesis.
+
+============================== ========= ======================= ===================== ==================
+unit                           instances cells each (estimate)   flops each (estimate) first synthesis
+============================== ========= ======================= ===================== ==================
+``chan_slice`` at TAPS = 4     8         4,850                   470
+``adc_rx``                     8         120                     40
+``sample_fifo``                1         800                     400
+``adder_tree``                 1         1,200                   140
+``out_link``                   1         100                     40
+``spi_regs``                   1         1,100                   240
+``firing_ctrl``                1         400                     80
+``law_mem``                    2         300                     140
+``mbist`` sequencer            1         400                     60
+buffers added in layout        -         3,640                   -
+total                          -         48,000                  5,300
+============================== ========= ======================= ===================== ==================
+
+Only the slice figure comes from a synthesis, and the other rows share out the
+remaining 9,200 cells by register count.
+
+Sign-off
+--------
+
+One configuration, ``signoff/olifants.toml``, includes the locked limits. The
+sign-off command measures the testbench on RTL and netlists, coverage and
+mutants, equivalence, clock-domain crossings, setup and hold in both modes at
+slow and fast with extracted parasitics and 5% OCV, port budgets and skew at
+port registers, slew, capacitance and fanout, placement, routing, antennas,
+static IR drop against the 1.6% limit, DRC and LVS, and the bench figure
+``cycles_per_sum`` against its bound of 4.
+
+The project's own scripts measure the rest:
+
+- clock insertion delay and skew against 3.5 ns and 0.6 ns at slow
+- utilization, bands and keep-outs against this floorplan
+- electromigration of the grid and the clock trunk at 1.25 times peak
+- the fixed latency, last byte at the pad within 13 cycles at slow
+- the scan shift through every chain
+- the four-state reset check, in which no control output is unknown after reset
+- the MBIST run on the final netlist
