@@ -180,16 +180,31 @@ of a word are called r0, f0, r1 and f1 (rising, falling, rising, falling).
 
 Data and frame change 1.0 to 4.5 ns after each edge at the pins and are
 captured on the opposite edge inside the chip. The receiver aligns to the
-frame: a word starts at each edge where ``adc_frame`` is 1 after a 0. Each
-channel word is written into the 4-deep sample FIFO as one entry of eight
-samples, after its f1 edge.
+frame: a word starts where ``adc_frame`` is 1 at a rising-edge launch (r0) and
+was 0 at the falling-edge launch before it. A 1 after a 0 at a falling-edge
+launch does not start a word. The eight channel words of one frame enter the
+4-deep sample FIFO as one entry, at the second rising ``adc_clk`` edge after
+their f1 edge.
 
 ``adc_clk`` must be frequency-locked to ``clk_core``/2. The FIFO absorbs only
-phase. After each reset, the core side takes no word until the first word
-written after both sides were released. From then on it takes one word at
-phase 0 of every slot. A slot in which the FIFO is empty sets ``UNDERFLOW``.
-A word that arrives while the FIFO holds four unread words is dropped and
-sets ``OVERFLOW``.
+phase. After each reset the write side accepts words only once the release of
+the read side has passed a two-flop synchronizer into the ADC domain, and
+words that complete earlier are dropped without a flag. The read side takes
+its first word at the first phase 0 that starts at least two cycles after
+that word became visible to it, and from then on one word at phase 0 of every
+slot. So the word taken in the slot whose phase 0 starts at the rising
+``clk_core`` edge T is the word whose f1 edge lies in (T - 100 ns, T - 60 ns]
+at the clock pins, at start-up and in steady state. Within about 1 ns of
+either end of that window (shifted by the difference of the two clocks'
+insertion delays) the synchronizer decides, and either word can be taken.
+Once chosen, the distance holds while the f1 edge drifts within
+(T - 140 ns, T - 40 ns).
+
+Once the FIFO has delivered its first word after a reset, a slot in which it
+is empty sets ``UNDERFLOW``. During a firing a slot without a word also sets
+it before that first word and while the ADC domain is in reset. A completed
+word that finds four words written and not yet seen as read by the write side
+is dropped and sets ``OVERFLOW``.
 
 Focal laws
 ----------
@@ -331,8 +346,10 @@ the last sum has left before another trigger is accepted.
 
 The channel buffers are written in every slot, firing or not. A slot whose
 FIFO word is missing writes 0, so read and write positions stay aligned
-through an ADC-domain reset. During a firing such a slot also sets
-``UNDERFLOW``.
+through an ADC-domain reset. ``STATUS`` bit 3 is 1 from the assertion of
+``rst_n`` or ``ADC_RESET`` until both FIFO sides are released and the write
+side's release has been synchronized into ``clk_core``, and triggers are
+ignored while it is 1.
 
 SPI
 ---
@@ -522,8 +539,12 @@ Resets
        ``UNDERFLOW`` while words are missing)
 
 ``rst_n`` asserts at once and is released in each clock domain by a two-flop
-reset synchronizer. ``out_clk`` stops low within one cycle of ``rst_n`` falling,
-without a pulse shorter than a ``clk_core`` half period, and starts again after
-the release. While ``test_mode`` is 1 the synchronizers pass ``rst_n`` straight
+reset synchronizer. ``out_data`` and ``out_frame`` clear at once. ``out_clk``
+stops low at the next falling ``clk_core`` edge, without a pulse shorter than a
+``clk_core`` half period, and first rises again in the middle of the first
+core cycle after the release. It rises at the falling ``clk_core`` edges in
+the middle of phases 0 and 2, plus the delay line (two delay cells, about 1.1
+to 1.3 ns at the slow corner and 0.5 ns at the fast one). From power-up it is
+unknown until the first falling ``clk_core`` edge with ``rst_n`` low. While ``test_mode`` is 1 the synchronizers pass ``rst_n`` straight
 through and ``ADC_RESET`` has no effect. ``test_mode`` may change only while
 ``rst_n`` is low.
