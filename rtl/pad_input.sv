@@ -1,0 +1,12 @@
+// Input pad of the kit's 3.3 V ring.
+module pad_input (
+  input  wire  pad,
+  output logic to_core
+);
+
+  sg13g2_IOPadIn u_cell (
+    .pad (pad),
+    .p2c (to_core)
+  );
+
+endmodule
