@@ -35,9 +35,10 @@ module mbist (
   // CLOCK GATE
   logic sequencer_clk;
 
+  // Open during reset, so gated registers are cleared from any power-up state of the reset synchronizer
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | busy | done),
+    .enable      (start | busy | done | !rst_n),
     .test_enable (test_enable),
     .gated_clk   (sequencer_clk)
   );

@@ -51,9 +51,10 @@ module mbist_collar #(
   logic collar_clk;
 
   // The gate stays open one cycle after bist_run falls so that the idle bus is captured
+  // Open during reset, so gated registers are cleared from any power-up state of the reset synchronizer
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (bist_run | run_seen),
+    .enable      (bist_run | run_seen | !rst_n),
     .test_enable (test_enable),
     .gated_clk   (collar_clk)
   );

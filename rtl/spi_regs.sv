@@ -134,9 +134,10 @@ module spi_regs
 
   assign write_word = write_address[1:0] - 2'd2;
 
+  // Open during reset, so gated registers are cleared from any power-up state of the reset synchronizer
   clock_gate u_register_gate (
     .clk         (clk),
-    .enable      (frame_write),
+    .enable      (frame_write | !rst_n),
     .test_enable (test_enable),
     .gated_clk   (register_clk)
   );
@@ -196,7 +197,7 @@ module spi_regs
 
   clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (|law_read_done),
+    .enable      (|law_read_done | !rst_n),
     .test_enable (test_enable),
     .gated_clk   (rdata_clk)
   );

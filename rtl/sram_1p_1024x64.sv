@@ -59,9 +59,10 @@ module sram_1p_1024x64 (
     end
   end
 
+  // Open during reset, so gated registers are cleared from any power-up state of the reset synchronizer
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (read_issued),
+    .enable      (read_issued | !rst_n),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
   );
