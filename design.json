@@ -52,6 +52,9 @@
   "bench": {
     "top": "olifants_tb",
     "files": [
+      "tb/spi_master.sv",
+      "tb/adc_link_driver.sv",
+      "tb/link_monitor.sv",
       "tb/olifants_tb.sv"
     ],
     "inc": [],
@@ -60,7 +63,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=registers +seed=2",
+      "+test=ranges +seed=3",
+      "+test=collide +seed=4",
+      "+test=phases +seed=5",
+      "+test=offset +seed=6",
+      "+test=resets +seed=7",
+      "+test=mbist +seed=8",
+      "+test=testmode +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
