@@ -338,8 +338,12 @@ at 8 pF and the slow corner included.
 Firing sequence
 ---------------
 
-``trig`` passes a two-flop synchronizer into ``clk_core``. The edge detector's
-history resets to 1, so a ``trig`` held high through a reset starts nothing.
+``trig`` passes a two-flop synchronizer into ``clk_core``. A rise at the pin is
+decided in the cycle that begins at the second rising ``clk_core`` edge after
+it (within the synchronizer's window around that edge, either of two
+neighbouring cycles). A pulse that spans one rising edge can be seen, and a
+pulse of at least 50 ns always is. The edge detector's history resets to 1,
+so a ``trig`` held high through a reset starts nothing.
 A rising edge is accepted only if the chip is idle: no firing, law load or
 MBIST, and neither the core nor the ADC domain in reset. Otherwise it is
 ignored and sets ``TRIG_IGNORED``.
@@ -359,7 +363,11 @@ FIFO word is missing writes 0, so read and write positions stay aligned
 through an ADC-domain reset. ``STATUS`` bit 3 is 1 from the assertion of
 ``rst_n`` or ``ADC_RESET`` until both FIFO sides are released and the write
 side's release has been synchronized into ``clk_core``, and triggers are
-ignored while it is 1.
+ignored while it is 1. It falls at most 100 ns after ``rst_n`` rises or after
+the 24th ``spi_sclk`` edge of the write that clears ``ADC_RESET``. Because the
+FIFO delivers no word before its start-up, the slots of a law load or a
+firing that follow a reset can set ``UNDERFLOW`` although no sample of the
+firing is missing, and the host should clear ``FLAGS`` after each reset.
 
 SPI
 ---
@@ -374,8 +382,9 @@ data bit 15 of a read at the ninth rising edge and bit 0 at the 24th.
 high. A write takes effect after the 24th rising edge. A frame cut short by
 ``spi_cs_n`` does nothing, and bits after the 24th are ignored. After a reset
 the slave arms only once it has seen ``spi_cs_n`` high, from the fourth core
-cycle after the release on, so a reset released in the middle of a frame
-ignores the rest of that frame. SPI clock high and low
+cycle after the release on (a frame is taken if ``spi_cs_n`` is still high at
+the fourth rising ``clk_core`` edge after ``rst_n`` rises), so a reset released
+in the middle of a frame ignores the rest of that frame. SPI clock high and low
 times must each be at least 40 ns, and ``spi_cs_n`` must be high for at least
 80 ns between frames.
 
@@ -486,6 +495,10 @@ Requests that meet
        that read; the firing uses the old word
    * - ``LAW_WRITE`` or ``LAW_READ`` during a firing but outside its law load
      - done at once; it affects later firings only
+   * - ``rst_n`` falling soon after a ``LAW_WRITE``
+     - the word is written whole if ``rst_n`` falls 6 or more core cycles after
+       the 24th ``spi_sclk`` edge, and the old word stays whole if it falls
+       earlier
    * - ``LAW_WRITE`` or ``LAW_READ`` during MBIST
      - refused, memory unchanged, ``LAW_REFUSED`` set
    * - ``LAW_WRITE`` and ``LAW_READ`` in one ``COMMAND`` write
@@ -523,7 +536,9 @@ word-wide solid data. The two-port buffers are written through port A and read
 through port B. Before the switch to the BIST ports and after the switch back,
 the enables of both sets of ports are low for one cycle on each side of the
 ``BIST_EN`` change. The run takes 10,250 core cycles from the cycle after the request, set by the
-law memories.
+law memories, and ``MBIST_DONE`` and ``irq`` rise 10,257 cycles after the
+cycle of the 24th ``spi_sclk`` edge of the starting write (give or take the
+SPI synchronizer's cycle).
 At the end ``MBIST_RESULT`` holds one fail bit per memory, and ``MBIST_DONE``
 and, for any failure, ``MBIST_FAIL`` are set. Every memory then holds zeros, so
 the laws must be loaded again before the next firing.
