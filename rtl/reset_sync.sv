@@ -19,7 +19,13 @@ module reset_sync (
     end
   end
 
-  // Scan shift must never reset a chain, so test mode takes the pin directly
-  assign rst_n_out = test_mode ? rst_n : second_stage;
+  // Scan shift must never reset a chain, so test mode takes the pin directly.
+  // A kit mux keeps synthesis from adding a consensus term that would join the raw pin to every reset.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (second_stage),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

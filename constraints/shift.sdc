@@ -1,0 +1,49 @@
+# SCAN CLOCK
+create_clock -name scan_clk -period 50.0 -waveform {0.0 25.0} [get_ports clk_core]
+# The clock pad's 45 to 55% duty cycle holds for the tester too, so the falling edge may move by 2.5 ns.
+set_clock_latency -source -fall -early -2.5 [get_clocks scan_clk]
+set_clock_latency -source -fall -late 2.5 [get_clocks scan_clk]
+set_clock_uncertainty -setup 0.3 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# MODE
+# Test mode puts the ADC flops on the core clock pad through the clock mux and passes rst_n around the reset
+# synchronizers. scan_en stays free, so that shift and capture paths, across the ADC and core trees too, are timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 8.0 [get_ports {out_data[*] out_frame out_clk}]
+set_load 10.0 [get_ports {spi_miso irq}]
+set_max_fanout 8 [current_design]
+
+# TESTER INPUTS
+# A 20 MHz tester drives its inputs 5 to 15 ns after the scan clock edge at the pin.
+set tester_inputs [get_ports {adc_data[*] adc_frame scan_en}]
+set_input_delay -clock scan_clk -max 15.0 $tester_inputs
+set_input_delay -clock scan_clk -min 5.0 $tester_inputs
+
+# TESTER OUTPUTS
+# The tester strobes its outputs 10 ns before the next scan clock edge and needs no hold at the pin.
+set tester_outputs [get_ports {out_data[*] out_frame out_clk irq}]
+set_output_delay -clock scan_clk -max 10.0 $tester_outputs
+set_output_delay -clock scan_clk -min 0.0 $tester_outputs
+
+# ASYNCHRONOUS OUTPUTS
+# MISO is read by the SPI master on its own clock. The bound counts from the clock edge at its pin.
+set_max_delay 12.0 -to [get_ports spi_miso]
+
+# ASYNCHRONOUS INPUTS
+# A zero input delay only gives these pins a launch clock, so that the timer counts their paths as constrained.
+set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi trig rst_n}]
+set_input_delay -clock scan_clk 0.0 $async_inputs
+# SPI and trig enter through two-flop synchronizers. A 5 ns bound keeps their skew far below the 40 ns SPI half period.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports {spi_sclk spi_cs_n spi_mosi trig}]
+set_false_path -hold -from [get_ports {spi_sclk spi_cs_n spi_mosi trig}]
+# rst_n reaches every flop directly in test mode. The tester holds it steady while it shifts and captures.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
