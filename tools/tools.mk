@@ -1,0 +1,7 @@
+# SYNTHESIS
+SYNTH_TOOL := gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) $(1)
+
+# LAYOUT
+LAYOUT_TOOL := laypnr
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(1) -log $(3) $(2)
