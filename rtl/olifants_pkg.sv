@@ -2,7 +2,7 @@
 package olifants_pkg;
 
   // SIZING
-  localparam int TAPS = 4;                      // interpolator taps, 2 to 6
+  localparam int TAPS = 2;                      // interpolator taps, 2 to 6; set at the first synthesis
 
   // CHANNELS AND SAMPLES
   localparam int CHANNELS     = 8;
