@@ -106,3 +106,5 @@ picture: $(BUILD)/$(TOP).png
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/global $(BUILD)/place $(BUILD)/fault $(BUILD)/$(TOP).png
+
+include verify.mk
