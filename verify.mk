@@ -30,3 +30,103 @@ ci: model bench mutants flow-ci equivalence early check-floorplan-fault
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+
+# NETLIST CHECKS
+# They run on the placed netlist until the routed one exists: make netlist-checks CHECK_NETLIST=... CHECK_SPEF=...
+CHECK_DIR := $(BUILD)/ownchecks
+CHECK_NETLIST ?= $(BUILD)/place/$(TOP).v
+CHECK_SPEF ?=
+SCAN_CHAIN_LIST ?= $(BUILD)/global/scan_chains.txt
+SCAN_DIR ?= $(CHECK_DIR)/scan
+RESET_DIR ?= $(CHECK_DIR)/reset
+MBIST_DIR ?= $(CHECK_DIR)/mbist
+MBIST_ARGS ?=
+LATENCY_DIR ?= $(CHECK_DIR)/latency
+FAULT_DIR := $(CHECK_DIR)/fault
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CELL_MODELS) \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_PARTS := signoff/spi_host.sv signoff/adc_source.sv
+
+.PHONY: netlist-checks netlist-faults scan-shift scan-shift-fault reset-check reset-check-fault mbist mbist-fault latency
+
+netlist-checks: scan-shift reset-check mbist latency
+
+netlist-faults: scan-shift-fault reset-check-fault mbist-fault
+
+# folder, testbench files
+define sim_files
+	@mkdir -p $(1)
+	@printf '%s\n' +define+FUNCTIONAL -I$(abspath $(1)) $(SIM_MODELS) $(abspath $(CHECK_NETLIST) $(2)) > $(1)/files.f
+endef
+
+# SCAN SHIFT
+# The trace and the shift both run before the verdict, so that a broken chain shows in each.
+scan-shift: $(CHECK_NETLIST) $(SCAN_CHAIN_LIST)
+	$(call sim_files,$(SCAN_DIR),signoff/scan_shift_tb.sv)
+	@rm -f $(SCAN_DIR)/chains.f $(SCAN_DIR)/reset_nets.svh
+	@python3 signoff/scan_chains.py $(CHECK_NETLIST) $(SCAN_CHAIN_LIST) --models $(CELL_MODELS) \
+	  --plusargs $(SCAN_DIR)/chains.f --resets $(SCAN_DIR)/reset_nets.svh > $(SCAN_DIR)/trace.log 2>&1; trace=$$?; \
+	  cat $(SCAN_DIR)/trace.log; \
+	  $(call SIM_NETLIST,$(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f,scan_shift_tb) > $(SCAN_DIR)/shift.log 2>&1; shift=$$?; \
+	  grep -E '^(chain  | +[0-9]+  |PASS|FAIL)' $(SCAN_DIR)/shift.log || tail -20 $(SCAN_DIR)/shift.log; \
+	  test $$trace -eq 0 -a $$shift -eq 0 && grep -q '^PASS' $(SCAN_DIR)/shift.log
+
+# One flop of chain 3 drops out, so that chain is one shorter than its list.
+scan-shift-fault: $(CHECK_NETLIST) $(SCAN_CHAIN_LIST)
+	@mkdir -p $(FAULT_DIR)
+	python3 signoff/scan_chains.py $(CHECK_NETLIST) $(SCAN_CHAIN_LIST) --models $(CELL_MODELS) \
+	  --skip 3:100 --fault-netlist $(FAULT_DIR)/scan.v
+	@! $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FAULT_DIR)/scan.v SCAN_DIR=$(FAULT_DIR)/scan \
+	  > $(FAULT_DIR)/scan.log 2>&1
+	@grep -E '^ +3 .*FAIL' $(FAULT_DIR)/scan.log && grep -E '^FAIL scan shift: 1 chains' $(FAULT_DIR)/scan.log
+
+# RESET CHECK
+reset-check: $(CHECK_NETLIST)
+	$(call sim_files,$(RESET_DIR),$(BENCH_PARTS) signoff/reset_check_tb.sv)
+	@$(call SIM_NETLIST,$(RESET_DIR)/files.f,reset_check_tb) > $(RESET_DIR)/unknown.log 2>&1; unknown=$$?; \
+	  $(call SIM_NETLIST,$(RESET_DIR)/files.f,reset_check_tb) +random_start $(call SIM_RANDOM_START,7,olifants) \
+	    > $(RESET_DIR)/random.log 2>&1; random=$$?; \
+	  grep -h -E '^(PASS|FAIL)' $(RESET_DIR)/unknown.log $(RESET_DIR)/random.log; \
+	  test $$unknown -eq 0 -a $$random -eq 0 && grep -q '^PASS' $(RESET_DIR)/unknown.log \
+	    && grep -q '^PASS' $(RESET_DIR)/random.log
+
+# The out_data[0] register loses its reset, so that pad stays unknown until the next rising clock edge.
+reset-check-fault: $(CHECK_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	python3 signoff/netlist.py $(CHECK_NETLIST) $(FAULT_DIR)/reset.v --models $(CELL_MODELS) \
+	  --register-of 'out_data[0]' --pin RESET_B --net "1'b1"
+	@! $(MAKE) --no-print-directory reset-check CHECK_NETLIST=$(FAULT_DIR)/reset.v RESET_DIR=$(FAULT_DIR)/reset \
+	  > $(FAULT_DIR)/reset.log 2>&1
+	@grep -m1 'unknown output' $(FAULT_DIR)/reset/unknown.log && grep -E '^FAIL reset check: [1-9]' $(FAULT_DIR)/reset.log
+
+# MBIST
+mbist: $(CHECK_NETLIST)
+	$(call sim_files,$(MBIST_DIR),$(BENCH_PARTS) signoff/mbist_tb.sv)
+	@$(call SIM_NETLIST,$(MBIST_DIR)/files.f,mbist_tb) $(MBIST_ARGS) > $(MBIST_DIR)/mbist.log 2>&1; status=$$?; \
+	  grep -E '^(MBIST|PASS|FAIL)' $(MBIST_DIR)/mbist.log || tail -20 $(MBIST_DIR)/mbist.log; \
+	  test $$status -eq 0 && grep -q '^PASS' $(MBIST_DIR)/mbist.log
+
+# One read data bit of channel buffer 5 is held at 0 from the testbench.
+mbist-fault: $(CHECK_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	@! $(MAKE) --no-print-directory mbist MBIST_DIR=$(FAULT_DIR)/mbist MBIST_ARGS=+stuck_bit > $(FAULT_DIR)/mbist.log 2>&1
+	@grep -E '^(fault|FAIL MBIST.*MBIST_RESULT 0020)' $(FAULT_DIR)/mbist/mbist.log
+
+# LATENCY
+# The simulation gives the edge count, and the slow-corner timing of the same netlist the clock, register and pad delays.
+latency: $(CHECK_NETLIST)
+	$(call sim_files,$(LATENCY_DIR),$(BENCH_PARTS) signoff/latency_tb.sv)
+	@rm -f $(LATENCY_DIR)/sim.log $(LATENCY_DIR)/timing.rpt
+	@$(call SIM_NETLIST,$(LATENCY_DIR)/files.f,latency_tb) > $(LATENCY_DIR)/sim.log 2>&1; \
+	  grep -E '^(EDGES|PASS|FAIL)' $(LATENCY_DIR)/sim.log; \
+	  LATENCY_NETLIST=$(abspath $(CHECK_NETLIST)) LATENCY_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) \
+	  LATENCY_REPORT=$(abspath $(LATENCY_DIR))/timing.rpt \
+	  $(call LAYOUT_RUN,$(FLOW_THREADS),signoff/latency_timing.tcl,$(LATENCY_DIR)/timing.log) > /dev/null 2>&1 \
+	    || tail -3 $(LATENCY_DIR)/timing.log; \
+	  python3 signoff/latency.py $(LATENCY_DIR)/sim.log $(LATENCY_DIR)/timing.rpt

@@ -1,0 +1,127 @@
+`timescale 1ns/1ps
+
+module mbist_tb;
+
+  localparam real CORE_HALF_NS = 5.0;
+  localparam int  RUN_CYCLES = 10257;   // start write to MBIST_DONE
+  localparam int  RUN_TOLERANCE = 1;    // the SPI synchronizer's cycle
+  localparam real TIMEOUT_NS = 300000.0;
+
+  // REGISTERS
+  localparam logic [6:0] ID = 7'h00;
+  localparam logic [6:0] COMMAND = 7'h02;
+  localparam logic [6:0] STATUS = 7'h03;
+  localparam logic [6:0] FLAGS = 7'h04;
+  localparam logic [6:0] MBIST_RESULT = 7'h08;
+  localparam int MBIST_RUNNING = 2;
+  localparam int MBIST_DONE = 6;
+  localparam int MBIST_FAIL = 7;
+
+  // PORTS
+  logic        clk_core = 1'b0;
+  logic        rst_n = 1'b0;
+  wire         adc_clk;
+  wire         adc_frame;
+  wire  [23:0] adc_data;
+  wire         spi_sclk;
+  wire         spi_cs_n;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire  [7:0]  out_data;
+  wire         out_clk;
+  wire         out_frame;
+  wire         irq;
+
+  olifants dut (
+    .adc_clk(adc_clk),
+    .adc_frame(adc_frame),
+    .adc_data(adc_data),
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .trig(1'b0),
+    .irq(irq),
+    .out_clk(out_clk),
+    .out_frame(out_frame),
+    .out_data(out_data)
+  );
+
+  adc_source adc (.adc_clk(adc_clk), .adc_frame(adc_frame), .adc_data(adc_data));
+  spi_host spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+
+  always #(CORE_HALF_NS) clk_core = ~clk_core;
+
+  // STUCK BIT
+  // One read data bit of channel buffer 5 is held at 0, which the r1 elements of the march must find.
+  initial begin
+    if ($test$plusargs("stuck_bit")) begin
+      force dut.\u_core.g_slice[5].u_slice.u_buffer.u_macro .B_DOUT[3] = 1'b0;
+      $display("fault: channel buffer 5, B_DOUT[3] stuck at 0");
+    end
+  end
+
+  // RUN
+  int errors = 0;
+  logic [15:0] value;
+  logic [15:0] flags;
+  logic [15:0] result;
+  real start_ns;
+  real done_ns;
+  int run_cycles;
+
+  task automatic check(bit condition, string message);
+    if (!condition) begin
+      errors++;
+      $error("%s", message);
+    end
+  endtask
+
+  initial begin
+    #200 rst_n = 1'b1;
+    repeat (20) @(posedge clk_core);
+    spi.read(ID, value);
+    check(!$isunknown(value) && value[15:4] == 12'hB51, $sformatf("ID reads %h", value));
+    spi.read(STATUS, value);
+    check(value === 16'h0000, $sformatf("STATUS reads %h before the start", value));
+    spi.read(FLAGS, value);
+    check(value === 16'h0000, $sformatf("FLAGS reads %h before the start", value));
+
+    spi.write(COMMAND, 16'h0001);
+    start_ns = spi.last_edge_ns;
+    spi.read(STATUS, value);
+    check(value[MBIST_RUNNING] === 1'b1, $sformatf("STATUS reads %h after the start", value));
+
+    fork
+      @(posedge irq);
+      #(TIMEOUT_NS);
+    join_any
+    disable fork;
+    done_ns = $realtime;
+    check(irq === 1'b1, "no irq before the time-out");
+    run_cycles = int'((done_ns - start_ns) / (2.0 * CORE_HALF_NS));
+
+    spi.read(FLAGS, flags);
+    spi.read(MBIST_RESULT, result);
+    spi.read(STATUS, value);
+    check(flags === 16'(1 << MBIST_DONE), $sformatf("FLAGS reads %h, MBIST_DONE alone expected", flags));
+    check(result === 16'h0000, $sformatf("MBIST_RESULT reads %h", result));
+    check(value === 16'h0000, $sformatf("STATUS reads %h after the run", value));
+    check(run_cycles >= RUN_CYCLES - RUN_TOLERANCE && run_cycles <= RUN_CYCLES + RUN_TOLERANCE,
+          $sformatf("irq %0d core cycles after the start write, %0d expected", run_cycles, RUN_CYCLES));
+    check(spi.unknown_bits == 0, $sformatf("%0d unknown bits on spi_miso", spi.unknown_bits));
+
+    $display("MBIST: irq %0d core cycles after the 24th edge of the start write", run_cycles);
+    $display("MBIST: FLAGS %h, MBIST_RESULT %h, STATUS %h", flags, result, value);
+    if (errors == 0)
+      $display("PASS MBIST: ten memories, MBIST_RESULT 0000");
+    else
+      $display("FAIL MBIST: %0d errors, MBIST_RESULT %h, MBIST_FAIL %b", errors, result, flags[MBIST_FAIL]);
+    $finish;
+  end
+
+endmodule
