@@ -392,9 +392,14 @@ module olifants_tb;
   endfunction
 
   task automatic pulse_trig(longint first_edge, real rise_fraction, real high_ns);
+    real rise_ns;
     if (cycle >= first_edge) fail($sformatf("bench late for trigger edge %0d", first_edge));
     wait_for_cycle(first_edge - 1);
-    #(period_ns * rise_fraction - 0.01);
+
+    // The rise is timed from the start of its cycle, which may already have begun
+    rise_ns = edge_ns[(first_edge - 1) % 8192] + period_ns * rise_fraction - 0.01;
+    if ($realtime > rise_ns) fail($sformatf("bench late for the trigger rise before edge %0d", first_edge));
+    #(rise_ns - $realtime);
     trig = 1'b1;
     fork
       begin
@@ -1443,7 +1448,7 @@ module olifants_tb;
       spi.write(CTRL, 16'h0000);
       release_ns = spi.last_edge24_ns;
       #(100.0 - ($realtime - release_ns));
-      first_edge = cycle + 1;
+      first_edge = cycle + 2;
       probe_firing(40, first_edge, 1, $sformatf("ADC reset %0d", i), ok, zero_count);
       read_flags(flags);
       if (zero_count > 0 && !(flags & UNDERFLOW)) fail($sformatf("ADC reset %0d: %0d samples missing without UNDERFLOW", i, zero_count));
