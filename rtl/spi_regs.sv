@@ -67,7 +67,7 @@ module spi_regs
 
   // SPI FRAME
   // The chip-select synchronizer shows its reset value for two cycles after reset, so the
-  // slave waits for settle to saturate before it trusts a high spi_cs_n and arms.
+  // slave waits for settle to saturate before it trusts spi_cs_n, arms or turns the MISO pad on.
   logic        sclk_history;
   logic        sclk_rise;
   logic [1:0]  settle;
@@ -98,7 +98,7 @@ module spi_regs
       spi_miso_enable <= 1'b0;
     end else begin
       sclk_history <= spi_sclk_sync;
-      spi_miso_enable <= !spi_cs_n_sync;
+      spi_miso_enable <= !spi_cs_n_sync && settle == 2'd3;
       frame_write <= 1'b0;
       if (settle != 2'd3) begin
         settle <= settle + 2'd1;
