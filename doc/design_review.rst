@@ -26,8 +26,9 @@ Findings on the plan
        and clears every chain.
      - With ``test_mode`` at 1 each ``reset_sync`` passes ``rst_n`` through and
        the soft reset is gated off.
-     - planned: scan shift script through every chain on the final netlist,
-       with ``test_mode`` set by case analysis in mode shift
+     - scan shift script (``make scan-shift``) through all eight chains on the
+       placed netlist, with the reset nets watched; the final netlist is
+       still to come. Mode shift sets ``test_mode`` by case analysis
    * - R2
      - serious
      - An ADC-domain reset alone clears the write pointer while the read pointer
@@ -38,8 +39,8 @@ Findings on the plan
        synchronizer. The core ignores the FIFO until the first word written
        after both releases. The minimum length covers three cycles of each
        clock after the longer synchronizer.
-     - planned: bench run test=resets (ADC reset alone, mid-traffic and in each
-       cycle of a FIFO transfer, access in the first cycle after)
+     - bench run test=resets (ADC reset alone, mid-traffic and swept over a
+       FIFO transfer in 2 ns steps, SPI access and trigger after it)
    * - R3
      - serious
      - The lag bound protected the interpolation point but not the newest tap.
@@ -51,9 +52,10 @@ Findings on the plan
        ``RANGE``, ``tau`` wide enough that no compare wraps. Fixed write and
        read phases with a wrapper assertion that the ports never meet on one
        address. Taps older than sample 0 read as zero.
-     - planned: bench run test=ranges (laws at both ends, ``tau`` stepping to
-       the bound, firings right after reset and MBIST), and gate simulation
-       from random and all-ones starts with no X in any sum
+     - bench runs test=ranges (laws at both ends, ``tau`` stepping into the
+       bound) and test=mbist (a firing right after MBIST), the wrapper
+       assertion on the ports; gate simulation from random starts is still
+       to run
    * - R4
      - serious
      - With the ADC clock 50 ppm off the core clock, one word too many arrives
@@ -62,8 +64,8 @@ Findings on the plan
      - ``adc_clk`` must be frequency-locked to ``clk_core``/2 at any phase. The
        FIFO absorbs phase only, and sticky ``OVERFLOW`` and ``UNDERFLOW`` raise
        ``irq``.
-     - planned: bench run test=fifo_phase (several phases and jitter at fixed
-       latency, and a deliberate offset that raises the flags)
+     - bench runs test=phases (16 phases with jitter at fixed latency) and
+       test=offset (2000 ppm either way raises the flags and ``irq``)
    * - R5
      - serious
      - In four chips, ``trig`` through a synchronizer on ``adc_clk``, the FIFO
@@ -73,9 +75,9 @@ Findings on the plan
        at the next slot. The FIFO is read at a fixed slot with its read pointer
        a fixed distance behind after reset. The integration notes give the
        board timing under which the chips stay in lockstep.
-     - planned: bench run test=lockstep (``trig`` and ``rst_n`` at several
-       phases inside the window give one trigger-to-sum count, and a run
-       outside it is reported)
+     - bench runs test=phases (one trigger-to-sum count at every phase, and
+       the decision point reported) and test=resets (``rst_n`` swept over
+       40 ns)
    * - R6
      - serious
      - Output link setup closed only through the clock pad's slower falling
@@ -111,16 +113,18 @@ Findings on the plan
      - Latency is counted to the last byte at the pad with the pad delay. The
        byte select sits in front of the pad register, so the last byte
        launches at edge 12.
-     - planned: every bench run checks each sum's bytes in their cycles, and
-       the latency script adds the slow-corner pad delay on the final netlist
+     - every bench run checks each sum's bytes in their cycles, and the
+       latency script (``make latency``) adds the slow-corner delays on the
+       placed netlist (127.5 ns against 130); the routed netlist is still to
+       come
    * - R10
      - serious
      - MISO moved after the synchronized falling edge, which took 34 to 39 ns
        of the 40 ns half period and left the master no setup time.
      - MISO moves after the synchronized rising edge, which leaves about 45 ns.
        The plan gives the budget.
-     - planned: bench run test=spi, with the master sampling at the latest
-       point the interface allows
+     - bench run test=registers, with the master sampling at the latest point
+       the interface allows
    * - R11
      - serious
      - The bands (70 + 220 + 240 + 336 um) overflowed the 862 um core before
@@ -130,8 +134,8 @@ Findings on the plan
      - Core height from the band stack with halos, width from the synthesized
        area at 52%. TAPS is set at the first synthesis to come nearest the
        planned size.
-     - planned: first-synthesis cell table, and the floorplan check in CI
-       (utilization, bands, halos)
+     - the first-synthesis cell table and the TAPS choice (run r01), and the
+       floorplan check in CI (utilization, bands, halos)
    * - R12
      - minor
      - The recursion path into B_ADDR carries the SRAM's address hold. An
@@ -171,8 +175,8 @@ Findings on the plan
      - A trigger is accepted only when idle, and others set ``TRIG_IGNORED``.
        ``trig`` has 50 ns minimum high and low times, its edge history resets
        to 1, and ``LINE_PAIR`` and ``FIRE_LEN`` are latched at the accepted edge.
-     - planned: bench run test=triggers (back-to-back and overlapping triggers,
-       triggers in each cycle of a law load, narrow pulses, ``trig`` held
+     - bench run test=collide (back-to-back and overlapping triggers, a
+       trigger in each cycle of a law load, narrow pulses, ``trig`` held
        across each reset and MBIST)
    * - R17
      - serious
@@ -182,8 +186,11 @@ Findings on the plan
      - The coefficient generator asserts the worst-case gain, every stage is
        sized from it, and each stage rounds and then saturates where it
        narrows.
-     - planned: bench run test=saturation (alternating full scale at maximum
-       weight, and a sum that rounds from +32767.5)
+     - bench run test=ranges (alternating full scale at maximum weight). At
+       TAPS = 2, the chosen size, the gain is 1 and no input reaches the
+       16-bit range, so the saturation and the rounding from +32767.5 are
+       tested only in the reference model's self-test (made at TAPS 4), not
+       on the chip
    * - R18
      - serious
      - MBIST started at a random cycle breaks the macros' enable rule around a
@@ -192,9 +199,9 @@ Findings on the plan
      - MBIST starts only when idle with a stepped switch-over. ADC words are
        taken and dropped, law writes and triggers are refused with flags, and
        the laws must be reloaded afterwards.
-     - planned: bench run test=mbist (start in each phase, during a firing, a
-       law write and a trigger during the run), and the wrapper assertion on
-       the switch-over
+     - bench run test=mbist (start in each phase, during a firing, a law write
+       and a trigger during the run), the wrapper assertion on the
+       switch-over, and MBIST on the placed netlist (``make mbist``)
    * - R19
      - minor
      - A plain clock mux that switches ``test_mode`` between two running clocks
@@ -202,8 +209,8 @@ Findings on the plan
        switch when the tester gives no ``adc_clk``.
      - Plain mux, ``test_mode`` changes only while ``rst_n`` is low, a full
        reset follows, and ``scan_en`` is gated with ``test_mode``.
-     - planned: bench run test=test_mode (entry and exit with ``adc_clk``
-       present and absent, then a reset and a firing)
+     - bench run test=testmode (entry and exit with ``adc_clk`` present and
+       absent, then a reset and a firing)
    * - R20
      - minor
      - ``rst_n`` released in the middle of an SPI frame decodes the rest as a
@@ -213,8 +220,9 @@ Findings on the plan
      - The SPI slave arms only after it has seen ``spi_cs_n`` high, law words
        are written whole, and the interface states what the link pins do during
        reset and what survives a reset.
-     - planned: bench run test=resets (release at each bit of an SPI frame,
-       reset one cycle after a law write)
+     - bench run test=registers (release at each bit of an SPI frame, reset
+       one cycle after a law write), and the four-state reset check
+       (``make reset-check``)
 
 Second reading
 --------------
@@ -237,7 +245,8 @@ A second reading of the fixed plan found three more faults.
        longer match the laws.
      - Every write slot advances the write address and writes 0 when the FIFO
        word is missing. During a firing such a slot also sets ``UNDERFLOW``.
-     - planned: bench run test=resets
+     - bench run test=resets (ADC reset during a firing: slot timing kept,
+       zero samples, ``UNDERFLOW``)
    * - S2
      - serious
      - Scan capture between the ADC and core clock trees was not timed,
@@ -250,4 +259,5 @@ A second reading of the fixed plan found three more faults.
      - A trigger and an MBIST start in the same cycle were both accepted.
      - The firing control decides both requests. The trigger wins and
        ``MBIST_REFUSED`` is set.
-     - planned: bench run test=collide
+     - bench run test=collide (trigger against MBIST start at nine offsets,
+       the same cycle included)
