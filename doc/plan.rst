@@ -404,12 +404,17 @@ the plan's estimate, which takes a synthesized slice at these widths (about
 case                                   A (mm2)      A_slices   H_s (um)    core (mm)     die (mm)      south pad
                                                     (mm2)                                              pitch (um)
 ====================================== ============ ========== =========== ============= ============= ==========
-first synthesis (plan's estimate)      0.643        0.520      225         3.85 x 0.94   4.55 x 1.64   108.6
+plan's estimate, TAPS = 4              0.643        0.520      225         3.85 x 0.94   4.55 x 1.64   108.6
+first synthesis, TAPS = 2              0.482        0.419      197         3.75 x 0.91   4.45 x 1.61   105.8
 ====================================== ============ ========== =========== ============= ============= ==========
 
-The estimate gives an aspect of 2.8 to 1. The SRAM strip alone needs 3.74 mm, so
-the width is close to its floor, and a smaller synthesis result will leave the
-die at about 4.45 mm wide with the south pad pitch still above 100 um.
+The synthesized row is from commit 42964e9, with the slice area counted with
+its scan flops. The SRAM strip sets the width (3,741 um against 3,656 um for
+the area at 52%), so the starting utilization is 50.5%. The core height as
+built is 903.6 um: the ADC band of 70 um, the channel SRAMs of 219.77 um, the
+slice band of 277.4 um with its two 40 um halos, and the law SRAMs of
+336.46 um. The die is 4.45 x 1.61 mm, 2.76 to 1, with 105.8 um per south pad.
+This outline is fixed at RTL freeze.
 
 Clock structure
 ---------------
@@ -570,27 +575,40 @@ Size
 ----
 
 The size is an estimate, and TAPS moves it most. TAPS is set at the first
-synthesis to come nearest the planned 32,000 placed cells. The table holds the
-plan's estimate and is filled from the first synthesis.
+synthesis to come nearest the planned 32,000 placed cells. The first synthesis
+of the full chip at the planned TAPS = 4 gave 46,714 cells and about 50,900
+after placement and repair. At TAPS = 2 the chip has 33,243 synthesized cells
+and about 37,000 placed, and TAPS = 3 lies near 40,000 and 44,000, so we build
+with TAPS = 2 (the record of runs r01 to r04). The table gives the synthesized
+cells per unit at both sizes, all instances together, pads and SRAMs not
+counted.
 
-============================== ========= ======================= ===================== ==================
-unit                           instances cells each (estimate)   flops each (estimate) first synthesis
-============================== ========= ======================= ===================== ==================
-``chan_slice`` at TAPS = 4     8         4,850                   470
-``adc_rx``                     8         120                     40
-``sample_fifo``                1         800                     400
-``adder_tree``                 1         1,200                   140
-``out_link``                   1         100                     40
-``spi_regs``                   1         1,100                   240
-``firing_ctrl``                1         400                     80
-``law_mem``                    2         300                     140
-``mbist`` sequencer            1         400                     60
-buffers added in layout        -         3,640                   -
-total                          -         48,000                  5,300
-============================== ========= ======================= ===================== ==================
+============================== ========= ============= ============= =============
+unit                           instances TAPS = 4      TAPS = 2      flops, TAPS 2
+============================== ========= ============= ============= =============
+``interp``                     8         23,448        11,284        691
+``apodize``                    8         5,589         5,435         260
+``focal_law``                  16        5,336         5,376         928
+tap windows                    16        2,611         1,259         384
+rest of ``chan_slice``         8         2,691         2,691         328
+channel buffer wrapper         8         951           923           128
+MBIST collars of the buffers   8         357           350           168
+``sample_fifo``                1         1,954         1,969         522
+``spi_regs``                   1         1,150         1,123         231
+``adder_tree``                 1         759           685           126
+``firing_ctrl``                1         271           259           65
+``law_mem``                    2         457           437           184
+``mbist`` sequencer            1         197           188           43
+``adc_rx``                     8         120           120           120
+``out_link``                   1         98            96            31
+core glue and synchronizers    -         725           700           17
+total                          -         46,714        32,905        4,226
+============================== ========= ============= ============= =============
 
-Only the slice figure comes from a synthesis, and the other rows share out the
-remaining 9,200 cells by register count.
+The TAPS = 2 column is from commit 42964e9. The total before buffer removal
+and ties is 33,243. At TAPS = 2 the interpolator is a linear filter with a
+worst-case gain of 1, so the sums cannot reach the 16-bit range and the adder
+tree's saturation never acts.
 
 Sign-off
 --------
