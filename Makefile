@@ -16,10 +16,11 @@ endif
 # The flow threads are pinned, so that results repeat and other runs can share the machine.
 FLOW_THREADS := $(shell sed -n 's/^set thread_count \([0-9]*\).*/\1/p' $(SETTINGS))
 PLACE_THREADS := $(shell sed -n 's/^set place_threads \([0-9]*\).*/\1/p' $(SETTINGS))
+ROUTE_THREADS := $(shell sed -n 's/^set route_threads \([0-9]*\).*/\1/p' $(SETTINGS))
 
 export FLOW_DIR FUNC_SDC SHIFT_SDC TOP
 
-.PHONY: all synth floorplan scan pdn global place picture check-floorplan check-floorplan-fault check-flow flow-ci clean-flow
+.PHONY: all synth floorplan scan pdn global place cts route finish gds timing picture check-floorplan check-floorplan-fault check-flow flow-ci clean-flow
 all: place picture
 
 .DELETE_ON_ERROR:
@@ -70,6 +71,59 @@ $(eval $(call layout_stage,scan,flow/scan_swap.tcl,$(FLOW_THREADS),$(BUILD)/floo
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(FLOW_THREADS),$(BUILD)/scan/$(TOP).odb))
 $(eval $(call layout_stage,global,flow/global_place.tcl,$(PLACE_THREADS),$(BUILD)/pdn/$(TOP).odb flow/scan_stitch.tcl constraints/shift.sdc))
 $(eval $(call layout_stage,place,flow/place.tcl,$(PLACE_THREADS),$(BUILD)/global/$(TOP).odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACE_THREADS),$(BUILD)/place/$(TOP).odb flow/reports.tcl flow/scenes.tcl constraints/shift.sdc tools/tools.mk))
+$(eval $(call layout_stage,route,flow/route.tcl,$(ROUTE_THREADS),$(BUILD)/cts/$(TOP).odb flow/reports.tcl flow/scenes.tcl constraints/shift.sdc))
+$(eval $(call layout_stage,final,flow/finish.tcl,$(FLOW_THREADS),$(BUILD)/route/$(TOP).odb flow/reports.tcl))
+
+finish: final
+
+# The database for sign-off is rebuilt by OpenROAD from the DEF, since it cannot read the router's own.
+$(BUILD)/final/$(TOP)_openroad.odb: $(BUILD)/final/$(TOP).odb flow/def_to_odb.tcl
+	DEF_IN=$(BUILD)/final/$(TOP).def ODB_OUT=$@ openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(BUILD)/final/def_to_odb.log flow/def_to_odb.tcl > /dev/null 2>&1 || (tail -20 $(BUILD)/final/def_to_odb.log; exit 1)
+
+# GDS
+# Cells and macros from their layouts, then the seal ring and metal fill in the top cell. The kit's seal
+# ring script hands its width to the PCell's north-south side, so the die height goes in as the width.
+KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/stream_gds.py
+	GDS_DEF=$(BUILD)/final/$(TOP).def GDS_OUT=$(BUILD)/final/$(TOP)_cells.gds $(PYTHON_EXE) flow/stream_gds.py
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/final/$(TOP)_cells.gds \
+	  -rd output=$(BUILD)/final/$(TOP)_sealed.gds \
+	  -rd width=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\2/p' $(BUILD)/final/$(TOP).def | awk '{print $$1 / 1000}') \
+	  -rd height=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1/p' $(BUILD)/final/$(TOP).def | awk '{print $$1 / 1000}') \
+	  > $(BUILD)/final/sealring.log 2>&1 || (tail -20 $(BUILD)/final/sealring.log; exit 1)
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
+	  $(BUILD)/final/$(TOP)_sealed.gds > $(BUILD)/final/metal_fill.log 2>&1 || (tail -20 $(BUILD)/final/metal_fill.log; exit 1)
+
+gds: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP)_openroad.odb
+
+# PARASITICS
+# Extracted by OpenROAD from the DEF, as sign-off extracts them
+$(BUILD)/%/$(TOP).spef: $(BUILD)/%/$(TOP).odb flow/extract.tcl
+	STAGE_DIR=$(CURDIR)/$(@D) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(@D)/extract.log flow/extract.tcl > /dev/null 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
+
+# TIMING BY MODE AND CORNER
+# One OpenROAD session for each view, as sign-off times them
+TIMING_VIEWS := func.slow func.fast shift.slow shift.fast
+TIMING_STAGE ?= cts
+$(BUILD)/%/timing.rpt: $(BUILD)/%/$(TOP).odb flow/timing_report.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS)
+	@rm -f $@
+	@for view in $(TIMING_VIEWS); do \
+	  mode=$${view%.*}; corner=$${view#*.}; \
+	  STAGE_DIR=$(CURDIR)/$(@D) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(@D)/timing_$${mode}_$${corner}.log \
+	    flow/timing_report.tcl > /dev/null 2>&1 || { tail -5 $(@D)/timing_$${mode}_$${corner}.log; exit 1; }; \
+	  cat $(@D)/timing_$${mode}_$${corner}.rpt >> $@; \
+	done
+	@cat $@
+
+$(BUILD)/route/timing.rpt: $(BUILD)/route/$(TOP).spef
+$(BUILD)/final/timing.rpt: $(BUILD)/final/$(TOP).spef
+
+timing: $(BUILD)/$(TIMING_STAGE)/timing.rpt
 
 # CHECKS
 $(BUILD)/global/checks_%.rpt: $(BUILD)/global/$(TOP).odb flow/flow_checks.tcl constraints/%.sdc $(SETTINGS)
@@ -105,6 +159,6 @@ $(BUILD)/$(TOP).png: $(BUILD)/place/$(TOP).def flow/picture.py
 picture: $(BUILD)/$(TOP).png
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/global $(BUILD)/place $(BUILD)/fault $(BUILD)/$(TOP).png
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/global $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/fault $(BUILD)/$(TOP).png
 
 include verify.mk

@@ -14,7 +14,7 @@ proc stage_report {path lines} {
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isPad] || [$master getType] in {PAD_SPACER PAD}} {
+    if {[$master isPad] || [$master getType] in {PAD_SPACER PAD CORE_SPACER}} {
       continue
     }
     set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]

@@ -198,7 +198,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $latch setPlacementStatus PLACED
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+    set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
     [$tie findITerm [lindex $tie_high 1]] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net
     [$latch findITerm D] connect $previous

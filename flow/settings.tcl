@@ -109,3 +109,31 @@ set place_threads 8
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_margin 0.0
 set route_estimate 1
+
+# CLOCK TREE
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $sram_dir/lib/${channel_sram}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${law_sram}_fast_1p32V_m55C.lib]
+set clock_root_cell sg13g2_buf_16
+set clock_trunk_cell sg13g2_buf_16
+set clock_branch_cell sg13g2_buf_8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_cluster_size 8            ;# the kit's fanout limit binds clock nets too
+set hold_margin 0.1                 ;# the SRAMs' address hold tables leave no slack at 0
+set link_output_pattern {^(out_data\[[0-7]\]|out_frame)$}
+set link_delay_cell sg13g2_dlygate4sd3_1
+set balance_rounds 6
+set balance_tolerance 0.08
+set balance_cells {0.6 sg13g2_dlygate4sd3_1 0.35 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd1_1 0.0 sg13g2_buf_2}
+
+# ROUTING
+set route_threads 8
+set route_signal_layers Metal1-Metal5
+set route_layer_adjustments $layer_adjustments
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+set route_iterations 64
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10               ;# percent below the LEF ratios

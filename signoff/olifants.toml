@@ -4,7 +4,14 @@ patience = 4
 
 [files]
 synth = "build/synth/olifants.v"
-def = "build/place/olifants.def"
+odb = "build/final/olifants_openroad.odb"
+gds = "build/final/olifants.gds"
+
+# POWER
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # MODES
 [[mode]]

@@ -1,0 +1,103 @@
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $thread_count
+
+# DESIGN
+# One corner and one mode a session, as sign-off times them, since a generated clock mixes corners
+set corner $::env(REPORT_CORNER)
+set mode $::env(REPORT_MODE)
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+read_def $::env(STAGE_DIR)/olifants.def
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# PARASITICS
+# Routed stages are timed on the SPEF that extraction wrote from the DEF, as sign-off times them
+if {[file exists $::env(STAGE_DIR)/olifants.spef]} {
+  read_spef $::env(STAGE_DIR)/olifants.spef
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+report_worst_slack -max
+
+set report [open $::env(STAGE_DIR)/timing_${mode}_${corner}.rpt w]
+puts $report "$mode mode, $corner corner, parasitics $parasitics"
+
+# SLACK BY CLOCK
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set line "clock $name:"
+  foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -path_group $name -path_delay $delay -group_path_count 1]
+    if {[llength $paths]} {
+      append line [format " %s %.3f ns" $kind [get_property [lindex $paths 0] slack]]
+    } else {
+      append line " $kind none"
+    }
+  }
+  puts $report $line
+}
+puts $report [format "setup WNS %.3f ns, TNS %.2f ns; hold WNS %.3f ns, TNS %.2f ns" \
+  [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+  [expr {1e9 * [sta::worst_slack_cmd min]}] [expr {1e9 * [sta::total_negative_slack_cmd min]}]]
+
+# CLOCK ARRIVALS
+# Rising edge at the register and SRAM clock pins, without derates, so that the spread is the tree's own.
+# The SRAMs hang on the core clock alone.
+proc clock_arrivals {report clock_name macro_pins path} {
+  report_clock_latency -clock $clock_name -digits 3 > $path
+  set latency_file [open $path]
+  set latency [read $latency_file]
+  close $latency_file
+  if {![regexp {rise -> rise\s+min\s+max\s+\S+\s+\S+\s+source latency\s+(\S+)\s+network latency (\S+)\s+(\S+)\s+network latency (\S+)} \
+      $latency -> earliest first latest last]} {
+    puts $report "clock $clock_name: no arrivals"
+    return
+  }
+  foreach pin $macro_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set first [get_full_name $pin]
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set last [get_full_name $pin]
+    }
+  }
+  puts $report [format "clock %s arrivals: %.3f to %.3f ns, spread %.3f ns" $clock_name $earliest $latest [expr {$latest - $earliest}]]
+  puts $report "  earliest $first, latest $last"
+}
+
+# PORT PATHS
+puts $report ""
+report_checks -path_delay max -to [all_outputs] -group_path_count 3 -format full_clock_expanded -digits 3 > $::env(STAGE_DIR)/outputs_${mode}_${corner}.rpt
+report_checks -path_delay min -to [all_outputs] -group_path_count 3 -format full_clock_expanded -digits 3 >> $::env(STAGE_DIR)/outputs_${mode}_${corner}.rpt
+report_checks -path_delay min -from [all_inputs] -group_path_count 3 -format full_clock_expanded -digits 3 > $::env(STAGE_DIR)/inputs_${mode}_${corner}.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $::env(STAGE_DIR)/setup_${mode}_${corner}.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $::env(STAGE_DIR)/hold_${mode}_${corner}.rpt
+
+# DESIGN RULES
+with_output_to_variable rules {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set violations [regexp -all {VIOLATED} $rules]
+puts $report "design rule violations: $violations (the board-loaded pads among them)"
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set macro_pins [get_pins -of_objects [get_cells -hierarchical * -filter "is_memory"] -filter "is_clock"]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  clock_arrivals $report $name [expr {$name in {clk_core scan_clk} ? $macro_pins : {}}] \
+    $::env(STAGE_DIR)/latency_${mode}_${corner}_$name.rpt
+}
+close $report
