@@ -5,6 +5,9 @@ SYNTH_RUN = $(SYNTH_TOOL) $(1)
 # LAYOUT
 LAYOUT_TOOL := laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(1) -log $(3) $(2)
+# The tree builder balances by delay alone (a timing-driven tree pulled the output registers 1 ns early),
+# copies no clock gates, and is bound in skew, which it otherwise spends on timing.
+export CLOCK_TREE_OPTIONS := -no_timing -no_gate_clones -max_skew 0.3
 
 # EQUIVALENCE
 EQUIV_RUN = python3 tools/eqcheck.py $(1)
