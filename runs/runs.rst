@@ -64,3 +64,4 @@ hold is judged only after it. Area is the standard-cell area without fill.
 Records of the runs that decided something:
 
 - ``r01_taps.rst``: the first synthesis and the choice of TAPS.
+- ``r05_mutants.rst``: the first mutant run and its survivors.
