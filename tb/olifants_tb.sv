@@ -140,6 +140,7 @@ module olifants_tb;
   logic [15:0] chip_irq_mask = 16'h00FF;
   logic [15:0] law_data_shadow [4];
   int     cycles_per_sum = 0;
+  event   start_test;
 
   // CASE DATA
   string       case_name = "";
@@ -1638,24 +1639,7 @@ module olifants_tb;
 
   // MAIN
 
-  initial begin
-    #0.5;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    note($sformatf("test %s, seed %0d, clk_core %0.2f ns", test_name, seed, period_ns));
-    case (test_name)
-      "workload":  test_workload();
-      "registers": test_registers();
-      "ranges":    test_ranges();
-      "collide":   test_collide();
-      "phases":    test_phases();
-      "offset":    test_offset();
-      "resets":    test_resets();
-      "mbist":     test_mbist();
-      "testmode":  test_testmode();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+  task automatic finish_test();
     wait_cycles(20);
     expect_no_groups("end of test");
     errors += spi.errors + monitor.errors;
@@ -1663,6 +1647,98 @@ module olifants_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
+  endtask
+
+  initial begin
+    #0.5;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("test %s, seed %0d, clk_core %0.2f ns", test_name, seed, period_ns));
+    case (test_name)
+      "workload", "registers", "ranges", "collide", "phases", "offset", "resets", "mbist", "testmode": -> start_test;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_test();
+      end
+    endcase
+  end
+
+  // TEST PROCESSES
+
+  // Each test has its own process. The simulator inlines all tasks that a
+  // process calls, and one process holding all tests takes about ten minutes
+  // to compile.
+  initial begin
+    @(start_test);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "ranges") begin
+      test_ranges();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "collide") begin
+      test_collide();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "phases") begin
+      test_phases();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "offset") begin
+      test_offset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "mbist") begin
+      test_mbist();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "testmode") begin
+      test_testmode();
+      finish_test();
+    end
   end
 
 endmodule
