@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/olifants.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: model bench mutants coverage equivalence early ci signoff
+.PHONY: model bench mutants coverage equivalence early ci ci-steps signoff
 
 model:
 	python3 model/test_model.py
@@ -26,7 +26,12 @@ equivalence: $(BUILD)/global/$(TOP).odb
 early: $(BUILD)/global/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global/$(TOP).def --out $(SIGNOFF_OUT)/early
 
-ci: model bench mutants flow-ci equivalence early check-floorplan-fault
+CI_STEPS := model bench mutants flow-ci equivalence early check-floorplan-fault
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
@@ -130,3 +135,37 @@ latency: $(CHECK_NETLIST)
 	  $(call LAYOUT_RUN,$(FLOW_THREADS),signoff/latency_timing.tcl,$(LATENCY_DIR)/timing.log) > /dev/null 2>&1 \
 	    || tail -3 $(LATENCY_DIR)/timing.log; \
 	  python3 signoff/latency.py $(LATENCY_DIR)/sim.log $(LATENCY_DIR)/timing.rpt
+
+# CLOCK TREE
+# The routed database and the slow-corner parasitics that sign-off extracted from it
+CLOCK_DIR := $(BUILD)/clockem/clock
+CLOCK_DB ?= $(BUILD)/final/$(TOP)_openroad.odb
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/full/parasitics/slow_1p08V_125C.spef
+CLOCK_FAULT_PIN := u_core.u_law_east.u_sram.u_macro/A_CLK
+
+.PHONY: clock-tree clock-tree-fault electromigration electromigration-fault
+
+# directory, SPEF
+# The views are read as they are, never rebuilt from here, so that a check cannot restart the flow under a
+# sign-off run.
+define clock_sinks
+	@mkdir -p $(1)
+	@rm -f $(1)/sinks.tsv
+	@test -f $(CLOCK_DB) -a -f $(2) || { echo "FAIL clock tree: $(CLOCK_DB) or $(2) is missing"; exit 1; }
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(2) CLOCK_SINKS=$(1)/sinks.tsv openroad -exit -no_init -no_splash \
+	  -threads $(FLOW_THREADS) -log $(1)/sinks.log signoff/clock_tree.tcl > /dev/null 2>&1 || (tail -5 $(1)/sinks.log; exit 1)
+endef
+
+clock-tree:
+	$(call clock_sinks,$(CLOCK_DIR),$(CLOCK_SPEF))
+	@python3 signoff/clock_tree.py $(CLOCK_DIR)/sinks.tsv
+
+# The leaf net on one law SRAM clock pin gets twenty times its resistance and capacitance, as if it were
+# twenty times as long, so that pin arrives late and the skew must fail.
+clock-tree-fault: clock-tree
+	@mkdir -p $(CLOCK_DIR)/fault
+	python3 signoff/clock_tree.py $(CLOCK_DIR)/sinks.tsv --lengthen $(CLOCK_FAULT_PIN) --factor 20 \
+	  --spef $(CLOCK_SPEF) --out $(CLOCK_DIR)/fault/lengthened.spef
+	$(call clock_sinks,$(CLOCK_DIR)/fault,$(CLOCK_DIR)/fault/lengthened.spef)
+	@! python3 signoff/clock_tree.py $(CLOCK_DIR)/fault/sinks.tsv > $(CLOCK_DIR)/fault/clock_tree.log
+	@grep -E '^(latest|FIGURE|FAIL)' $(CLOCK_DIR)/fault/clock_tree.log
