@@ -489,11 +489,12 @@ Requests that meet
 
    * - case
      - outcome
-   * - ``LAW_WRITE`` or ``LAW_READ`` from the cycle after an accepted trigger
-       edge to the law load's last read (in slot L+1)
+   * - ``LAW_WRITE`` or ``LAW_READ`` that takes effect from the cycle of an
+       accepted trigger edge to the law load's last read (in slot L+1)
      - the access waits (``STATUS`` bit 4) and is done in the first cycle after
        that read; the firing uses the old word
-   * - ``LAW_WRITE`` or ``LAW_READ`` during a firing but outside its law load
+   * - ``LAW_WRITE`` or ``LAW_READ`` during a firing after its law load's last
+       read (slots L+2 on)
      - done at once; it affects later firings only
    * - ``rst_n`` falling soon after a ``LAW_WRITE``
      - the word is written whole if ``rst_n`` falls 6 or more core cycles after
@@ -571,5 +572,6 @@ core cycle after the release. It rises at the falling ``clk_core`` edges in
 the middle of phases 0 and 2, plus the delay line (two delay cells, about 1.1
 to 1.3 ns at the slow corner and 0.5 ns at the fast one). From power-up it is
 unknown until the first falling ``clk_core`` edge with ``rst_n`` low. While ``test_mode`` is 1 the synchronizers pass ``rst_n`` straight
-through and ``ADC_RESET`` has no effect. ``test_mode`` may change only while
-``rst_n`` is low.
+through and ``ADC_RESET`` has no effect, and the ADC domain is clocked from
+the ``clk_core`` pad (its falling-edge registers on the falling edge), so
+``adc_clk`` is unused. ``test_mode`` may change only while ``rst_n`` is low.

@@ -14,6 +14,7 @@ module adc_link_driver (
   real offset_ppm = 0.0;                // frequency, positive is faster
   bit  running = 0;
   bit  stopped = 1;
+  bit  stepped = 0;                     // adc_clk held low, link launched at every reference edge
 
   // CASE STREAM
   logic [95:0] rows [0:4095];
@@ -90,49 +91,73 @@ module adc_link_driver (
     wait (stopped);
   endtask
 
+  task automatic start_stepped();
+    stepped = 1;
+    wait (!stopped);
+  endtask
+
+  task automatic stop_stepped();
+    stepped = 0;
+    wait (stopped);
+  endtask
+
+  // Launch of one edge of the word stream
+  task automatic launch(longint edge_number, real low_ns, real high_ns, inout logic [95:0] content);
+    logic [11:0] channel_word;
+    int slice;
+    if (edge_number % 4 == 3) begin
+      logged_word[(next_word - 1) % 4096] = next_word - 1;
+      f1_ns[(next_word - 1) % 4096] = $realtime;
+    end
+    if (edge_number % 4 == 0) begin
+      content = word_content(next_word);
+      last_word_ns = $realtime;
+      next_word++;
+    end
+    slice = 3 - int'(edge_number % 4);
+
+    #(random_between(low_ns, high_ns));
+    adc_frame = (edge_number % 4) < 2;
+    for (int channel = 0; channel < 8; channel++) begin
+      channel_word = content[12*channel +: 12];
+      adc_data[3*channel +: 3] = channel_word[3*slice +: 3];
+    end
+  endtask
+
   // EDGE GENERATOR
   initial begin
     real origin;
     real target;
     longint edge_number;
     logic [95:0] content;
-    logic [11:0] channel_word;
-    int slice;
     adc_clk = 1'b0;
     adc_frame = 1'b0;
     adc_data = '0;
     for (int i = 0; i < 4096; i++) logged_word[i] = -1;
     forever begin
-      wait (running);
+      wait (running || stepped);
       @(posedge reference_clk);
       origin = $realtime + phase_ns;
       edge_number = 0;
       stopped = 0;
       content = '0;
+
+      // Stepped link, r0 on a rising reference edge
+      if (stepped) begin
+        while (stepped) begin
+          launch(edge_number, 1.0, 3.0, content);
+          edge_number++;
+          @(reference_clk);
+        end
+      end
+
+      // Free-running adc_clk
       while (running || adc_clk) begin
         target = origin + real'(edge_number) * half_period_ns / (1.0 + offset_ppm * 1.0e-6);
         if (jitter_ns > 0.0) target = target + random_between(-jitter_ns, jitter_ns);
         if (target > $realtime) #(target - $realtime);
         adc_clk = ~adc_clk;
-
-        // Word boundary at every other rising edge
-        if (edge_number % 4 == 3) begin
-          logged_word[(next_word - 1) % 4096] = next_word - 1;
-          f1_ns[(next_word - 1) % 4096] = $realtime;
-        end
-        if (edge_number % 4 == 0) begin
-          content = word_content(next_word);
-          last_word_ns = $realtime;
-          next_word++;
-        end
-        slice = 3 - int'(edge_number % 4);
-
-        #(random_between(1.0, 4.5));
-        adc_frame = (edge_number % 4) < 2;
-        for (int channel = 0; channel < 8; channel++) begin
-          channel_word = content[12*channel +: 12];
-          adc_data[3*channel +: 3] = channel_word[3*slice +: 3];
-        end
+        launch(edge_number, 1.0, 4.5, content);
         edge_number++;
       end
       stopped = 1;

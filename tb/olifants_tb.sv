@@ -1013,6 +1013,74 @@ module olifants_tb;
     collect_firing(first_edge, -1, 1, what, got, first_group);
   endtask
 
+  function automatic int differing_sums(group_t got [$], group_t reference [$]);
+    int count;
+    count = (got.size() == reference.size()) ? 0 : 1;
+    for (int n = 0; n < got.size() && n < reference.size(); n++) begin
+      if (got[n].line0 != reference[n].line0 || got[n].line1 != reference[n].line1) count++;
+    end
+    return count;
+  endfunction
+
+  // Law write whose effect lands from two cycles before to thirteen cycles after
+  // the accepted trigger edge. Before the edge's cycle the firing must use the
+  // new word, and from that cycle to past the law load's reads the old one. The
+  // new word changes only W, and every firing runs off the same ADC rows, so a
+  // firing on the new word gives the reference.
+  task automatic law_write_sweep(int element, string what);
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    longint      first_edge;
+    longint      expected;
+    longint      first_group;
+    real         edge24;
+    group_t      reference [$];
+    group_t      got [$];
+    group_t      old_sums [$];
+    int          line;
+    string       used;
+    line = 2 * int'(params[1]);
+    old_word = laws[element];
+    new_word = old_word ^ 64'h0000_0000_0000_07FF;
+
+    // REFERENCE ON THE NEW WORD
+    law_write(element, line, new_word);
+    start_case_firing(24, 60.0, first_edge, expected);
+    collect_firing(first_edge, expected, int'(params[0]), {what, " reference"}, reference, first_group);
+    for (int n = 0; n < int'(params[0]); n++) old_sums.push_back('{0, sums[n][31:16], sums[n][15:0]});
+    if (differing_sums(reference, old_sums) == 0) fail($sformatf("%s: the new word leaves the sums unchanged", what));
+    law_write(element, line, old_word);
+
+    // SWEEP
+    used = "";
+    for (int offset = -2; offset <= 13; offset++) begin
+      reg_write(LAW_DATA0, new_word[15:0]);
+      start_case_firing(260, 60.0, first_edge, expected);
+      edge24 = edge_ns[cycle % 8192] + real'(first_edge + offset - 3 - cycle) * period_ns + 0.3 * period_ns;
+      spi.write_at(COMMAND, LAW_WRITE, edge24);
+      collect_firing(first_edge, expected, int'(params[0]), $sformatf("%s at %0d", what, offset), got, first_group);
+      if (differing_sums(got, old_sums) == 0) used = {used, "o"};
+      else if (differing_sums(got, reference) == 0) used = {used, "n"};
+      else used = {used, "x"};
+      if (offset < 0 && differing_sums(got, reference) != 0) begin
+        fail($sformatf("%s: write %0d cycles from the accepted edge, firing not on the new word", what, offset));
+      end
+      if (offset >= 0 && differing_sums(got, old_sums) != 0) begin
+        fail($sformatf("%s: write %0d cycles after the accepted edge, firing not on the old word", what, offset));
+      end
+      reg_write(COMMAND, LAW_READ);
+      for (int i = 0; i < 4; i++) reg_read(LAW_RDATA0 + 7'(i), word[16*i +: 16]);
+      if (word != new_word) fail($sformatf("%s: write %0d cycles from the accepted edge leaves %016h", what, offset, word));
+      reg_write(LAW_DATA0, old_word[15:0]);
+      reg_write(COMMAND, LAW_WRITE);
+    end
+    note($sformatf("%s, writes -2..13 cycles from the accepted edge: %s (o old word, n new word)", what, used));
+    reg_expect(STATUS, 16'h0000, 16'hFFFF, {what, " status"});
+    expect_flags(params[4] != 0 ? RANGE : 8'h00, 8'hFF, {what, " flags"});
+    clear_flags();
+  endtask
+
   // COLLISIONS
   task automatic test_collide();
     string       cases [$];
@@ -1034,7 +1102,7 @@ module olifants_tb;
     logic [31:0] fire_len;
 
     cases.push_back("short");
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 3.5e6;
     prepare(cases, 8.75, 0.3);
     load_case("short", ok);
     if (!ok) return;
@@ -1090,6 +1158,10 @@ module olifants_tb;
     if (word != old_word) fail($sformatf("law read during a law load returns %016h, expected %016h", word, old_word));
     expect_flags(params[4] != 0 ? RANGE : 8'h00, 8'hFF, "law access during the law load");
     clear_flags();
+
+    // LAW WRITE SWEEP OVER THE LAW LOAD
+    law_write_sweep(2, "west law write sweep");
+    law_write_sweep(6, "east law write sweep");
 
     // TRIG HELD ACROSS RST_N
     rst_n = 1'b0;
@@ -1402,6 +1474,16 @@ module olifants_tb;
     longint first_group;
     longint first_word;
     longint expected;
+    longint now_cycle;
+    longint rise_cycle;
+    longint release_edge;
+    real    rise_ns;
+    real    rise_fraction;
+    real    decision_ns;
+    int     accepted_count;
+    int     ignored_count;
+    string  what;
+    string  outcome;
 
     cases.push_back("short");
     watchdog_ns = 2.5e6;
@@ -1439,25 +1521,61 @@ module olifants_tb;
     wait_cycles(4);
     monitor.groups.delete();
 
-    // ADC RESET AGAINST THE FIFO TRANSFER
+    // ADC RESET AGAINST THE FIFO TRANSFER AND THE STATUS FALL
+    // The trigger rises from 0 to 115 ns after the clearing write's 24th edge.
+    // Until that write takes effect STATUS bit 3 is 1 and the trigger must be
+    // ignored, and from 100 ns on it is 0 and the trigger must be taken.
     grid_firing("grid after the core resets");
     set_fire(40, cal_pair);
     clear_flags();
+    accepted_count = 0;
+    ignored_count = 0;
     for (int i = 0; i < 20; i++) begin
       edge24 = adc.last_word_ns + 2000.0 + 2.0 * real'(i) + random_fraction(0.0, 1.0);
       spi.write_at(CTRL, 16'h0001, edge24);
-      spi.write(CTRL, 16'h0000);
-      release_ns = spi.last_edge24_ns;
-      #(100.0 - ($realtime - release_ns));
-      first_edge = cycle + 2;
-      probe_firing(40, first_edge, 1, $sformatf("ADC reset %0d", i), ok, zero_count);
-      read_flags(flags);
-      if (zero_count > 0 && !(flags & UNDERFLOW)) fail($sformatf("ADC reset %0d: %0d samples missing without UNDERFLOW", i, zero_count));
-      if ((flags & ~UNDERFLOW) != 0) fail($sformatf("ADC reset %0d: FLAGS %02h", i, flags));
-      note($sformatf("ADC reset %0d: trigger in slot cycle %0d, %0.1f ns after the clearing write, FLAGS %02h, %0d samples missing",
-                     i, (first_edge - 1 - grid + 4) % 4, edge_ns[(first_edge - 1) % 8192] + 0.7 * period_ns - release_ns, flags, zero_count));
+      release_ns = $realtime + 100.0 + spi.edge24_offset();
+      rise_ns = release_ns + 6.0 * real'((7 * i) % 20) + random_fraction(0.0, 1.0);
+      now_cycle = cycle;
+      rise_cycle = now_cycle + longint'($floor((rise_ns - edge_ns[now_cycle % 8192]) / period_ns));
+      rise_fraction = (rise_ns - edge_ns[now_cycle % 8192]) / period_ns - real'(rise_cycle - now_cycle);
+      if (rise_fraction < 0.15) rise_fraction = 0.15;
+      if (rise_fraction > 0.85) rise_fraction = 0.85;
+      rise_ns = edge_ns[now_cycle % 8192] + (real'(rise_cycle - now_cycle) + rise_fraction) * period_ns;
+      first_edge = rise_cycle + 1;
+      release_edge = now_cycle + 4 + longint'($floor((release_ns - edge_ns[now_cycle % 8192]) / period_ns));
+      decision_ns = rise_ns + (2.0 - rise_fraction) * period_ns;
+      fork
+        spi.write_at(CTRL, 16'h0000, release_ns);
+        pulse_trig(first_edge, rise_fraction, 60.0);
+      join
+      expected = predicted_group(first_edge);
+      wait_for_cycle(expected + 8);
+      accepted = monitor.groups.size() > 0;
+      what = $sformatf("ADC reset %0d", i);
+      if (accepted) begin
+        accepted_count++;
+        collect_firing(first_edge, expected, 40, what, got, first_group);
+        check_probe(got, 1, what, ok, first_word, zero_count);
+        read_flags(flags);
+        if (zero_count > 0 && !(flags & UNDERFLOW)) fail($sformatf("%s: %0d samples missing without UNDERFLOW", what, zero_count));
+        if ((flags & ~UNDERFLOW) != 0) fail($sformatf("%s: FLAGS %02h after an accepted trigger", what, flags));
+        if (first_edge + 1 <= release_edge) fail($sformatf("%s: trigger decided before the clearing write took effect was accepted", what));
+      end else begin
+        ignored_count++;
+        zero_count = 0;
+        wait_for_cycle(expected + 4 * 40 + 6);
+        expect_no_groups(what);
+        read_flags(flags);
+        if ((flags & ~UNDERFLOW) != TRIG_IGNORED) fail($sformatf("%s: FLAGS %02h after an ignored trigger", what, flags));
+        if (decision_ns >= release_ns + 100.0) fail($sformatf("%s: trigger decided %0.1f ns after the clearing write ignored", what, decision_ns - release_ns));
+      end
+      outcome = accepted ? "accepted" : "ignored";
+      note($sformatf("%s: trigger %0.1f ns after the clearing write, decided at %0.1f ns, %s, FLAGS %02h, %0d samples missing",
+                     what, rise_ns - release_ns, decision_ns - release_ns, outcome, flags, zero_count));
       clear_flags();
     end
+    note($sformatf("ADC reset sweep: %0d triggers accepted, %0d ignored", accepted_count, ignored_count));
+    if (accepted_count == 0 || ignored_count == 0) fail("ADC reset sweep does not cross the fall of STATUS bit 3");
 
     // ADC RESET DURING A FIRING
     set_fire(300, cal_pair);
@@ -1635,6 +1753,54 @@ module olifants_tb;
       calibrate("probe after test mode");
       case_check(clock_running ? "firing after test mode, adc_clk running" : "firing after test mode, adc_clk stopped");
     end
+
+    // CAPTURE WITH THE ADC DOMAIN ON CLK_CORE
+    // In test mode the clock mux runs the ADC domain from clk_core, so a link
+    // launched at every clk_core edge brings a word every two core cycles, twice
+    // the rate at which the core takes them, and the FIFO must overflow without
+    // ever running empty. The sums are not visible because out_data carries the
+    // scan outputs while test_mode is 1, so the flags are checked instead.
+    rst_n = 1'b0;
+    #(30.0);
+    adc.stop();
+    test_mode = 1'b1;
+    adc.start_stepped();
+    #(150.0);
+    release_reset();
+    wait_cycles(4);
+    read_id();
+    reg_expect(STATUS, 16'h0000, 16'hFFFF, "test mode capture");
+    expect_flags(OVERFLOW, 8'hFF, "test mode capture, idle");
+    clear_flags();
+
+    // ADC_RESET has no effect in test mode
+    reg_write(CTRL, 16'h0001);
+    reg_expect(STATUS, 16'h0000, 16'h0008, "ADC_RESET in test mode");
+    clear_flags();
+    wait_cycles(40);
+    expect_flags(OVERFLOW, 8'hFF, "ADC_RESET in test mode");
+    clear_flags();
+    set_fire(300, cal_pair);
+    pulse_trig(cycle + 10, 0.7, 60.0);
+    wait_cycles(60);
+    reg_expect(STATUS, 16'h0001, 16'h000B, "firing in test mode");
+    wait_cycles(4 * 300 + 40);
+    reg_expect(STATUS, 16'h0000, 16'hFFFF, "after the firing in test mode");
+    expect_flags(OVERFLOW, 8'hFF, "firing in test mode");
+    reg_write(CTRL, 16'h0000);
+
+    // BACK TO FUNCTIONAL MODE
+    rst_n = 1'b0;
+    #(30.0);
+    adc.stop_stepped();
+    test_mode = 1'b0;
+    adc.start(16.25, 0.3, 0.0);
+    #(100.0);
+    release_reset();
+    wait_cycles(4);
+    check_reset_values("after capture in test mode");
+    calibrate("probe after capture in test mode");
+    case_check("firing after capture in test mode");
   endtask
 
   // MAIN

@@ -17,7 +17,6 @@ module spi_master (
   bit  busy = 0;
   real last_miso_change = 0.0;
   real last_deselect = -1000.0;
-  real last_edge24_ns = 0.0;
   real last_rise_ns = 0.0;
   real clock_period_ns = 10.0;
 
@@ -65,7 +64,6 @@ module spi_master (
       edge_time = $realtime;
       last_rise_ns = edge_time;
       edge_count = i + 1;
-      if (i == 23) last_edge24_ns = edge_time;
       if (bits[23] && i >= 24 && spi_miso !== 1'b0) begin
         errors++;
         $display("[%0.1f ns] ERROR: spi_miso not 0 after bit 0", $realtime);
