@@ -51,7 +51,12 @@ Eight mutants survived. We read each one against the specification.
        carries, where the phase is 0 and the second tap's coefficient is 0,
        and the next shift removes the wrong tap.
 
-Follow-up: bench cases for mutants 22 (ADC words arrive in test mode with
-``adc_clk`` stopped) and 30/110 (a law write timed into the gap before the
-load's reads). Mutants 11, 17, 94, 97 and 100 stay listed as survivors that
-no port test reaches.
+We then added bench cases for mutants 22 (ADC words arrive from the core
+clock in test mode with ``adc_clk`` stopped, so the FIFO overflows) and 30
+and 110 (a law write swept across the gap before the law load's reads). On
+the same draw the bench then caught 28 of 30 and 17 of 20::
+
+    PASS  mutants      2 of 2 items passed, 192 s
+
+Mutants 11, 17, 94, 97 and 100 stay listed as survivors that no test at the
+ports reaches, for the reasons in the table.
