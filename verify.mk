@@ -160,12 +160,46 @@ clock-tree:
 	$(call clock_sinks,$(CLOCK_DIR),$(CLOCK_SPEF))
 	@python3 signoff/clock_tree.py $(CLOCK_DIR)/sinks.tsv
 
-# The leaf net on one law SRAM clock pin gets twenty times its resistance and capacitance, as if it were
-# twenty times as long, so that pin arrives late and the skew must fail.
-clock-tree-fault: clock-tree
+# The leaf net on one law SRAM clock pin gets a hundred times its resistance and capacitance, as if it were
+# a hundred times as long, so that pin arrives late and the insertion delay must fail.
+clock-tree-fault:
+	$(call clock_sinks,$(CLOCK_DIR),$(CLOCK_SPEF))
 	@mkdir -p $(CLOCK_DIR)/fault
-	python3 signoff/clock_tree.py $(CLOCK_DIR)/sinks.tsv --lengthen $(CLOCK_FAULT_PIN) --factor 20 \
+	python3 signoff/clock_tree.py $(CLOCK_DIR)/sinks.tsv --lengthen $(CLOCK_FAULT_PIN) --factor 100 \
 	  --spef $(CLOCK_SPEF) --out $(CLOCK_DIR)/fault/lengthened.spef
 	$(call clock_sinks,$(CLOCK_DIR)/fault,$(CLOCK_DIR)/fault/lengthened.spef)
 	@! python3 signoff/clock_tree.py $(CLOCK_DIR)/fault/sinks.tsv > $(CLOCK_DIR)/fault/clock_tree.log
-	@grep -E '^(latest|FIGURE|FAIL)' $(CLOCK_DIR)/fault/clock_tree.log
+	@grep -F 'latest   $(CLOCK_FAULT_PIN) ' $(CLOCK_DIR)/fault/clock_tree.log
+	@grep -E '^(FIGURE|FAIL)' $(CLOCK_DIR)/fault/clock_tree.log
+
+# ELECTROMIGRATION
+# Sign-off's grid currents at the peak workload, the routed database and its slow-corner parasitics
+EM_DIR := $(BUILD)/clockem/em
+EM_IR_DIR ?= $(SIGNOFF_OUT)/full/ir
+EM_NETS := VDD VSS
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# directory, folder of current files
+define em_check
+	@mkdir -p $(1)
+	@test -f $(CLOCK_DB) -a -f $(CLOCK_SPEF) || { echo "FAIL electromigration: $(CLOCK_DB) or $(CLOCK_SPEF) is missing"; exit 1; }
+	@test -f $(1)/shapes.txt -a $(1)/shapes.txt -nt $(CLOCK_DB) || \
+	  EM_DB=$(CLOCK_DB) EM_NETS="$(EM_NETS)" EM_SHAPES=$(1)/shapes.txt openroad -exit -no_init -no_splash \
+	  -threads $(FLOW_THREADS) -log $(1)/shapes.log signoff/electromigration.tcl > /dev/null 2>&1 || (tail -5 $(1)/shapes.log; exit 1)
+	python3 signoff/electromigration.py --lef $(TECH_LEF) --shapes $(1)/shapes.txt --spef $(CLOCK_SPEF) \
+	  --nets $(EM_NETS) --currents $(foreach net,$(EM_NETS),$(2)/$(net).current.csv)
+endef
+
+electromigration:
+	$(call em_check,$(EM_DIR),$(EM_IR_DIR))
+
+# One Metal1 rail segment of VDD is given 1 mA, which at 1.25 times is 4.7 times what a 0.44 um rail may
+# carry at 60% of the limit.
+electromigration-fault:
+	@mkdir -p $(EM_DIR)/fault/ir
+	@for net in $(EM_NETS); do cp $(EM_IR_DIR)/$$net.current.csv $(EM_DIR)/fault/ir/ || exit 1; done
+	@awk -F, -v OFS=, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" { $$7 = "1.000e-03"; done = 1; print "raised " $$0 > "/dev/stderr" } { print }' \
+	  $(EM_IR_DIR)/VDD.current.csv > $(EM_DIR)/fault/ir/VDD.current.csv
+	@! $(MAKE) --no-print-directory electromigration EM_DIR=$(EM_DIR)/fault EM_IR_DIR=$(EM_DIR)/fault/ir \
+	  > $(EM_DIR)/fault/electromigration.log 2>&1
+	@grep -E '^(Metal1 |FIGURE|FAIL)' $(EM_DIR)/fault/electromigration.log
