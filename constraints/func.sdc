@@ -28,7 +28,7 @@ set_timing_derate -late 1.05
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 8.0 [get_ports {out_data[*] out_frame out_clk}]
-set_load 10.0 [get_ports {spi_miso irq}]
+set_load 8.0 [get_ports {spi_miso irq}]
 set_max_fanout 8 [current_design]
 
 # ADC LINK

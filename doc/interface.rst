@@ -104,9 +104,9 @@ pad. Outputs use the 30 mA pad on the output link and the 16 mA pad elsewhere.
 
 The pad order of every edge, supply pads included, is in the plan. Every
 input is driven by a board driver of the strength of the kit's
-``sg13g2_buf_4`` for timing. Every output other than the output link drives
-10 pF. The output link pads (``out_clk``, ``out_frame``, ``out_data``) drive
-8 pF.
+``sg13g2_buf_4`` for timing. Every output drives 8 pF on the board, which
+with the pad's own pin stays inside the range of the output pads' delay
+tables (10 pF).
 
 Core schedule
 -------------

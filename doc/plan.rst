@@ -307,7 +307,7 @@ before the next rising edge:
 - input pad and wire, 0.3 ns
 - synchronizer sampling, up to one core cycle, 10 ns
 - two more core edges to the edge detector and the MISO register, 20 ns
-- MISO register and 16 mA tristate pad at 10 pF at slow, 4.9 ns
+- MISO register and 16 mA tristate pad at 8 pF at slow, about 4.2 ns (the plan's estimate, scaled from 4.9 ns at 10 pF)
 
 The clock latency is the same for the synchronizer and the MISO register and
 drops out. MISO is valid at most about 35 ns after the rising edge at the pin,

@@ -66,7 +66,7 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
-load_ff = 10000.0
+load_ff = 8000.0
 
 # BOARD LOADS
 [[timing.macro_pin]]
@@ -75,7 +75,7 @@ reason = "The output link drives 8 pF on the board, above the 2.6 pF limit of th
 
 [[timing.macro_pin]]
 name = ["u_pad_n10_spi_miso*/pad", "u_pad_n13_irq*/pad"]
-reason = "These pins drive 10 pF on the board, above the 2.2 pF limit of the 16 mA pads but inside their delay tables."
+reason = "These pins drive 8 pF on the board, above the 2.2 pF limit of the 16 mA pads but inside their delay tables, which end at 10 pF with the pad's own pin."
 
 # CROSSINGS
 [[crossing]]

@@ -50,14 +50,20 @@ module link_monitor (
   bit  first_rise_pending = 0;
   int  falling_in_reset = 0;
 
+  // At power-up rst_n can start low with no edge, and the reset then acts at the first clk_core edge.
+  // The hold is judged from the second rising edge in that case, and at once after a falling rst_n.
+  int  rising_in_reset = 0;
+
   always @(negedge rst_n) begin
     falling_in_reset = 0;
+    rising_in_reset = 2;
     #0.1;
     if (!test_mode && (out_frame || out_data != 8'h00)) report("out_data or out_frame not cleared at once by rst_n");
   end
 
   // The core reset ends at the second clk_core edge after rst_n rises
   always @(posedge rst_n) begin
+    rising_in_reset = 0;
     release_cycle = cycle;
     first_rise_pending = !test_mode;
   end
@@ -72,7 +78,8 @@ module link_monitor (
   end
 
   always @(clk_core) begin
-    if (!rst_n && !test_mode) begin
+    if (!rst_n && clk_core) rising_in_reset++;
+    if (!rst_n && !test_mode && rising_in_reset >= 2) begin
       if (out_frame || out_data != 8'h00) report("out_data or out_frame set during reset");
       if (clk_core && falling_in_reset > 0 && out_clk) report("out_clk not stopped low after a falling clk_core edge in reset");
       if (!clk_core) falling_in_reset++;
