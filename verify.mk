@@ -26,7 +26,7 @@ equivalence: $(BUILD)/global/$(TOP).odb
 early: $(BUILD)/global/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global/$(TOP).def --out $(SIGNOFF_OUT)/early
 
-CI_STEPS := model bench mutants flow-ci equivalence early check-floorplan-fault
+CI_STEPS := model bench mutants coverage flow-ci equivalence early check-floorplan-fault
 
 ci: $(CI_STEPS)
 

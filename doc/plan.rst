@@ -414,7 +414,15 @@ the area at 52%), so the starting utilization is 50.5%. The core height as
 built is 903.6 um: the ADC band of 70 um, the channel SRAMs of 219.77 um, the
 slice band of 277.4 um with its two 40 um halos, and the law SRAMs of
 336.46 um. The die is 4.45 x 1.61 mm, 2.76 to 1, with 105.8 um per south pad.
-This outline is fixed at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 00f8233. The synthesized area there is the one in
+the table above, so the outline is fixed: die_area_um2 = 7,164,500 (width
+4,450 um, height 1,610 um), and the core 3,746.88 x 907.20 um, 350 um inside
+each die edge. Every later RTL change needs a reason from a report, a review
+or a failing test.
 
 Clock structure
 ---------------
