@@ -162,3 +162,4 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/global $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/fault $(BUILD)/$(TOP).png
 
 include verify.mk
+include views.mk
