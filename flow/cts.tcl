@@ -191,9 +191,47 @@ foreach inst $held_cells {
 set tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : ""}]
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers {*}$tree_options
 
+# FALLING ADC BRANCH
+# The input pad delays a falling edge about 0.6 ns more than a rising one at slow, so the inverter that
+# clocks the falling-edge capture registers is hung on the root of the ADC tree, ahead of the levels that
+# the rising registers pass. Both kinds then meet about the same latency at their pins.
+foreach inst [$block getInsts] {
+  if {[regexp $adc_clock_mux_pattern [plain_name $inst]]} {
+    set adc_root [[$inst findITerm X] getNet]
+  }
+}
+set falling_inverters {}
+set level [list $adc_root]
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_inv_* $master]} {
+        lappend falling_inverters $inst
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend next [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  set level $next
+}
+foreach inst $falling_inverters {
+  set input [$inst findITerm A]
+  if {[$input getNet] ne $adc_root} {
+    $input disconnect
+    $input connect $adc_root
+  }
+}
+
 # BRANCH BALANCE
 # The leaf trees differ in depth from branch to branch, and the builder does not balance across the
-# trunk, so delay cells go in front of the branch buffers whose sinks see the clock early.
+# trunk, so delay cells go in front of the branch buffers whose sinks see the clock early. The search stops
+# at the ADC clock mux, whose core clock input serves test mode only.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -203,7 +241,7 @@ proc clock_sinks {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set output ""
-    if {![$master isBlock] && [regexp {^sg13g2_(buf|inv|dlygate|mux|slgcp)} [$master getName]]} {
+    if {![$master isBlock] && [regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [$master getName]]} {
       foreach candidate [$inst getITerms] {
         if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
           set output [$candidate getNet]
@@ -219,25 +257,19 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# The middle of the earliest and latest rising arrival under a branch, so that aligned branches leave the
-# widest branch's own spread as the skew. Pins behind an inverter read half a period later and are left out.
+# Mean of the rising arrivals under a branch. Pins behind an inverter read half a period later and are left out.
 proc branch_latency {buffer} {
   set net [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm X]
-  set earliest ""
-  set latest ""
+  set sum 0.0
+  set count 0
   foreach name [clock_sinks [$net getNet]] {
     set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {$arrival eq "" || $arrival >= 5.0} {
-      continue
-    }
-    if {$earliest eq "" || $arrival < $earliest} {
-      set earliest $arrival
-    }
-    if {$latest eq "" || $arrival > $latest} {
-      set latest $arrival
+    if {$arrival ne "" && $arrival < 5.0} {
+      set sum [expr {$sum + $arrival}]
+      incr count
     }
   }
-  return [expr {$earliest eq "" ? 0.0 : ($earliest + $latest) / 2}]
+  return [expr {$count ? $sum / $count : 0.0}]
 }
 
 set ::clock_tree_built 1
@@ -257,7 +289,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   foreach branch [lsort [array names branch_inst]] {
     set deficit [expr {$latest - $latency($branch)}]
     if {$round == 0} {
-      lappend balance_lines [format "branch %s: mid-range arrival %.3f ns at slow" $branch $latency($branch)]
+      lappend balance_lines [format "branch %s: mean arrival %.3f ns at slow" $branch $latency($branch)]
     }
     if {$deficit < $balance_tolerance} {
       continue
@@ -280,7 +312,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 set_dont_touch $trunk_cells
 set_dont_touch $trunk_nets
 foreach branch [lsort [array names branch_inst]] {
-  lappend balance_lines [format "branch %s: mid-range arrival %.3f ns at slow after balance" $branch [branch_latency $branch_inst($branch)]]
+  lappend balance_lines [format "branch %s: mean arrival %.3f ns at slow after balance" $branch [branch_latency $branch_inst($branch)]]
 }
 
 # OUTPUT LINK
@@ -297,8 +329,9 @@ foreach bterm [$block getBTerms] {
       set pad_pin "[$pad getName]/c2p"
       set pad_was_held [$pad isDoNotTouch]
       $pad setDoNotTouch 0
+      set port_name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
       set delay [insert_buffer -load_pins [list $pad_pin] -buffer_cell $link_delay_cell \
-        -buffer_name link_delay_[$bterm getName] -net_name link_delay_[$bterm getName]]
+        -buffer_name link_delay_$port_name -net_name link_delay_$port_name]
       $pad setDoNotTouch $pad_was_held
       set_dont_touch $delay
     }

@@ -124,6 +124,7 @@ set clock_cluster_size 8            ;# the kit's fanout limit binds clock nets t
 set hold_margin 0.1                 ;# the SRAMs' address hold tables leave no slack at 0
 set link_output_pattern {^(out_data\[[0-7]\]|out_frame)$}
 set link_delay_cell sg13g2_dlygate4sd3_1
+set port_groups {adc {adc_data[*] adc_frame} link {out_data[*] out_frame}}
 set balance_rounds 6
 set balance_tolerance 0.08
 set balance_cells {0.6 sg13g2_dlygate4sd3_1 0.35 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd1_1 0.0 sg13g2_buf_2}

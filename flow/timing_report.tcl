@@ -27,6 +27,7 @@ if {[file exists $::env(STAGE_DIR)/olifants.spef]} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+# Pin properties crash OpenROAD before the timer is up to date, so it is updated here
 report_worst_slack -max
 
 set report [open $::env(STAGE_DIR)/timing_${mode}_${corner}.rpt w]
@@ -49,6 +50,91 @@ foreach clock [all_clocks] {
 puts $report [format "setup WNS %.3f ns, TNS %.2f ns; hold WNS %.3f ns, TNS %.2f ns" \
   [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
   [expr {1e9 * [sta::worst_slack_cmd min]}] [expr {1e9 * [sta::total_negative_slack_cmd min]}]]
+
+# PORT PATHS
+puts $report ""
+report_checks -path_delay max -to [all_outputs] -group_path_count 3 -format full_clock_expanded -digits 3 > $::env(STAGE_DIR)/outputs_${mode}_${corner}.rpt
+report_checks -path_delay min -to [all_outputs] -group_path_count 3 -format full_clock_expanded -digits 3 >> $::env(STAGE_DIR)/outputs_${mode}_${corner}.rpt
+report_checks -path_delay min -from [all_inputs] -group_path_count 3 -format full_clock_expanded -digits 3 > $::env(STAGE_DIR)/inputs_${mode}_${corner}.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $::env(STAGE_DIR)/setup_${mode}_${corner}.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $::env(STAGE_DIR)/hold_${mode}_${corner}.rpt
+
+# DESIGN RULES
+with_output_to_variable rules {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set violations [regexp -all {VIOLATED} $rules]
+puts $report "design rule violations: $violations (the board-loaded pads among them)"
+
+# CLOCK LATENCY WITHOUT DERATES
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+# PORT REGISTERS
+# Latency of the registers behind each link, from the clock edge that they sample, against the mean over
+# all registers of their clock. A register on an inverted branch reads half a period later.
+proc register_latency {cell} {
+  set clock_pin [lindex [get_pins -quiet -of_objects $cell -filter "is_register_clock"] 0]
+  if {$clock_pin eq ""} {
+    return ""
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival eq ""} {
+    return ""
+  }
+  set half [expr {[get_property [lindex [get_property $clock_pin clocks] 0] period] / 2}]
+  return [expr {$arrival >= $half ? $arrival - $half : $arrival}]
+}
+
+foreach {group patterns} $port_groups {
+  set ports [get_ports -quiet $patterns]
+  if {![llength $ports] || $mode ne "func"} {
+    continue
+  }
+  set input [llength [get_ports -quiet $patterns -filter "direction == input"]]
+  set registers {}
+  foreach port $ports {
+    if {$input} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 8 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 8 -endpoint_path_count 1]
+    }
+    foreach path $paths {
+      set start_clock [get_name [get_property $path startpoint_clock]]
+      set end_clock [get_name [get_property $path endpoint_clock]]
+      if {$input && $start_clock ne $end_clock} {
+        continue
+      }
+      set pin [get_property $path [expr {$input ? "endpoint" : "startpoint"}]]
+      set register_clock [expr {$input ? $end_clock : $start_clock}]
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set latencies {}
+  foreach name [lsort -unique $registers] {
+    set latency [register_latency [get_cells $name]]
+    if {$latency ne ""} {
+      lappend latencies $latency
+    }
+  }
+  set all_latencies {}
+  foreach clock_pin [all_registers -clock $register_clock -clock_pins] {
+    set latency [register_latency [get_cells -of_objects $clock_pin]]
+    if {$latency ne ""} {
+      lappend all_latencies $latency
+    }
+  }
+  if {![llength $latencies] || ![llength $all_latencies]} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all_latencies] / [llength $all_latencies]}]
+  set worst 0.0
+  foreach latency $latencies {
+    set worst [expr {max($worst, abs($latency - $mean))}]
+  }
+  puts $report [format "%s port registers: %d on %s, latency %.3f to %.3f ns, %.3f ns at most from the mean %.3f of the clock" \
+    $group [llength $latencies] $register_clock [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $worst $mean]
+}
 
 # CLOCK ARRIVALS
 # Rising edge at the register and SRAM clock pins, without derates, so that the spread is the tree's own.
@@ -78,22 +164,6 @@ proc clock_arrivals {report clock_name macro_pins path} {
   puts $report "  earliest $first, latest $last"
 }
 
-# PORT PATHS
-puts $report ""
-report_checks -path_delay max -to [all_outputs] -group_path_count 3 -format full_clock_expanded -digits 3 > $::env(STAGE_DIR)/outputs_${mode}_${corner}.rpt
-report_checks -path_delay min -to [all_outputs] -group_path_count 3 -format full_clock_expanded -digits 3 >> $::env(STAGE_DIR)/outputs_${mode}_${corner}.rpt
-report_checks -path_delay min -from [all_inputs] -group_path_count 3 -format full_clock_expanded -digits 3 > $::env(STAGE_DIR)/inputs_${mode}_${corner}.rpt
-report_checks -path_delay max -group_path_count 10 -digits 3 > $::env(STAGE_DIR)/setup_${mode}_${corner}.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $::env(STAGE_DIR)/hold_${mode}_${corner}.rpt
-
-# DESIGN RULES
-with_output_to_variable rules {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-set violations [regexp -all {VIOLATED} $rules]
-puts $report "design rule violations: $violations (the board-loaded pads among them)"
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
 set macro_pins [get_pins -of_objects [get_cells -hierarchical * -filter "is_memory"] -filter "is_clock"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
