@@ -2,10 +2,13 @@ include = "signoff/olifants.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/olifants.v"
-odb = "build/final/olifants_openroad.odb"
-gds = "build/final/olifants.gds"
+synth = "$build/synth/olifants.v"
+odb = "$build/final/olifants_openroad.odb"
+gds = "$build/final/olifants.gds"
 
 # POWER
 [power]
