@@ -1,11 +1,14 @@
 Runs
 ====
 
-Every layout run of the chip, newest last. Timing is at the slow corner
-(1.08 V, 125 C) with 5% derates and the specification's uncertainties. Before
-the clock tree the clocks are ideal, so the output link (``out_clk``) reads
-about 4 ns short from register to pad at every stage before the tree, and
-hold is judged only after it. Area is the standard-cell area without fill.
+Every layout run of the chip, newest last. Timing has 5% derates and the
+specification's uncertainties. Up to placement it is at the slow corner
+(1.08 V, 125 C) with ideal clocks, so the output link (``out_clk``) reads about
+4 ns short from register to pad before the tree, and hold is judged only after
+it. From the clock tree on, WNS and hold are the worst over both modes and the
+slow and fast corners, with the place named, each timed in a session of its
+own. Area is the standard-cell area without fill. Runs marked "flow in
+progress" ran on scripts between the two commits named.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +63,162 @@ hold is judged only after it. Area is the standard-cell area without fill.
      - 
      - 37,631
      - 579,274
+   * - r06
+     - d8a20b4 (flow in progress)
+     - clock tree (trial)
+     - +0.03 (corners in one session)
+     - 0
+     - +0.10
+     - 
+     - 
+     - 
+     - 611,854
+   * - r07
+     - d8a20b4 (flow in progress)
+     - clock tree (trial)
+     - -1.99 shift slow
+     - -4.49
+     - -0.06 shift fast
+     - 
+     - 
+     - 
+     - 603,386
+   * - r08
+     - d8a20b4 (flow in progress)
+     - clock tree
+     - +0.02 func fast
+     - 0
+     - +0.10 func fast
+     - 
+     - 
+     - 
+     - 606,276
+   * - r09
+     - d8a20b4 (flow in progress)
+     - detailed route
+     - -0.19 func fast (misread, see note)
+     - -1.60
+     - -0.60 func slow (misread)
+     - 0
+     - 0
+     - 
+     - 615,437
+   * - r10
+     - d8a20b4 (flow in progress)
+     - post-route repair
+     - -0.09 func fast (misread)
+     - -0.71
+     - -0.55 func slow (misread)
+     - 0
+     - 0
+     - 
+     - 607,267
+   * - r11
+     - d8a20b4
+     - detailed route
+     - +0.60 func fast
+     - 0
+     - -0.22 func slow
+     - 0
+     - 0
+     - 
+     - 602,845
+   * - r12
+     - d8a20b4
+     - detailed route
+     - +0.23 func fast
+     - 0
+     - +0.05 func fast
+     - 0
+     - 0
+     - 
+     - 602,745
+   * - r13
+     - d8a20b4
+     - detailed route (reverted)
+     - +0.22 func fast
+     - 0
+     - +0.07 func fast
+     - 
+     - 0
+     - 
+     - 
+   * - r14
+     - d8a20b4
+     - GDS
+     - as r12
+     - 0
+     - as r12
+     - 0
+     - 0
+     - 
+     - 602,745
+   * - s1
+     - d8a20b4
+     - full sign-off on r14's layout
+     - +0.215 func fast
+     - 0
+     - +0.062 func fast
+     - 0
+     - 704 (KLayout)
+     - 39,608
+     - 602,745
+   * - r15
+     - 7964e30 (flow in progress)
+     - detailed route
+     - +0.27 func fast
+     - 0
+     - +0.06 func fast
+     - 0
+     - 0
+     - 
+     - 599,519
+   * - r16
+     - 7964e30 (flow in progress)
+     - detailed route
+     - +0.24 func fast
+     - 0
+     - +0.06 func fast
+     - 
+     - 0
+     - 
+     - 598,006
+   * - r17
+     - 7964e30 (flow in progress)
+     - detailed route
+     - +0.27 func fast
+     - 0
+     - +0.03 func fast
+     - 
+     - 0
+     - 
+     - 
+   * - r18
+     - 7964e30
+     - GDS
+     - +0.27 func fast
+     - 0
+     - +0.05 func fast
+     - 0
+     - 0
+     - 
+     - 601,642
+   * - s2
+     - 7964e30
+     - sign-off timing, power, ir, routing on r18
+     - +0.251 func fast
+     - 0
+     - +0.018 func fast
+     - 
+     - 0 (router)
+     - 
+     - 601,642
 
 Records of the runs that decided something:
 
 - ``r01_taps.rst``: the first synthesis and the choice of TAPS.
 - ``r05_mutants.rst``: the first mutant run and its survivors.
+- ``r08_clock_tree.rst``: the trunk and branch balancing of the core clock.
+- ``r09_extraction.rst``: routed timing misread without parasitics.
+- ``s1_first_signoff.rst``: the first full sign-off run and what it failed.
+- ``s3_release.rst``: the full sign-off run on the frozen RTL.
