@@ -4,8 +4,8 @@ Olifants-RBF design review
 The plan was read against the requirements alone, and each finding below comes
 with the case that fails. Every finding led to a fix in the plan, and no
 requirement was eased. The last column names the bench run, the sign-off check
-or the project script that covers the finding. A run marked "planned" has not
-landed yet.
+or the project script that covers the finding, and the runs are those of the
+run table.
 
 Findings on the plan
 --------------------
@@ -87,7 +87,8 @@ Findings on the plan
      - Two delay cells in the forwarded-clock path, kept from optimization, and
        a 45 to 55% duty cycle that the constraints time. The plan budgets the
        window at slow and fast.
-     - sign-off timing, mode func, ``out_*`` ports at slow and fast
+     - sign-off timing, mode func, ``out_*`` ports at slow and fast (run s2:
+       slack met at every corner, one delay cell before each link pad)
    * - R7
      - serious
      - Ten output registers on one leaf exceed the fanout limit of 8, and the
@@ -95,7 +96,7 @@ Findings on the plan
        the electrical check fails on all ten pads.
      - Two leaf nets from one parent mid-row, the 30 mA pad, and the ten pad
        pins listed as board-loaded macro pins with the reason.
-     - sign-off electrical and clocks checks
+     - sign-off electrical and clocks checks (run s2: both pass)
    * - R8
      - serious
      - The input pad delays a falling edge about 0.6 ns more than a rising one
@@ -105,7 +106,9 @@ Findings on the plan
      - The falling-edge capture registers get their own branch, balanced into
        the window, with hold delay per edge. The plan budgets the window per
        edge in place of an insertion cap.
-     - sign-off timing (clocks, port skew, hold) at slow and fast
+     - sign-off timing (clocks, port skew, hold) at slow and fast (run s1 failed
+       port skew at 0.614 ns; run s2 passes with the falling-edge inverter at
+       the ADC tree's root)
    * - R9
      - serious
      - Latency was counted to the launch of the first byte. The second byte,
@@ -143,14 +146,17 @@ Findings on the plan
        ns after.
      - ``focal_law`` is synthesized for delay, and hold delay goes on the short
        inputs rather than at the SRAM pins.
-     - sign-off timing after routing, slow and fast
+     - sign-off timing after routing, slow and fast (runs s1 and s2: setup and
+       hold met)
    * - R13
      - minor
      - Nine branch points on one clock net exceed fanout 8, and the clock pad's
        core output allows 0.51 pF against about 0.7 pF of trunk.
      - A root buffer after the pad, west and east trunks with their own
        drivers, via arrays at layer changes.
-     - sign-off electrical on clock nets, and the clock trunk EM script
+     - sign-off electrical on clock nets (run s2: pass), and the clock trunk
+       EM script (``make electromigration``: fails, the trunk's layer changes
+       are single cuts, listed in the pending list)
    * - R14
      - minor
      - The LEF via limit of 0.4 reads as 14 uA per 0.19 um cut under the LEF
@@ -158,15 +164,18 @@ Findings on the plan
        and the plan named neither.
      - The LEF standard's reading, mA per um of width for wires and mA per um2
        of cut for vias. Via arrays and the Metal5 pitch are sized to it.
-     - planned: the EM script on the sign-off current files, seen to fail once
-       on a bad input
+     - the EM script on the sign-off current files (``make electromigration``,
+       seen to fail on a raised segment current); it fails on the trunk vias
+       and on rail via stacks at the west core edge, listed in the pending
+       list
    * - R15
      - minor
      - Every core supply pad sat within 0.4 mm of a short end, so the middle of
        the core was 1.6 mm from all of them.
      - The north core supply pads move to the middle third of the north row,
        and the TopMetal2 straps are sized for the long-axis drop.
-     - sign-off IR at the peak workload, fed only at the pads
+     - sign-off IR at the peak workload, fed only at the pads (run s2: 0.40%
+       against 1.6%)
    * - R16
      - minor
      - A trigger during a firing, or just after its last read, re-presets the
@@ -253,7 +262,8 @@ A second reading of the fixed plan found three more faults.
        because the shift mode held ``scan_en`` at 1.
      - Shift-mode timing leaves ``scan_en`` free, so the capture paths are
        timed on ``scan_clk`` with no asynchronous exception.
-     - planned: sign-off timing in mode shift
+     - sign-off timing in mode shift with ``scan_en`` free (runs s1 and s2: setup
+       and hold met at slow and fast)
    * - S3
      - minor
      - A trigger and an MBIST start in the same cycle were both accepted.
