@@ -34,7 +34,7 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
 
 # NETLIST CHECKS
 # They run on the placed netlist until the routed one exists: make netlist-checks CHECK_NETLIST=... CHECK_SPEF=...
@@ -140,7 +140,7 @@ latency: $(CHECK_NETLIST)
 # The routed database and the slow-corner parasitics that sign-off extracted from it
 CLOCK_DIR := $(BUILD)/clockem/clock
 CLOCK_DB ?= $(BUILD)/final/$(TOP)_openroad.odb
-CLOCK_SPEF ?= $(SIGNOFF_OUT)/full/parasitics/slow_1p08V_125C.spef
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/release/parasitics/slow_1p08V_125C.spef
 CLOCK_FAULT_PIN := u_core.u_law_east.u_sram.u_macro/A_CLK
 
 .PHONY: clock-tree clock-tree-fault electromigration electromigration-fault
@@ -175,7 +175,7 @@ clock-tree-fault:
 # ELECTROMIGRATION
 # Sign-off's grid currents at the peak workload, the routed database and its slow-corner parasitics
 EM_DIR := $(BUILD)/clockem/em
-EM_IR_DIR ?= $(SIGNOFF_OUT)/full/ir
+EM_IR_DIR ?= $(SIGNOFF_OUT)/release/ir
 EM_NETS := VDD VSS
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
