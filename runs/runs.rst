@@ -213,6 +213,16 @@ progress" ran on scripts between the two commits named.
      - 0 (router)
      - 
      - 601,642
+   * - s3
+     - 7964e30 (RTL 00f8233)
+     - full sign-off on r18's layout, frozen copy
+     - +0.251 func fast
+     - 0
+     - +0.018 func fast
+     - 0
+     - 79 (KLayout)
+     - 39,416
+     - 601,642
 
 Records of the runs that decided something:
 
