@@ -553,6 +553,25 @@ charge C x V that it delivers each cycle times the frequency. A trunk of about
 at 60%, but one cut allows only 8.7 uA, so each layer change of the trunk
 needs at least nine cuts, a 3 x 3 array on a widened landing.
 
+As built
+~~~~~~~~
+
+The layout of commit 7964e30 differs from this plan in a few points, and the
+sign-off run s3 judges it as built:
+
+- The Metal5 straps do not cross the standard-cell rails, because the grid
+  generator draws straps in a layer's preferred direction only. The rails
+  reach TopMetal1 by via stacks at every crossing, and Metal5 straps are used
+  over the SRAMs.
+- The core ring is on TopMetal1 and TopMetal2, with an outer Metal5 and
+  TopMetal1 ring that joins the straps to the pads, whose core supply pins
+  end on TopMetal1.
+- The clock trunk's layer changes are single cuts. The project's
+  electromigration check reads 4.54 times the limit there, and the rail via
+  stacks at the west core ring read 2.2 times, so both stay open.
+- The west trunk feeds slices 0 to 4, and most ADC receiver registers of
+  channels 2 to 7 are placed in the slice band rather than the ADC band.
+
 Test
 ----
 
