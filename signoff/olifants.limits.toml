@@ -75,3 +75,8 @@ density = true
 [[goal]]
 figure = "bench_cycles_per_sum"
 max = 4.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 4,450 x 1,610 um, fixed at RTL freeze
+max = 7164500.0
