@@ -63,6 +63,8 @@ set_false_path -hold -from [get_ports rst_n]
 # ADC TO CORE CROSSINGS
 # adc_clk is frequency-locked to clk_core but has no phase relation to it. Every crossing is synchronized,
 # and one core period bounds the skew between Gray pointer bits and between a FIFO word and its pointer.
+# Scan paths between the two trees fall under this bound too, though test_mode holds every scan enable low
+# in this mode. Mode shift times them on one clock, hold included.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks clk_core]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk_core]

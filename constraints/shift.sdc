@@ -27,23 +27,22 @@ set tester_inputs [get_ports {adc_data[*] adc_frame scan_en}]
 set_input_delay -clock scan_clk -max 15.0 $tester_inputs
 set_input_delay -clock scan_clk -min 5.0 $tester_inputs
 
+# TESTER RESET
+# In test mode rst_n passes the reset synchronizers to every flop, so the tester's window holds for it too and
+# its release is checked for recovery and removal. The falling-edge flops leave it the least time, 7.5 ns plus
+# their clock latency.
+set_input_delay -clock scan_clk -max 15.0 [get_ports rst_n]
+set_input_delay -clock scan_clk -min 5.0 [get_ports rst_n]
+
+# SPI AND TRIGGER
+# A 20 MHz scan clock can't sample a 12.5 MHz SPI, so test mode has no SPI transfer and the tester drives these
+# pins into their synchronizers like any other input.
+set control_inputs [get_ports {spi_sclk spi_cs_n spi_mosi trig}]
+set_input_delay -clock scan_clk -max 15.0 $control_inputs
+set_input_delay -clock scan_clk -min 5.0 $control_inputs
+
 # TESTER OUTPUTS
 # The tester strobes its outputs 10 ns before the next scan clock edge and needs no hold at the pin.
-set tester_outputs [get_ports {out_data[*] out_frame out_clk irq}]
+set tester_outputs [get_ports {out_data[*] out_frame out_clk irq spi_miso}]
 set_output_delay -clock scan_clk -max 10.0 $tester_outputs
 set_output_delay -clock scan_clk -min 0.0 $tester_outputs
-
-# ASYNCHRONOUS OUTPUTS
-# MISO is read by the SPI master on its own clock. The bound counts from the clock edge at its pin.
-set_max_delay 12.0 -to [get_ports spi_miso]
-
-# ASYNCHRONOUS INPUTS
-# A zero input delay only gives these pins a launch clock, so that the timer counts their paths as constrained.
-set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi trig rst_n}]
-set_input_delay -clock scan_clk 0.0 $async_inputs
-# SPI and trig enter through two-flop synchronizers. A 5 ns bound keeps their skew far below the 40 ns SPI half period.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {spi_sclk spi_cs_n spi_mosi trig}]
-set_false_path -hold -from [get_ports {spi_sclk spi_cs_n spi_mosi trig}]
-# rst_n reaches every flop directly in test mode. The tester holds it steady while it shifts and captures.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]

@@ -316,6 +316,28 @@ setup. The constraints bound the MISO register to pad path at 12 ns from the
 clock pin, which keeps the worst case under 43 ns even with the full tree
 latency.
 
+Scan shift
+~~~~~~~~~~
+
+The interface gives no tester timing, so we take a window from the 50 ns
+shift period. The tester drives its inputs 5 to 15 ns after the rising scan
+clock edge at the pin (10 to 30% of the cycle) and strobes its outputs 10 ns
+before the next rising edge, with no hold at the pin. An input then has 35 ns
+to a rising-edge flop and 7.5 ns to a falling-edge one, since the falling edge
+comes 2.5 ns early at 45% duty. A pad register has 40 ns to its pin.
+
+In test mode every pin is a tester pin. The 20 MHz scan clock can't sample a
+12.5 MHz SPI, so no SPI transfer runs, and the SPI pins and ``trig`` are
+driven into their synchronizers like any other input, while ``spi_miso`` is
+strobed like any other output. ``rst_n`` passes the reset synchronizers and
+reaches every flop, so it takes the same window and its release is timed:
+
+- Recovery binds at the falling-edge flops. The pad and the reset tree get
+  7.5 ns plus the flop's clock latency, less its recovery time.
+- Removal needs the earliest release, 5 ns after the edge, to reach each flop
+  after its clock edge and removal time. That holds for any tree with less
+  than about 4.5 ns of clock latency, whatever the reset tree's delay.
+
 Floorplan
 ---------
 

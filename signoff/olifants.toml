@@ -51,7 +51,7 @@ max_fanout = 8
 max_delay_ns = 12.0
 
 [[timing.port]]
-name = ["adc_data*", "adc_frame", "scan_en"]
+name = ["adc_data*", "adc_frame", "scan_en", "rst_n", "spi_sclk", "spi_cs_n", "spi_mosi", "trig"]
 modes = ["shift"]
 input_ns = [5.0, 15.0]
 
@@ -62,7 +62,7 @@ output_ns = [0.0, 10.0]
 load_ff = 8000.0
 
 [[timing.port]]
-name = ["irq"]
+name = ["irq", "spi_miso"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
@@ -120,7 +120,7 @@ reason = "The pin and the ADC_RESET bit assert at once and are released by a res
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "Test mode takes rst_n around the reset synchronizers to every flop, and the tester holds it steady while it shifts and captures."
+reason = "Test mode takes rst_n around the reset synchronizers to every flop. The tester drives it in its window against scan_clk, and shift timing checks recovery and removal at every flop."
 
 # SCAN
 [[inserted]]
