@@ -6,8 +6,10 @@ SYNTH_RUN = $(SYNTH_TOOL) $(1)
 LAYOUT_TOOL := laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(1) -log $(3) $(2)
 # The tree builder balances by delay alone (a timing-driven tree pulled the output registers 1 ns early),
-# copies no clock gates, and is bound in skew, which it otherwise spends on timing.
-export CLOCK_TREE_OPTIONS := -no_timing -no_gate_clones -max_skew 0.3
+# copies no clock gates, and is bound in skew, which it otherwise spends on timing. It balances each leaf
+# tree by levels alone, since with the delays behind the clock gates counted it stretched one slice's free
+# sinks behind ten cells of fanout one.
+export CLOCK_TREE_OPTIONS := -no_timing -no_gate_clones -max_skew 0.15 -no_insertion_delay
 
 # EQUIVALENCE
 EQUIV_RUN = python3 tools/eqcheck.py $(1)
