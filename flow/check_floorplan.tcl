@@ -207,6 +207,93 @@ if {$inside > 5} {
 }
 verdict "halos, channels and keep-outs[expr {$legal ? "" : " (cells not yet legalized)"}]" $problems
 
+# WELL SPACING AT THE MACROS
+# Every row, and so every tie, filler and logic cell, keeps the well spacing from the SRAMs on all sides.
+set gap [expr {round($macro_well_gap * $dbu) - 1}]
+set problems {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMin] < [$box xMax] + $gap && [$area xMax] > [$box xMin] - $gap \
+        && [$area yMin] < [$box yMax] + $gap && [$area yMax] > [$box yMin] - $gap} {
+      lappend problems "row [$row getName] comes within $macro_well_gap um of [plain_name $inst]"
+    }
+  }
+}
+verdict "rows keep $macro_well_gap um from the SRAMs" $problems
+
+# ADC SIDE BESIDE ITS PADS
+# Each channel's capture registers and FIFO storage lie in the ADC band, between the midpoints to the
+# neighbouring channels' pads, give or take 10 um.
+proc pad_centre {port} {
+  global block
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ne $port} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        set box [[$iterm getInst] getBBox]
+        return [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return ""
+}
+set problems {}
+set band_top $strip_y
+set bounds [list [$core xMin]]
+set previous [pad_centre $adc_frame_port]
+for {set channel 0} {$channel < 8} {incr channel} {
+  set first [pad_centre [format $adc_data_port [expr {3 * $channel}]]]
+  set last [pad_centre [format $adc_data_port [expr {3 * $channel + 2}]]]
+  if {$previous eq "" || $first eq "" || $last eq ""} {
+    lappend problems "no pads found for ADC channel $channel"
+    break
+  }
+  lappend bounds [expr {($previous + $first) / 2}]
+  set previous $last
+}
+set link_pad [pad_centre $link_first_port]
+if {$link_pad eq ""} {
+  lappend problems "no pad found for $link_first_port"
+} else {
+  lappend bounds [expr {($previous + $link_pad) / 2}]
+}
+array set counts {}
+set margin [expr {round(10.0 * $dbu)}]
+if {![llength $problems]} {
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[regexp $adc_rx_pattern $name -> channel]} {
+    } elseif {[regexp $adc_storage_pattern $name -> bit]} {
+      set channel [expr {$bit / 12}]
+    } else {
+      continue
+    }
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr counts($channel)
+    set box [$inst getBBox]
+    set x1 [expr {[lindex $bounds [expr {$channel + 1}]] - $margin}]
+    set x2 [expr {[lindex $bounds [expr {$channel + 2}]] + $margin}]
+    if {[$box yMax] > $band_top || [$box xMin] < $x1 || [$box xMax] > $x2} {
+      lappend problems "$name lies outside the ADC band beside the pads of channel $channel"
+    }
+  }
+  for {set channel 0} {$channel < 8} {incr channel} {
+    if {![info exists counts($channel)]} {
+      lappend problems "no capture or storage register of ADC channel $channel found"
+    }
+  }
+}
+verdict "ADC capture and FIFO storage beside their pads" $problems
+
 # PADS BY EDGE AND ORDER
 set frame [expr {round(($io_offset + $io_length) * $dbu)}]
 array set along {}

@@ -56,10 +56,11 @@ set core_net [[$clock_pad findITerm p2c] getNet]
 set root_x [microns [expr {([[$clock_pad getBBox] xMin] + [[$clock_pad getBBox] xMax]) / 2}]]
 set root_y [microns [expr {[$core yMax] - round(20.0 * $dbu)}]]
 
-# BRANCH POINTS
-# Slices hang on the trunk above their SRAMs and the output link takes the east end. Other cells join the
-# nearest branch, the law SRAMs at the ends of the law strip too, so that no branch spans the die. The east
-# and control branch buffers then move to the middle of their sinks.
+# BRANCHES
+# Each slice's sinks hang on a branch buffer above its SRAM, and the law memories, the output link and the
+# control area have one each. The ADC clock mux's test input has a branch of its own, so that the tree
+# builder does not balance a slice against the ADC tree behind it. Other cells join the nearest branch. The buffers outside the slice band then
+# move to the middle of their sinks.
 array set branch_x {}
 array set branch_y {}
 foreach pair $channel_boxes {
@@ -71,8 +72,11 @@ set branch_x(east) [microns [expr {($channel_east + [$core xMax]) / 2}]]
 set branch_y(east) $trunk_y
 set branch_x(control) $root_x
 set branch_y(control) $control_y
+set branch_x(law_west) [microns [$core xMin]]
+set branch_y(law_west) $control_y
+set branch_x(law_east) [microns [$core xMax]]
+set branch_y(law_east) $control_y
 
-# SINKS BY BRANCH
 array set sinks {}
 set all_sinks {}
 foreach iterm [$core_net getITerms] {
@@ -82,12 +86,24 @@ foreach iterm [$core_net getITerms] {
   set inst [$iterm getInst]
   set pin "[$inst getName]/[[$iterm getMTerm] getName]"
   lappend all_sinks $pin
-  if {[regexp {g_slice\[([0-7])\]} [plain_name $inst] -> channel]} {
+  set name [plain_name $inst]
+  if {[regexp {g_slice\[([0-7])\]} $name -> channel]} {
     lappend sinks(slice_$channel) $pin
     continue
   }
-  if {[regexp $out_link_pattern [plain_name $inst]]} {
+  if {[regexp $out_link_pattern $name]} {
     lappend sinks(east) $pin
+    continue
+  }
+  if {[regexp $adc_clock_mux_pattern $name]} {
+    lappend sinks(adc_test) $pin
+    lassign [$inst getLocation] x y
+    set branch_x(adc_test) [microns $x]
+    set branch_y(adc_test) [microns $y]
+    continue
+  }
+  if {[regexp {^u_core\.u_(law_west|law_east)\.} $name -> law]} {
+    lappend sinks($law) $pin
     continue
   }
   lassign [$inst getLocation] x y
@@ -105,7 +121,7 @@ foreach iterm [$core_net getITerms] {
   lappend sinks($nearest) $pin
 }
 
-foreach branch {east control} {
+foreach branch {east control law_west law_east} {
   set sum_x 0.0
   set sum_y 0.0
   foreach pin $sinks($branch) {
@@ -118,7 +134,81 @@ foreach branch {east control} {
   set branch_y($branch) [expr {$sum_y / [llength $sinks($branch)]}]
 }
 
-# CORE CLOCK TRUNK
+# TRUNK TOPOLOGY
+# An H-tree along the slice band: the middle of the band, then the middle of each half, then of each pair of
+# slices. The law memories, the output link and the control area hang on the halves, whose paths to them are
+# about as long as those to the slices.
+proc middle {a b} {
+  return [expr {($a + $b) / 2.0}]
+}
+array set node_x {}
+array set node_y {}
+set node_x(middle) [middle $branch_x(slice_0) $branch_x(slice_7)]
+set node_x(west) [middle $branch_x(slice_0) $branch_x(slice_3)]
+set node_x(east_half) [middle $branch_x(slice_4) $branch_x(slice_7)]
+set node_x(pair_0) [middle $branch_x(slice_0) $branch_x(slice_1)]
+set node_x(pair_1) [middle $branch_x(slice_2) $branch_x(slice_3)]
+set node_x(pair_2) [middle $branch_x(slice_4) $branch_x(slice_5)]
+set node_x(pair_3) [middle $branch_x(slice_6) $branch_x(slice_7)]
+foreach node [array names node_x] {
+  set node_y($node) $trunk_y
+}
+foreach branch [array names sinks] {
+  set node_x($branch) $branch_x($branch)
+  set node_y($branch) $branch_y($branch)
+}
+set children(middle) {west east_half}
+set children(west) {pair_0 pair_1 law_west adc_test}
+set children(east_half) {pair_2 pair_3 law_east east control}
+set children(pair_0) {slice_0 slice_1}
+set children(pair_1) {slice_2 slice_3}
+set children(pair_2) {slice_4 slice_5}
+set children(pair_3) {slice_6 slice_7}
+array set parent {}
+foreach node [array names children] {
+  foreach child $children($node) {
+    set parent($child) $node
+  }
+}
+
+# REPEATERS
+# Each trunk net is held to one segment of at most trunk_segment um, so that its charge passes a single cut
+# at 60% of the limit. Every path from the middle to a branch buffer then gets as many repeaters as the
+# longest one, the extra ones on its last edge, so that all branches see the same number of levels. The
+# ADC clock mux's test input serves shift mode only and keeps its own count.
+proc edge_length {child} {
+  global node_x node_y parent
+  set node $parent($child)
+  return [expr {abs($node_x($child) - $node_x($node)) + abs($node_y($child) - $node_y($node))}]
+}
+array set segments {}
+array set levels {}
+foreach child [array names parent] {
+  set segments($child) [expr {max(1, int(ceil([edge_length $child] / $trunk_segment)))}]
+}
+proc path_levels {node} {
+  global parent segments
+  set count 0
+  while {[info exists parent($node)]} {
+    incr count [expr {$segments($node) + 1}]
+    set node $parent($node)
+  }
+  return $count
+}
+set deepest 0
+set natural_levels {}
+foreach branch [lsort [array names sinks]] {
+  lappend natural_levels "$branch [path_levels $branch]"
+  if {$branch ne "adc_test"} {
+    set deepest [expr {max($deepest, [path_levels $branch])}]
+  }
+}
+foreach branch [array names sinks] {
+  if {$branch ne "adc_test"} {
+    incr segments($branch) [expr {$deepest - [path_levels $branch]}]
+  }
+}
+
 # The kit cells that the RTL instantiates are dont_touch, which would stop the buffers from taking over
 # their clock pins. They are released while the trunk is built.
 set held_cells {}
@@ -129,57 +219,125 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The root buffer keeps the pad's core output below its 0.51 pF. Each trunk driver feeds one branch
-# buffer a slice, so that no driver of the trunk sees more than five loads.
-set root [insert_buffer -load_pins $all_sinks -buffer_cell $clock_root_cell \
-  -location [list $root_x $root_y] -buffer_name clk_root -net_name clk_root]
-array set branch_inst {}
-foreach branch [lsort [array names sinks]] {
-  set buffer [insert_buffer -load_pins $sinks($branch) -buffer_cell $clock_branch_cell \
-    -location [list $branch_x($branch) $branch_y($branch)] -buffer_name clk_branch_$branch -net_name clk_branch_$branch]
-  set branch_inst($branch) $buffer
-}
-proc buffer_input {buffer} {
+# The trunk is built from the branches up: each buffer takes over the input pins of the one below it.
+set trunk_cells {}
+array set trunk_buffer {}
+proc add_buffer {loads cell x y name} {
+  global trunk_cells trunk_buffer
+  set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name $name]
+  lappend trunk_cells $buffer
+  set trunk_buffer($name) $buffer
   return "[get_full_name $buffer]/A"
 }
-set west_inputs {}
-set east_inputs {}
-foreach branch [array names branch_inst] {
-  if {$branch eq "control"} {
-    continue
-  }
-  if {$branch_x($branch) < $root_x} {
-    lappend west_inputs [buffer_input $branch_inst($branch)]
-  } else {
-    lappend east_inputs [buffer_input $branch_inst($branch)]
-  }
-}
-set trunk_west [insert_buffer -load_pins $west_inputs -buffer_cell $clock_trunk_cell \
-  -location [list [expr {$root_x - 10.0}] $root_y] -buffer_name clk_trunk_west -net_name clk_trunk_west]
-set trunk_east [insert_buffer -load_pins $east_inputs -buffer_cell $clock_trunk_cell \
-  -location [list [expr {$root_x + 10.0}] $root_y] -buffer_name clk_trunk_east -net_name clk_trunk_east]
 
-# Wide wires from the pad to the branch buffers, on the clock layers, so that they run down on Metal4 and
-# along the slice band on Metal5
+# Points along an edge run west or east on the band first, then north or south, as Metal5 and Metal4 do.
+proc along {child fraction} {
+  global node_x node_y parent
+  set node $parent($child)
+  set dx [expr {$node_x($child) - $node_x($node)}]
+  set dy [expr {$node_y($child) - $node_y($node)}]
+  set run [expr {$fraction * (abs($dx) + abs($dy))}]
+  if {$run <= abs($dx)} {
+    return [list [expr {$node_x($node) + ($dx < 0 ? -$run : $run)}] $node_y($node)]
+  }
+  set rest [expr {$run - abs($dx)}]
+  return [list $node_x($child) [expr {$node_y($node) + ($dy < 0 ? -$rest : $rest)}]]
+}
+
+# The chain of an edge ends in a buffer beside its parent node, whose input is returned.
+proc build_edge {child input} {
+  global segments clock_trunk_cell
+  for {set step [expr {$segments($child) - 1}]} {$step >= 0} {incr step -1} {
+    lassign [along $child [expr {double($step) / $segments($child)}]] x y
+    set input [add_buffer [list $input] $clock_trunk_cell $x $y clk_trunk_${child}_$step]
+  }
+  return $input
+}
+
+proc build_node {node} {
+  global children sinks node_x node_y clock_branch_cell clock_trunk_cell
+  if {[info exists sinks($node)]} {
+    return [add_buffer $sinks($node) $clock_branch_cell $node_x($node) $node_y($node) clk_branch_$node]
+  }
+  set inputs {}
+  foreach child $children($node) {
+    lappend inputs [build_edge $child [build_node $child]]
+  }
+  return [add_buffer $inputs $clock_trunk_cell $node_x($node) $node_y($node) clk_node_$node]
+}
+
+set middle_input [build_node middle]
+set feed_length [expr {abs($node_x(middle) - $root_x) + abs($node_y(middle) - $root_y)}]
+set feed_segments [expr {max(1, int(ceil($feed_length / $trunk_segment)))}]
+set input $middle_input
+for {set step [expr {$feed_segments - 1}]} {$step >= 1} {incr step -1} {
+  set fraction [expr {double($step) / $feed_segments}]
+  set x [expr {$root_x + $fraction * ($node_x(middle) - $root_x)}]
+  set y [expr {$root_y + $fraction * ($node_y(middle) - $root_y)}]
+  set input [add_buffer [list $input] $clock_trunk_cell $x $y clk_feed_$step]
+}
+# The root buffer keeps the pad's core output far below its 0.51 pF.
+add_buffer [list $input] $clock_root_cell $root_x $root_y clk_root
+array set branch_inst {}
+foreach branch [array names sinks] {
+  set branch_inst($branch) $trunk_buffer(clk_branch_$branch)
+}
+
+# Wide wires on the clock layers from the pad to the branch buffers, so that they run north to south on
+# Metal4 and along the slice band on Metal5
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets [list [$core_net getName]]
-foreach buffer [list $root $trunk_west $trunk_east] {
-  set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
-  lappend trunk_nets [$net getName]
+set branch_names {}
+foreach branch [array names branch_inst] {
+  lappend branch_names [get_full_name $branch_inst($branch)]
+}
+foreach buffer $trunk_cells {
+  if {[get_full_name $buffer] ni $branch_names} {
+    set output [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    lappend trunk_nets [$output getName]
+  }
 }
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
-}
-set trunk_cells [list $root $trunk_west $trunk_east]
-foreach branch [array names branch_inst] {
-  lappend trunk_cells $branch_inst($branch)
 }
 detailed_placement
 foreach buffer $trunk_cells {
   [$block findInst [get_full_name $buffer]] setPlacementStatus FIRM
 }
+# GATED AND FREE SINKS
+# The clock gates hang on the branch buffer itself, and the free sinks of the branch behind one more buffer,
+# which stands for the gate's delay. A tree built over both would chain the gates behind levels of fanout one.
+set branch_nets {}
+set free_buffers {}
+foreach branch [lsort [array names branch_inst]] {
+  set net [[[$block findInst [get_full_name $branch_inst($branch)]] findITerm X] getNet]
+  set free {}
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+      incr gates
+    } else {
+      lappend free "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $free]} {
+    lassign [[$block findInst [get_full_name $branch_inst($branch)]] getLocation] x y
+    set buffer [insert_buffer -load_pins $free -buffer_cell $clock_branch_cell -location [list [microns $x] [microns $y]] \
+      -buffer_name clk_free_$branch -net_name clk_free_$branch]
+    lappend free_buffers $buffer
+  }
+  lappend branch_nets [$net getName]
+}
+detailed_placement
+set trunk_cells [concat $trunk_cells $free_buffers]
+set trunk_nets [concat $trunk_nets $branch_nets]
 set_dont_touch $trunk_cells
 set_dont_touch $trunk_nets
+set trunk_line [format "trunk: %d buffers, %d levels from the middle to every branch buffer (%s before padding), feed of %d segments" \
+  [llength $trunk_cells] $deepest [join $natural_levels ", "] $feed_segments]
 
 # LEAF TREES
 # The trunk cells are dont_touch, so the tree builder keeps them and builds and balances the trees below
@@ -228,10 +386,90 @@ foreach inst $falling_inverters {
   }
 }
 
-# BRANCH BALANCE
-# The leaf trees differ in depth from branch to branch, and the builder does not balance across the
-# trunk, so delay cells go in front of the branch buffers whose sinks see the clock early. The search stops
-# at the ADC clock mux, whose core clock input serves test mode only.
+# LEVEL BALANCE
+# The builder makes one tree behind each gate and behind each branch's free buffer, with as many levels as
+# its sinks need. Every such tree is brought to the level count of the deepest one by buffers in front of its
+# gate or free buffer, so that all register pins sit the same number of cells below their branch buffer.
+proc tree_depth {net} {
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set depth [expr {max($depth, 1 + [tree_depth [$output getNet]])}]
+      }
+    }
+  }
+  return $depth
+}
+
+set roots {}
+foreach branch [lsort [array names branch_inst]] {
+  if {$branch eq "adc_test"} {
+    continue
+  }
+  set net [[[$block findInst [get_full_name $branch_inst($branch)]] findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set output ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+          set output [$candidate getNet]
+        }
+      }
+      set depth [expr {$output eq "" ? 0 : 1 + [tree_depth $output]}]
+      lappend roots [list "[$inst getName]/[[$iterm getMTerm] getName]" $depth]
+    }
+  }
+}
+set deepest_tree 0
+foreach root $roots {
+  set deepest_tree [expr {max($deepest_tree, [lindex $root 1])}]
+}
+set padded 0
+set level_buffers {}
+unset_dont_touch $trunk_cells
+unset_dont_touch $trunk_nets
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach root $roots {
+  lassign $root pin depth
+  if {$depth == 0} {
+    continue
+  }
+  for {set level $depth} {$level < $deepest_tree} {incr level} {
+    set name clk_level_[incr padded]
+    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $clock_level_cell -buffer_name $name -net_name $name]
+    lappend level_buffers $buffer
+    set pin "[get_full_name $buffer]/A"
+  }
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 1
+}
+set_dont_touch $trunk_cells
+set_dont_touch $trunk_nets
+if {[llength $level_buffers]} {
+  set_dont_touch $level_buffers
+}
+detailed_placement
+set balance_lines [list "leaf trees: $deepest_tree levels below every branch buffer, $padded buffers added to the shallower ones"]
+
+set ::clock_tree_built 1
+read_modes
+propagate_clocks
+estimate_parasitics -placement
+
+# Mean of the rising arrivals under a branch. Pins behind an inverter read half a period later and are left out.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -257,7 +495,6 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Mean of the rising arrivals under a branch. Pins behind an inverter read half a period later and are left out.
 proc branch_latency {buffer} {
   set net [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm X]
   set sum 0.0
@@ -271,48 +508,47 @@ proc branch_latency {buffer} {
   }
   return [expr {$count ? $sum / $count : 0.0}]
 }
+set means {}
+foreach branch [lsort [array names branch_inst]] {
+  set latency($branch) [branch_latency $branch_inst($branch)]
+  lappend balance_lines [format "branch %s: mean arrival %.3f ns at slow" $branch $latency($branch)]
+  if {$branch ne "adc_test"} {
+    lappend means $latency($branch)
+  }
+}
 
-set ::clock_tree_built 1
-read_modes
-propagate_clocks
-set balance_lines {}
+# BRANCH TRIM
+# A branch whose leaf wires are much shorter than the slices' (the output link beside its pads) still reads
+# early with equal levels. It gets one delay cell in front of its branch buffer, sized by its distance from
+# the median branch.
+set means [lsort -real $means]
+set median [lindex $means [expr {[llength $means] / 2}]]
+set trimmed {}
 unset_dont_touch $trunk_cells
 unset_dont_touch $trunk_nets
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  set latest 0.0
-  foreach branch [array names branch_inst] {
-    set latency($branch) [branch_latency $branch_inst($branch)]
-    set latest [expr {max($latest, $latency($branch))}]
+foreach branch [lsort [array names branch_inst]] {
+  set deficit [expr {$median - $latency($branch)}]
+  if {$branch eq "adc_test" || $deficit < $trim_tolerance} {
+    continue
   }
-  set added 0
-  foreach branch [lsort [array names branch_inst]] {
-    set deficit [expr {$latest - $latency($branch)}]
-    if {$round == 0} {
-      lappend balance_lines [format "branch %s: mean arrival %.3f ns at slow" $branch $latency($branch)]
+  foreach {step cell} $trim_cells {
+    if {$deficit >= $step} {
+      break
     }
-    if {$deficit < $balance_tolerance} {
-      continue
-    }
-    foreach {step cell} $balance_cells {
-      if {$deficit >= $step} {
-        break
-      }
-    }
-    set input "[get_full_name $branch_inst($branch)]/A"
-    set delay [insert_buffer -load_pins [list $input] -buffer_cell $cell -buffer_name clk_delay_$branch -net_name clk_delay_$branch]
-    set_dont_touch $delay
-    incr added
   }
-  if {!$added} {
-    break
-  }
-  detailed_placement
+  set input "[get_full_name $branch_inst($branch)]/A"
+  set delay [insert_buffer -load_pins [list $input] -buffer_cell $cell -buffer_name clk_trim_$branch -net_name clk_trim_$branch]
+  lappend trunk_cells $delay
+  lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $delay]/X]]]
+  lappend trimmed "$branch by $cell"
 }
 set_dont_touch $trunk_cells
 set_dont_touch $trunk_nets
+detailed_placement
+estimate_parasitics -placement
+lappend balance_lines [format "median branch %.3f ns; trimmed: %s" $median [expr {[llength $trimmed] ? [join $trimmed ", "] : "none"}]]
 foreach branch [lsort [array names branch_inst]] {
-  lappend balance_lines [format "branch %s: mean arrival %.3f ns at slow after balance" $branch [branch_latency $branch_inst($branch)]]
+  lappend balance_lines [format "branch %s: mean arrival %.3f ns at slow after trim" $branch [branch_latency $branch_inst($branch)]]
 }
 
 # OUTPUT LINK
@@ -356,7 +592,7 @@ report_clock_skew > $::env(STAGE_DIR)/clock_skew.rpt
 report_checks -path_delay max -group_path_count 5 -digits 3 > $::env(STAGE_DIR)/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(STAGE_DIR)/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/design_rules.rpt
-stage_report $::env(STAGE_DIR)/cts.rpt [concat [list "trunk: [llength $trunk_cells] buffers"] $balance_lines]
+stage_report $::env(STAGE_DIR)/cts.rpt [concat [list $trunk_line] $balance_lines]
 
 write_db $::env(STAGE_DIR)/olifants.odb
 write_def $::env(STAGE_DIR)/olifants.def

@@ -290,8 +290,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ADC REGIONS
+# Each channel's capture registers and its FIFO storage are fenced into the ADC band beside the channel's
+# three data pads, and the frame receiver and the FIFO's write side beside the clock and frame pads, so that
+# the ADC tree runs along the band. The fences come off after global placement, as the slices' do.
+proc pad_centre {port} {
+  global block dbu
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set box [[$iterm getInst] getBBox]
+      return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  error "no pad for port $port"
+}
+
+set adc_top [expr {$strip_y - $adc_halo}]
+set bounds [list $core_llx]
+set previous [pad_centre $adc_frame_port]
+for {set channel 0} {$channel < 8} {incr channel} {
+  set first [pad_centre [format $adc_data_port [expr {3 * $channel}]]]
+  lappend bounds [snap_down [expr {($previous + $first) / 2}] $site_width]
+  set previous [pad_centre [format $adc_data_port [expr {3 * $channel + 2}]]]
+}
+lappend bounds [snap_down [expr {($previous + [pad_centre $link_first_port]) / 2}] $site_width]
+
+array set adc_members {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {[regexp $adc_rx_pattern $name -> channel]} {
+    lappend adc_members($channel) $inst
+  } elseif {[regexp $adc_storage_pattern $name -> bit]} {
+    lappend adc_members([expr {$bit / 12}]) $inst
+  } elseif {[regexp $adc_write_pattern $name]} {
+    lappend adc_members(write) $inst
+  }
+}
+set adc_lines {}
+foreach {key index} {write 0 0 1 1 2 2 3 3 4 4 5 5 6 6 7 7 8} {
+  set x1 [lindex $bounds $index]
+  set x2 [lindex $bounds [expr {$index + 1}]]
+  set region [odb::dbRegion_create $block adc_$key]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($core_lly * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($adc_top * $dbu)}]
+  set group [odb::dbGroup_create $region adc_$key]
+  foreach inst $adc_members($key) {
+    $group addInst $inst
+  }
+  lappend adc_lines [format "ADC region %s: %.1f to %.1f um, %d cells" $key $x1 $x2 [llength $adc_members($key)]]
+}
+
 # ROWS
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+# Rows stop short of the macros by the well spacing, so that no tie, filler or logic cell stands where its
+# well would come closer to an SRAM's well than the kit's rules allow.
+cut_rows -halo_width_x $macro_well_gap -halo_width_y $macro_well_gap
 
 # REPORT
 set lines {}
@@ -305,6 +358,7 @@ lappend lines [format "core width %.1f um: %.1f for the area at %.0f %%, %.1f fo
 lappend lines [format "utilization %.1f %%, die aspect %.2f" \
   [expr {100.0 * ($cell_area + $macro_area) / (($core_urx - $core_llx) * ($core_ury - $core_lly))}] [expr {$die_width / $die_height}]]
 lappend lines [format "south pad pitch %.1f um" [expr {$row_length / $south_pad_count}]]
+lappend lines {*}$adc_lines
 lappend lines "timing below is without wires and before buffering, so the reset and enable nets read far too slow"
 stage_report $::env(STAGE_DIR)/floorplan.rpt $lines
 

@@ -29,7 +29,9 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spaci
 # the straps to the pads, and the core straps join it to the inner ring.
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths $pad_ring_width -spacings $ring_spacing \
   -core_offsets $pad_ring_offset -connect_to_pads
-add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+# The rails end at the core edge. Joined to the ring, each rail would carry the ring's current to the first
+# strap through its end stack, which is one cut wide.
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset $top1_offset \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch -offset $top2_offset \

@@ -43,11 +43,13 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
 # LEGALIZATION
 # The output link keeps its fence through repair, which reads its ideal-clock misses as real and would pull
-# the divider away from the pads.
+# the divider away from the pads. The ADC side keeps its fences too, so that repair cannot draw the capture
+# and storage registers toward the slices, and the ADC tree is built in the band once they are off.
 detailed_placement
 improve_placement -random_seed $place_seed
 check_placement
 remove_regions out_link
+remove_regions adc_*
 
 # TIMING ESTIMATE
 estimate_parasitics -placement

@@ -50,6 +50,12 @@ set channel_gap 40.0
 set east_open 200.0                 ;# clock tree root and the way down to the output pads
 
 set adc_band 70.0
+set macro_well_gap 2.6              ;# NBL.d 2.2 um plus the cells' 0.39 um of NWell beyond their outline
+set adc_frame_port adc_frame
+set adc_data_port {adc_data[%d]}
+set adc_rx_pattern {^u_core\.g_adc\[([0-7])\]\.u_adc_rx\.}
+set adc_storage_pattern {^u_core\.u_sample_fifo\.storage\[[0-3]\]\[([0-9]+)\]}
+set adc_write_pattern {^u_core\.(u_adc_frame_rx\.|u_adc_reset\.|u_sample_fifo\.(write_binary|write_gray|overflow_toggle|g_read_pointer_sync|u_read_ready_sync|u_write_reset))}
 set slice_density_max 0.60          ;# rows between the halos, with scan flops
 
 set pad_pattern {^u_pad_([nsew])([0-9]+)_}
@@ -117,7 +123,8 @@ set fast_libs [list \
   $sram_dir/lib/${channel_sram}_fast_1p32V_m55C.lib \
   $sram_dir/lib/${law_sram}_fast_1p32V_m55C.lib]
 set clock_root_cell sg13g2_buf_16
-set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_cell sg13g2_buf_8
+set trunk_segment 300.0              ;# longest trunk net, one cut at 60% of the limit (plan, Electromigration)
 set clock_branch_cell sg13g2_buf_8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8            ;# the kit's fanout limit binds clock nets too
@@ -125,9 +132,9 @@ set hold_margin 0.1                 ;# the SRAMs' address hold tables leave no s
 set link_output_pattern {^(out_data\[[0-7]\]|out_frame)$}
 set link_delay_cell sg13g2_dlygate4sd3_1
 set port_groups {adc {adc_data[*] adc_frame} link {out_data[*] out_frame}}
-set balance_rounds 6
-set balance_tolerance 0.08
-set balance_cells {0.6 sg13g2_dlygate4sd3_1 0.35 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd1_1 0.0 sg13g2_buf_2}
+set clock_level_cell sg13g2_buf_4
+set trim_tolerance 0.15             ;# branch mean below the median that gets a delay cell
+set trim_cells {0.35 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd1_1 0.0 sg13g2_buf_2}
 
 # ROUTING
 set route_threads 8

@@ -76,7 +76,8 @@ foreach name $::env(EM_NETS) {
 }
 
 # CLOCK TRUNK
-# From the clock pad through the root and trunk drivers, up to the inputs of the branch buffers
+# From the clock pad through every buffer that drives a net of the trunk rule, up to the inputs of the branch
+# buffers
 set pad ""
 foreach iterm [[$block findNet $core_clock_port] getITerms] {
   if {[[[$iterm getInst] getMaster] getName] ni $physical_only_cells} {
@@ -89,7 +90,6 @@ foreach iterm [$pad getITerms] {
     lappend trunk_nets [$iterm getNet]
   }
 }
-set trunk_masters [list $clock_root_cell $clock_trunk_cell]
 for {set index 0} {$index < [llength $trunk_nets]} {incr index} {
   set net [lindex $trunk_nets $index]
   set rule [$net getNonDefaultRule]
@@ -102,11 +102,9 @@ for {set index 0} {$index < [llength $trunk_nets]} {incr index} {
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     set port [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
     puts $out "load [$net getName] [get_full_name $pin] [get_property $port capacitance]"
-    if {[[$inst getMaster] getName] in $trunk_masters} {
-      foreach output [$inst getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend trunk_nets [$output getNet]
-        }
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" && [[$output getNet] getNonDefaultRule] ne "NULL"} {
+        lappend trunk_nets [$output getNet]
       }
     }
   }
