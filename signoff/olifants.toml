@@ -10,6 +10,14 @@ synth = "$build/synth/olifants.v"
 odb = "$build/final/olifants_openroad.odb"
 gds = "$build/final/olifants.gds"
 
+# PROBE BENCH
+# The clock gate checks and the planted memory faults reach inside the design, so they run as a bench of
+# their own, which counts for mutants and coverage.
+[[extra_bench]]
+top = "olifants_tb"
+files = ["tb/cell_probes.sv", "tb/spi_master.sv", "tb/adc_link_driver.sv", "tb/link_monitor.sv", "tb/olifants_tb.sv"]
+plusargs = ["+test=gates +seed=10", "+test=mbist_faults +seed=11"]
+
 # POWER
 [power]
 workload = "test=workload,seed=1"

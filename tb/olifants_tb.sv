@@ -148,6 +148,14 @@ module olifants_tb;
   logic [63:0] laws [0:15];
   logic [31:0] sums [0:4095];
 
+  // CELL PROBES
+  // The probes of tb/cell_probes.sv fill these from inside the chip. Only the probe bench adds
+  // that file, because the sign-off bench must not reach inside the design, so the gates and
+  // mbist_faults tests fail at once in the sign-off bench.
+  int unsigned gate_edges [string];     // rising gated clock edges, by clock gate instance
+  int          fault_memory = -1;       // memory whose read data has a stuck bit, -1 for none
+  int          fault_probes = 0;
+
   // WATCHDOG
   initial begin
     #1.0;
@@ -1620,6 +1628,9 @@ module olifants_tb;
     group_t      got [$];
     longint      first_group;
     logic [7:0]  expected_flags;
+    int          cleared_element [4] = '{0, 3, 4, 7};
+    int          cleared_line [4] = '{201, 130, 17, 255};
+    logic [63:0] cleared_word [4] = '{64'hA5A5_0F0F_3C3C_FFFF, 64'h8000_0000_0000_0001, 64'h1234_5678_9ABC_DEF0, 64'hFFFF_FFFF_FFFF_FFFF};
 
     watchdog_ns = 2.5e6;
     power_up(13.75, 0.3);
@@ -1634,6 +1645,9 @@ module olifants_tb;
     reg_expect(STATUS, 16'h0000, 16'hFFFF, "MBIST start during the ADC reset");
     expect_flags(MBIST_REFUSED, 8'hFF, "MBIST start during the ADC reset");
     clear_flags();
+
+    // Words in both law memories, which the first run must leave at zero
+    foreach (cleared_element[i]) law_write(cleared_element[i], cleared_line[i], cleared_word[i]);
 
     for (int run = 0; run < 4; run++) begin
       if (run == 3) begin
@@ -1696,6 +1710,10 @@ module olifants_tb;
         if (word != 0) fail($sformatf("law written during MBIST reads %016h", word));
         law_read(5, 200, word);
         if (word != 0) fail($sformatf("law memory after MBIST reads %016h", word));
+        foreach (cleared_element[i]) begin
+          law_read(cleared_element[i], cleared_line[i], word);
+          if (word != 0) fail($sformatf("law of element %0d, line %0d reads %016h after MBIST", cleared_element[i], cleared_line[i], word));
+        end
       end
     end
 
@@ -1803,6 +1821,254 @@ module olifants_tb;
     case_check("firing after capture in test mode");
   endtask
 
+  // CLOCK GATES
+  string       gate_groups [7] = '{"datapath", "collar", "sequencer", "law word west", "law word east",
+                                   "register file", "law read-back"};
+  int          gate_members [7] = '{8, 10, 1, 1, 1, 1, 1};
+  int unsigned gate_start [string];
+  int          gate_low [string];       // expected edges in the window, by group
+  int          gate_high [string];
+  int          gate_writes = 0;         // SPI write frames before the window
+
+  function automatic bit has_part(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic string gate_group(string path);
+    if (has_part(path, "u_slice.u_clock_gate")) return "datapath";
+    if (has_part(path, "u_collar.u_clock_gate")) return "collar";
+    if (has_part(path, "u_mbist.u_clock_gate")) return "sequencer";
+    if (has_part(path, "u_law_west.u_sram.u_output_gate")) return "law word west";
+    if (has_part(path, "u_law_east.u_sram.u_output_gate")) return "law word east";
+    if (has_part(path, "u_register_gate")) return "register file";
+    if (has_part(path, "u_rdata_gate")) return "law read-back";
+    return "";
+  endfunction
+
+  // Channel buffers 0 to 7, then the west and the east law memory, as in MBIST_RESULT
+  function automatic int memory_number(string path);
+    for (int i = 0; i + 9 < path.len(); i++) begin
+      if (path.substr(i, i + 7) == "g_slice[" && path[i + 9] == "]" && path[i + 8] >= "0" && path[i + 8] <= "7") begin
+        return int'(path[i + 8]) - int'("0");
+      end
+    end
+    if (has_part(path, "u_law_west")) return 8;
+    if (has_part(path, "u_law_east")) return 9;
+    return -1;
+  endfunction
+
+  function automatic string memory_name(int number);
+    if (number == 8) return "the west law memory";
+    if (number == 9) return "the east law memory";
+    return $sformatf("channel buffer %0d", number);
+  endfunction
+
+  // Every gate is then expected to give low to high edges until gates_expect narrows a group
+  task automatic gates_open(int low, int high);
+    gate_start = gate_edges;
+    gate_writes = spi.writes;
+    foreach (gate_groups[i]) begin
+      gate_low[gate_groups[i]] = low;
+      gate_high[gate_groups[i]] = high;
+    end
+  endtask
+
+  task automatic gates_expect(string group, int low, int high);
+    gate_low[group] = low;
+    gate_high[group] = high;
+  endtask
+
+  // The register file clock also runs once for each SPI write frame in the window
+  task automatic gates_check(string what);
+    int    low [string];
+    int    high [string];
+    int    count;
+    string group;
+    gate_low["register file"] += spi.writes - gate_writes;
+    gate_high["register file"] += spi.writes - gate_writes;
+    foreach (gate_edges[path]) begin
+      group = gate_group(path);
+      count = int'(gate_edges[path] - gate_start[path]);
+      if (count < gate_low[group] || count > gate_high[group]) begin
+        if (gate_low[group] == gate_high[group]) fail($sformatf("%s: %0d edges of the gated clock at %s, expected %0d", what, count, path, gate_low[group]));
+        else fail($sformatf("%s: %0d edges of the gated clock at %s, expected %0d to %0d", what, count, path, gate_low[group], gate_high[group]));
+      end
+      if (!low.exists(group) || count < low[group]) low[group] = count;
+      if (!high.exists(group) || count > high[group]) high[group] = count;
+    end
+    foreach (low[g]) begin
+      if (low[g] != high[g]) fail($sformatf("%s: the %s clocks gave %0d to %0d edges, not one count", what, g, low[g], high[g]));
+    end
+  endtask
+
+  task automatic gates_window(int cycles, string what);
+    gates_open(0, 0);
+    wait_cycles(cycles);
+    gates_check(what);
+  endtask
+
+  // Firing of fire_len samples. The chip is busy from the cycle after the accepted edge to the
+  // end of slot L + fire_len + 7, and slot L begins one to four cycles after that edge.
+  task automatic gated_firing(int fire_len, string what);
+    longint first_edge;
+    int     busy;
+    set_fire(fire_len, 0);
+    busy = 4 * (fire_len + 8);
+    gates_open(0, 0);
+    gates_expect("datapath", busy, busy + 3);
+    gates_expect("law word west", 8, 8);
+    gates_expect("law word east", 8, 8);
+    first_edge = trigger_edge(8);
+    pulse_trig(first_edge, 0.7, 60.0);
+    wait_for_cycle(first_edge + busy + 40);
+    gates_check(what);
+    monitor.groups.delete();
+  endtask
+
+  task automatic test_gates();
+    int          members [string];
+    string       group;
+    logic [63:0] word;
+    logic [15:0] result;
+
+    watchdog_ns = 1.0e6;
+
+    // PROBES
+    if (gate_edges.size() == 0) begin
+      fail("no clock gate probes: this test needs tb/cell_probes.sv, which the probe bench adds");
+      return;
+    end
+    foreach (gate_edges[path]) begin
+      group = gate_group(path);
+      if (group == "") fail($sformatf("clock gate %s belongs to no known group", path));
+      else members[group]++;
+    end
+    foreach (gate_groups[i]) begin
+      if (members[gate_groups[i]] != gate_members[i]) begin
+        fail($sformatf("%0d %s clock gates found, %0d expected", members[gate_groups[i]], gate_groups[i], gate_members[i]));
+      end
+    end
+    note($sformatf("%0d clock gates probed", gate_edges.size()));
+
+    // FUNCTIONAL MODE
+    power_up(13.75, 0.3);
+    wait_cycles(20);
+    gates_window(200, "idle");
+
+    gates_open(0, 0);
+    reg_write(IRQ_MASK, 16'(MBIST_DONE | MBIST_FAIL));
+    reg_write(FIRE_LEN, 16'h0010);
+    reg_expect(ID, 16'hB510 + 16'(taps), 16'hFFFF, "ID");
+    clear_flags();
+    wait_cycles(10);
+    gates_check("register writes and reads");
+
+    // MBIST
+    // The run is busy for 10,250 cycles and reads every law word five times. The sequencer
+    // clock also runs in the grant and the done cycle, and the collar clocks one cycle after.
+    gates_open(0, 0);
+    gates_expect("law word west", 5120, 5120);
+    gates_expect("law word east", 5120, 5120);
+    gates_expect("sequencer", 10252, 10252);
+    gates_expect("collar", 10251, 10251);
+    reg_write(COMMAND, MBIST_START);
+    wait_cycles(10400);
+    if (irq !== 1'b1) fail("MBIST not done after 10400 cycles");
+    gates_check("MBIST");
+    reg_read(MBIST_RESULT, result);
+    if (result != 16'h0000) fail($sformatf("MBIST_RESULT reads %04h", result));
+    clear_flags();
+
+    // LAW ACCESS
+    gates_open(0, 0);
+    gates_expect("law word east", 1, 1);
+    gates_expect("law read-back", 1, 1);
+    law_write(6, 3, 64'h0F1E_2D3C_4B5A_6978);
+    law_read(6, 3, word);
+    wait_cycles(10);
+    gates_check("law write and read");
+    if (word != 64'h0F1E_2D3C_4B5A_6978) fail($sformatf("law read returns %016h", word));
+
+    gated_firing(12, "firing");
+    clear_flags();
+
+    // RESET
+    // Every gate is open while the core reset is asserted, so that gated registers are cleared.
+    rst_n = 1'b0;
+    wait_cycles(3);
+    gates_open(20, 20);
+    wait_cycles(20);
+    gates_check("reset");
+
+    // TEST MODE, CAPTURE
+    test_mode = 1'b1;
+    #(50.0);
+    release_reset();
+    wait_cycles(4);
+    read_id();
+    gates_window(200, "test mode, scan_en low, idle");
+    gates_open(0, 0);
+    reg_write(IRQ_MASK, 16'(MBIST_DONE | MBIST_FAIL));
+    wait_cycles(10);
+    gates_check("test mode, scan_en low, register write");
+    gated_firing(12, "test mode, scan_en low, firing");
+
+    // TEST MODE, SHIFT
+    // The netlists shift their scan chains here, so the chip is reset before it is used again.
+    scan_en = 1'b1;
+    wait_cycles(2);
+    gates_open(100, 100);
+    wait_cycles(100);
+    gates_check("test mode, scan_en high");
+    scan_en = 1'b0;
+    wait_cycles(2);
+    rst_n = 1'b0;
+    #(30.0);
+    test_mode = 1'b0;
+    #(100.0);
+    release_reset();
+    wait_cycles(4);
+    read_id();
+    gates_window(200, "idle after test mode");
+  endtask
+
+  // MBIST WITH PLANTED FAULTS
+  task automatic test_mbist_faults();
+    logic [15:0] expected;
+    longint      start_cycle;
+    string       what;
+
+    watchdog_ns = 1.5e6;
+    if (fault_probes != 10) begin
+      fail($sformatf("%0d memory fault probes, 10 expected: this test needs tb/cell_probes.sv, which the probe bench adds", fault_probes));
+      return;
+    end
+    power_up(13.75, 0.3);
+    reg_write(IRQ_MASK, 16'(MBIST_DONE | MBIST_FAIL));
+    clear_flags();
+
+    for (int memory = -1; memory < 10; memory++) begin
+      fault_memory = memory;
+      expected = (memory < 0) ? 16'h0000 : 16'(1 << memory);
+      what = (memory < 0) ? "MBIST without a fault" : $sformatf("MBIST with a stuck read bit in %s", memory_name(memory));
+      reg_write(COMMAND, MBIST_START);
+      start_cycle = cycle;
+      while (irq !== 1'b1 && cycle - start_cycle < 12000) begin
+        @(posedge clk_core);
+        #0.01;
+      end
+      if (irq !== 1'b1) fail($sformatf("%s: not done after 12000 cycles", what));
+      expect_flags(MBIST_DONE | ((memory < 0) ? 8'h00 : MBIST_FAIL), 8'hFF, what);
+      reg_expect(MBIST_RESULT, expected, 16'hFFFF, what);
+      note($sformatf("%s: done", what));
+      clear_flags();
+    end
+    fault_memory = -1;
+  endtask
+
   // MAIN
 
   task automatic finish_test();
@@ -1822,7 +2088,8 @@ module olifants_tb;
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d, clk_core %0.2f ns", test_name, seed, period_ns));
     case (test_name)
-      "workload", "registers", "ranges", "collide", "phases", "offset", "resets", "mbist", "testmode": -> start_test;
+      "workload", "registers", "ranges", "collide", "phases", "offset", "resets", "mbist", "testmode", "gates",
+      "mbist_faults": -> start_test;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_test();
@@ -1903,6 +2170,22 @@ module olifants_tb;
     @(start_test);
     if (test_name == "testmode") begin
       test_testmode();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "gates") begin
+      test_gates();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "mbist_faults") begin
+      test_mbist_faults();
       finish_test();
     end
   end

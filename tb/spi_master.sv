@@ -13,6 +13,7 @@ module spi_master (
   real setup_window_ns = 20.0;          // miso must be settled this long before a sampling edge
 
   int  errors = 0;
+  int  writes = 0;                      // whole write frames
   int  edge_count = 0;
   bit  busy = 0;
   real last_miso_change = 0.0;
@@ -87,6 +88,7 @@ module spi_master (
       $display("[%0.1f ns] ERROR: spi_miso not 0 before the data bits (%02h)", $realtime, sampled[23:16]);
     end
     read_data = sampled[15:0];
+    if (!bits[23] && count >= 24) writes++;
     busy = 0;
   endtask
 
