@@ -194,12 +194,13 @@ electromigration:
 	$(call em_check,$(EM_DIR),$(EM_IR_DIR))
 
 # One Metal1 rail segment of VDD is given 1 mA, which at 1.25 times is 4.7 times what a 0.44 um rail may
-# carry at 60% of the limit.
+# carry at 60% of the limit, and one rail via stack 2 mA, which is 20 times what its fourteen cuts may carry.
 electromigration-fault:
 	@mkdir -p $(EM_DIR)/fault/ir
 	@for net in $(EM_NETS); do cp $(EM_IR_DIR)/$$net.current.csv $(EM_DIR)/fault/ir/ || exit 1; done
-	@awk -F, -v OFS=, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" { $$7 = "1.000e-03"; done = 1; print "raised " $$0 > "/dev/stderr" } { print }' \
+	@awk -F, -v OFS=, 'NR > 1 && !wire && $$1 == "Metal1" && $$4 == "Metal1" { $$7 = "1.000e-03"; wire = 1; print "raised " $$0 > "/dev/stderr" } \
+	  NR > 1 && !via && $$1 == "Metal1" && $$4 == "Metal2" { $$7 = "2.000e-03"; via = 1; print "raised " $$0 > "/dev/stderr" } { print }' \
 	  $(EM_IR_DIR)/VDD.current.csv > $(EM_DIR)/fault/ir/VDD.current.csv
 	@! $(MAKE) --no-print-directory electromigration EM_DIR=$(EM_DIR)/fault EM_IR_DIR=$(EM_DIR)/fault/ir \
 	  > $(EM_DIR)/fault/electromigration.log 2>&1
-	@grep -E '^(Metal1 |FIGURE|FAIL)' $(EM_DIR)/fault/electromigration.log
+	@grep -E '^(Metal1 |Via1 |FIGURE|FAIL)' $(EM_DIR)/fault/electromigration.log

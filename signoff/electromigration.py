@@ -179,47 +179,46 @@ def read_currents(path, problems):
     return rows
 
 
-def assign_cuts(shapes, net, cut_layer, rows):
-    """Cut area in um2 for each via row of the solver, by row index."""
-    # The solver gives each cut of a wide array its own connection and then merges nearby nodes, so one row
-    # can join points that lie apart. Each cut goes to the row whose two nodes are nearest to it in sum, and a
-    # row left without a cut is given one, the fewest that it can have.
+def via_arrays(shapes, net, cut_layer):
+    """The cuts of each via, as its box around all cuts and its cut area in um2."""
+    units = shapes.units
+    arrays = {}
+    for x, y, x0, y0, x1, y1 in shapes.cuts[(net, cut_layer)]:
+        box, area = arrays.get((x, y), ((x0, y0, x1, y1), 0.0))
+        box = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+        arrays[(x, y)] = (box, area + (x1 - x0) * (y1 - y0) / units / units)
+    return list(arrays.values())
+
+
+def assign_rows(shapes, arrays, rows):
+    """The via array that carries each row of the solver, by row index, or None."""
+    # The solver gives each cut of an array its own connection and then merges nearby nodes, so the rows of
+    # one array land anywhere on it or beside it. The cuts of an array lie in parallel between the same two
+    # landings, so every row goes to the array nearest its node, and the array is judged on all its rows.
     units = shapes.units
     size = round(BUCKET_UM * units)
     buckets = defaultdict(list)
-    for index, (start, end) in enumerate(rows):
-        for point in {start, end}:
-            buckets[(point[0] // size, point[1] // size)].append(index)
+    for index, (box, _) in enumerate(arrays):
+        for column in range(box[0] // size, box[2] // size + 1):
+            for row in range(box[1] // size, box[3] // size + 1):
+                buckets[(column, row)].append(index)
 
-    def nearby(point):
-        found = set()
+    def distance(point, box):
+        dx = max(box[0] - point[0], 0, point[0] - box[2])
+        dy = max(box[1] - point[1], 0, point[1] - box[3])
+        return math.hypot(dx, dy)
+
+    owners = []
+    for start, _ in rows:
+        candidates = set()
         for column in (-1, 0, 1):
             for row in (-1, 0, 1):
-                found.update(buckets.get((point[0] // size + column, point[1] // size + row), ()))
-        return found
-
-    area = defaultdict(float)
-    single = {}
-    loose = 0
-    for x, y, x0, y0, x1, y1 in shapes.cuts[(net, cut_layer)]:
-        centre = ((x0 + x1) // 2, (y0 + y1) // 2)
-        candidates = nearby(centre)
+                candidates.update(buckets.get((start[0] // size + column, start[1] // size + row), ()))
         if not candidates:
-            loose += 1
+            owners.append(None)
             continue
-        owner = min(candidates, key=lambda index: math.dist(rows[index][0], centre) + math.dist(rows[index][1], centre))
-        cut_area = (x1 - x0) * (y1 - y0) / units / units
-        area[owner] += cut_area
-        for index in candidates:
-            distance = math.dist(rows[index][0], centre)
-            if index not in single or distance < single[index][0]:
-                single[index] = (distance, cut_area)
-    filled = 0
-    for index in range(len(rows)):
-        if area[index] <= 0.0 and index in single:
-            area[index] = single[index][1]
-            filled += 1
-    return area, loose, filled
+        owners.append(min(candidates, key=lambda index: distance(start, arrays[index][0])))
+    return owners
 
 
 def check_grid(current_files, nets, shapes, layers, problems):
@@ -266,15 +265,20 @@ def check_grid(current_files, nets, shapes, layers, problems):
 
         # VIAS
         for cut, entries in via_rows.items():
-            area, loose, filled = assign_cuts(shapes, net, cut, [(start, end) for start, end, *_ in entries])
-            if loose or filled:
-                print(f"note: {net} {cut}: {loose} cuts near no via of the solver, {filled} vias taken as one cut")
-            for index, (start, end, scaled, (x, y)) in enumerate(entries):
-                if area[index] <= 0.0:
+            arrays = via_arrays(shapes, net, cut)
+            owners = assign_rows(shapes, arrays, [(start, end) for start, end, *_ in entries])
+            carried = defaultdict(float)
+            for owner, (start, end, scaled, (x, y)) in zip(owners, entries):
+                if owner is None:
                     problems.add("vias with no cut", f"{net} {cut} ({x}, {y})")
                     continue
-                allowed = DERATING * limits[cut]["limit"] * 1e-3 * area[index]
-                judge(net, cut, scaled / allowed, scaled, f"({x:.2f}, {y:.2f}), {area[index]:.3f} um2 of cut")
+                carried[owner] += abs(scaled)
+            for owner, scaled in carried.items():
+                box, area = arrays[owner]
+                allowed = DERATING * limits[cut]["limit"] * 1e-3 * area
+                x = (box[0] + box[2]) / 2 / units
+                y = (box[1] + box[3]) / 2 / units
+                judge(net, cut, scaled / allowed, scaled, f"({x:.2f}, {y:.2f}), {area:.3f} um2 of cut")
     return worst
 
 
