@@ -20,7 +20,7 @@ ROUTE_THREADS := $(shell sed -n 's/^set route_threads \([0-9]*\).*/\1/p' $(SETTI
 
 export FLOW_DIR FUNC_SDC SHIFT_SDC TOP
 
-.PHONY: all synth floorplan scan pdn global place cts route finish gds timing picture check-floorplan check-floorplan-fault check-flow flow-ci clean-flow
+.PHONY: all synth floorplan scan pdn global place cts route eco finish gds timing picture check-floorplan check-floorplan-fault check-flow flow-ci clean-flow
 all: place picture
 
 .DELETE_ON_ERROR:
@@ -73,7 +73,8 @@ $(eval $(call layout_stage,global,flow/global_place.tcl,$(PLACE_THREADS),$(BUILD
 $(eval $(call layout_stage,place,flow/place.tcl,$(PLACE_THREADS),$(BUILD)/global/$(TOP).odb))
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACE_THREADS),$(BUILD)/place/$(TOP).odb flow/reports.tcl flow/scenes.tcl constraints/shift.sdc tools/tools.mk))
 $(eval $(call layout_stage,route,flow/route.tcl,$(ROUTE_THREADS),$(BUILD)/cts/$(TOP).odb flow/reports.tcl flow/scenes.tcl constraints/shift.sdc))
-$(eval $(call layout_stage,final,flow/finish.tcl,$(FLOW_THREADS),$(BUILD)/route/$(TOP).odb flow/reports.tcl))
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(ROUTE_THREADS),$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).spef flow/reports.tcl flow/scenes.tcl constraints/shift.sdc))
+$(eval $(call layout_stage,final,flow/finish.tcl,$(FLOW_THREADS),$(BUILD)/eco/$(TOP).odb flow/reports.tcl))
 
 finish: final
 
@@ -159,7 +160,7 @@ $(BUILD)/$(TOP).png: $(BUILD)/place/$(TOP).def flow/picture.py
 picture: $(BUILD)/$(TOP).png
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/global $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/fault $(BUILD)/$(TOP).png
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/global $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/fault $(BUILD)/$(TOP).png
 
 include verify.mk
 include views.mk

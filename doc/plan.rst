@@ -397,7 +397,13 @@ law strip           336.46          law west at the north-west corner, law east 
 =================== =============== =================================================================
 
 The channels between the SRAMs carry only buffers, the FIFO read data and the
-clock branches. The east end beyond channel 7 stays open (200 um) for the tree
+clock branches. Each channel's capture registers and FIFO storage are fenced
+into the ADC band between the midpoints to the neighbouring channels' pads, and
+the frame receiver and the FIFO's write side beside the clock and frame pads,
+until the placement is legal. Rows stop 2.6 um short of every macro side. The
+SRAMs' NWell reaches their outline, a cell's NWell reaches 0.39 um beyond its
+own, and NBL.d asks 2.2 um of PWell between them, so no tie, filler or logic
+cell can stand in that gap. The east end beyond channel 7 stays open (200 um) for the tree
 root and the way down to the output pads. The slice band holds the eight slices
 at no more than 60% local density, so H_s = A_slices / (0.60 W), where A_slices
 is the synthesized area of the eight slices and W the core width. The core
@@ -450,22 +456,38 @@ Clock structure
 ---------------
 
 ``clk_core`` enters at the north pad, whose core output allows 0.51 pF. A root
-buffer right after the pad drives three children: a west trunk driver, an east
-trunk driver and the branch for the control area in the law strip. The trunks
-run on double-width, double-spacing wires, on Metal4 down from the root to the
-slice band and on Metal5 along it, with via arrays at each layer change.
+buffer beside the pad drives two edges: one down to the middle of the slice
+band and one to the test input of the ADC clock mux. From the middle the trunk
+is an H-tree along the band:
 
-- The west trunk has one branch point for each of slices 0 to 3.
-- The east trunk has one for each of slices 4 to 7 and one for the east end
-  (tree root, transport register and output registers).
+- the middle drives the middle of each half, 887 um to either side
+- each half drives the middle of each pair of slices, 443 um away
+- each pair drives the branch buffers of its two slices, 222 um away, above the
+  middle of each SRAM
 
-No driver has a fanout above 8. Leaf trees are built below the branch points,
-three levels of fanout 8 for the 470 flops of a slice. The ten output registers sit beside their
-pads on two leaf nets from one parent placed mid-row. The targets are an
-insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at slow, SRAM
-clock pins included. A rough sum at slow (pad 0.16, root 0.25, trunk driver
-and wire 0.40, branch buffer 0.25, three leaf levels 0.75, clock gate 0.30,
-leaf wires 0.20) gives about 2.3 ns, which is the plan's estimate.
+The law memories hang on the halves, and the output link and the control area
+on the east half, by edges of about the slices' length. Every edge is a chain of
+``sg13g2_buf_8`` repeaters with one net for each segment of at most 300 um,
+which is what one cut carries within the electromigration limit (see below).
+Edges run along the band on Metal5 and north or south on Metal4, at double
+width and spacing. Every path from the root to a branch buffer then has 13
+buffers, and a shorter path gets its extra repeaters on its last edge, so the
+branches are balanced by their structure. The ADC mux's test input serves shift
+mode only and keeps its own 10 levels, so that the ADC tree behind it starts
+early enough in that mode.
+
+Below each branch buffer the clock gates hang directly, and the branch's other
+sinks hang behind one more buffer, which stands for the gate. The tree builder
+makes one tree behind each gate and behind each such buffer, and every one is
+brought to the level count of the deepest (six, counting the gate) by buffers
+in front of it. The output link's tree has short wires beside its pads and
+reads about 0.3 ns early with equal levels, so its branch buffer gets one
+``sg13g2_dlygate4sd1_1`` in front.
+
+No driver has a fanout above 8. The targets are an insertion delay of at most
+3.5 ns and a skew of at most 0.6 ns at slow, SRAM clock pins included. A rough
+sum at slow (pad 0.44, 13 trunk buffers at 0.11, branch buffer 0.12, six leaf
+levels at 0.13 with the gate) gives about 2.8 ns.
 
 ``adc_clk`` enters at the west end of the south row, passes ``clock_mux``, and
 runs east along the ADC band. It splits near the pad into the rising branch and
@@ -568,12 +590,32 @@ cross the upright Metal4 power pins of each macro and carry their current throug
 Via4 arrays. The SRAM current (about 1.6 mA per channel macro at 1.25 times
 peak) needs far fewer cuts than those crossings hold.
 
+As built, the Metal1 rails reach TopMetal1 by a via stack at every crossing of
+a TopMetal1 strap, 6 um wide and 100 um apart for each net. A stack holds seven
+cuts on each via layer (the 0.44 um rail under the 6 um strap), which is 61 uA
+at 60%. It collects j x 3.78 um x 100 um = 26 uA at twice the band's density,
+so it carries it at 42% of the limit. The rails end at the core edge on all four
+sides and are fed by the straps alone:
+
+- at the west and east edges the last stack collects the stub from the core
+  edge to the first strap (29 um) and half a pitch, less than a stack inside
+- at the south and north edges the rails run along the edge and the first and
+  last rows are fed like any other
+- a rail joined to the core ring at its end would carry the ring's current to
+  the first strap through its end stack, which is one cut wide across the rail;
+  run s3 read 134 uA there, 2.2 times the limit
+
 The ``clk_core`` trunk is held to the same 60% on its average current, the
-charge C x V that it delivers each cycle times the frequency. A trunk of about
-1.9 mm at 0.2 fF/um plus five branch buffers is 0.42 pF, which draws 56 uA at
-1.32 V (fast) and 70 uA at 1.25 times that. The double-width wire allows 480 uA
-at 60%, but one cut allows only 8.7 uA, so each layer change of the trunk
-needs at least nine cuts, a 3 x 3 array on a widened landing.
+charge C x V that each of its nets delivers every cycle times the frequency, at
+1.25 times. A trunk net of length L on the double-width, double-spacing rule
+has about 0.14 fF/um (the routed extraction of run s3) and drives one
+``sg13g2_buf_8`` input of 8 fF, so it draws 1.25 x (0.14 L + 8 fF) x 1.2 V x
+100 MHz. One cut allows 8.7 uA, which gives L up to 355 um, and we repeat the
+trunk every 300 um at most (7.5 uA, 87%). The nets at the branch points are a
+few microns long and drive up to five inputs (6 uA). The width that the current
+asks for is 7.5 uA / 1.2 mA/um = 0.006 um, so the double width (0.4 um) is set
+by the wire's resistance, not its current, and a single cut at each layer
+change is the via array that the current needs.
 
 As built
 ~~~~~~~~

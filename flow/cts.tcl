@@ -112,6 +112,9 @@ foreach iterm [$core_net getITerms] {
   set nearest ""
   set best 1e12
   foreach branch [array names branch_x] {
+    if {$branch eq "adc_test"} {
+      continue
+    }
     set distance [expr {abs($x - $branch_x($branch)) + abs($y - $branch_y($branch))}]
     if {$distance < $best} {
       set best $distance
@@ -153,12 +156,15 @@ set node_x(pair_3) [middle $branch_x(slice_6) $branch_x(slice_7)]
 foreach node [array names node_x] {
   set node_y($node) $trunk_y
 }
+set node_x(root) $root_x
+set node_y(root) $root_y
 foreach branch [array names sinks] {
   set node_x($branch) $branch_x($branch)
   set node_y($branch) $branch_y($branch)
 }
 set children(middle) {west east_half}
-set children(west) {pair_0 pair_1 law_west adc_test}
+set children(west) {pair_0 pair_1 law_west}
+set children(root) {middle adc_test}
 set children(east_half) {pair_2 pair_3 law_east east control}
 set children(pair_0) {slice_0 slice_1}
 set children(pair_1) {slice_2 slice_3}
@@ -176,11 +182,34 @@ foreach node [array names children] {
 # at 60% of the limit. Every path from the middle to a branch buffer then gets as many repeaters as the
 # longest one, the extra ones on its last edge, so that all branches see the same number of levels. The
 # ADC clock mux's test input serves shift mode only and keeps its own count.
-proc edge_length {child} {
-  global node_x node_y parent
+# Edges run along the band on Metal5 and north or south on Metal4. The one to the ADC clock mux goes down to
+# the band, west along it and through the first channel between the SRAMs into the ADC band.
+proc edge_points {child} {
+  global node_x node_y parent channel_boxes
   set node $parent($child)
-  return [expr {abs($node_x($child) - $node_x($node)) + abs($node_y($child) - $node_y($node))}]
+  set start [list $node_x($node) $node_y($node)]
+  set end [list $node_x($child) $node_y($child)]
+  if {$child eq "adc_test"} {
+    set channel_x [expr {([[lindex $channel_boxes 0 1] xMax] + [[lindex $channel_boxes 1 1] xMin]) / 2.0 / $::dbu}]
+    return [list $start [list $node_x($node) $::trunk_y] [list $channel_x $::trunk_y] [list $channel_x $node_y($child)] $end]
+  }
+  if {$node eq "root"} {
+    return [list $start [list $node_x($node) $node_y($child)] $end]
+  }
+  return [list $start [list $node_x($child) $node_y($node)] $end]
 }
+
+proc edge_length {child} {
+  set length 0.0
+  set points [edge_points $child]
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
 array set segments {}
 array set levels {}
 foreach child [array names parent] {
@@ -230,18 +259,19 @@ proc add_buffer {loads cell x y name} {
   return "[get_full_name $buffer]/A"
 }
 
-# Points along an edge run west or east on the band first, then north or south, as Metal5 and Metal4 do.
 proc along {child fraction} {
-  global node_x node_y parent
-  set node $parent($child)
-  set dx [expr {$node_x($child) - $node_x($node)}]
-  set dy [expr {$node_y($child) - $node_y($node)}]
-  set run [expr {$fraction * (abs($dx) + abs($dy))}]
-  if {$run <= abs($dx)} {
-    return [list [expr {$node_x($node) + ($dx < 0 ? -$run : $run)}] $node_y($node)]
+  set run [expr {$fraction * [edge_length $child]}]
+  set points [edge_points $child]
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$run <= $step || $index == [llength $points] - 1} {
+      set share [expr {$step > 0 ? min(1.0, $run / $step) : 0.0}]
+      return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+    set run [expr {$run - $step}]
   }
-  set rest [expr {$run - abs($dx)}]
-  return [list $node_x($child) [expr {$node_y($node) + ($dy < 0 ? -$rest : $rest)}]]
 }
 
 # The chain of an edge ends in a buffer beside its parent node, whose input is returned.
@@ -266,18 +296,16 @@ proc build_node {node} {
   return [add_buffer $inputs $clock_trunk_cell $node_x($node) $node_y($node) clk_node_$node]
 }
 
-set middle_input [build_node middle]
-set feed_length [expr {abs($node_x(middle) - $root_x) + abs($node_y(middle) - $root_y)}]
-set feed_segments [expr {max(1, int(ceil($feed_length / $trunk_segment)))}]
-set input $middle_input
-for {set step [expr {$feed_segments - 1}]} {$step >= 1} {incr step -1} {
-  set fraction [expr {double($step) / $feed_segments}]
-  set x [expr {$root_x + $fraction * ($node_x(middle) - $root_x)}]
-  set y [expr {$root_y + $fraction * ($node_y(middle) - $root_y)}]
-  set input [add_buffer [list $input] $clock_trunk_cell $x $y clk_feed_$step]
+# The root buffer beside the pad keeps the pad's core output far below its 0.51 pF.
+proc build_root {} {
+  global children clock_root_cell node_x node_y
+  set inputs {}
+  foreach child $children(root) {
+    lappend inputs [build_edge $child [build_node $child]]
+  }
+  return [add_buffer $inputs $clock_root_cell $node_x(root) $node_y(root) clk_root]
 }
-# The root buffer keeps the pad's core output far below its 0.51 pF.
-add_buffer [list $input] $clock_root_cell $root_x $root_y clk_root
+build_root
 array set branch_inst {}
 foreach branch [array names sinks] {
   set branch_inst($branch) $trunk_buffer(clk_branch_$branch)
@@ -336,8 +364,8 @@ set trunk_cells [concat $trunk_cells $free_buffers]
 set trunk_nets [concat $trunk_nets $branch_nets]
 set_dont_touch $trunk_cells
 set_dont_touch $trunk_nets
-set trunk_line [format "trunk: %d buffers, %d levels from the middle to every branch buffer (%s before padding), feed of %d segments" \
-  [llength $trunk_cells] $deepest [join $natural_levels ", "] $feed_segments]
+set trunk_line [format "trunk: %d buffers, %d levels from the root to every branch buffer (%s before padding)" \
+  [llength $trunk_cells] $deepest [join $natural_levels ", "]]
 
 # LEAF TREES
 # The trunk cells are dont_touch, so the tree builder keeps them and builds and balances the trees below
@@ -553,8 +581,9 @@ foreach branch [lsort [array names branch_inst]] {
 
 # OUTPUT LINK
 # The forwarded clock reaches its pin later than the data by the divider and the delay line, and hold at the
-# slow corner would miss by about 0.2 ns. One delay cell before each data and frame pad centers the window.
-# The cell scales with the corner, so it costs setup at the fast corner only half of what it gives hold at slow.
+# slow corner would miss by about 0.2 ns. Delay cells before each data and frame pad center the window.
+# They scale with the corner, so they cost setup at the fast corner only half of what they give hold at slow.
+set link_delays {}
 foreach bterm [$block getBTerms] {
   if {![regexp $link_output_pattern [$bterm getName]]} {
     continue
@@ -566,13 +595,18 @@ foreach bterm [$block getBTerms] {
       set pad_was_held [$pad isDoNotTouch]
       $pad setDoNotTouch 0
       set port_name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-      set delay [insert_buffer -load_pins [list $pad_pin] -buffer_cell $link_delay_cell \
-        -buffer_name link_delay_$port_name -net_name link_delay_$port_name]
+      set load $pad_pin
+      foreach cell $link_delay_cells {
+        set delay [insert_buffer -load_pins [list $load] -buffer_cell $cell \
+          -buffer_name link_delay_$port_name -net_name link_delay_$port_name]
+        set load "[get_full_name $delay]/A"
+        lappend link_delays $delay
+      }
       $pad setDoNotTouch $pad_was_held
-      set_dont_touch $delay
     }
   }
 }
+set_dont_touch $link_delays
 detailed_placement
 
 # TIMING REPAIR

@@ -6,7 +6,7 @@ set_thread_count $thread_count
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/route/olifants.odb
+read_db $::env(BUILD_DIR)/eco/olifants.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

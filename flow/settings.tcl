@@ -130,7 +130,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8            ;# the kit's fanout limit binds clock nets too
 set hold_margin 0.1                 ;# the SRAMs' address hold tables leave no slack at 0
 set link_output_pattern {^(out_data\[[0-7]\]|out_frame)$}
-set link_delay_cell sg13g2_dlygate4sd3_1
+set link_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
 set port_groups {adc {adc_data[*] adc_frame} link {out_data[*] out_frame}}
 set clock_level_cell sg13g2_buf_4
 set trim_tolerance 0.15             ;# branch mean below the median that gets a delay cell
@@ -144,4 +144,6 @@ set route_bottom_layer Metal1
 set route_top_layer Metal5
 set route_iterations 64
 set antenna_cell sg13g2_antennanp
+set eco_rule_margin 20               ;# percent below the slew and capacitance limits in the routed ECO
+set eco_hold_target 0.02             ;# hold slack that the routed ECO pads to, for sign-off's own extraction
 set antenna_margin 10               ;# percent below the LEF ratios
