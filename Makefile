@@ -84,19 +84,20 @@ $(BUILD)/final/$(TOP)_openroad.odb: $(BUILD)/final/$(TOP).odb flow/def_to_odb.tc
 	  -log $(BUILD)/final/def_to_odb.log flow/def_to_odb.tcl > /dev/null 2>&1 || (tail -20 $(BUILD)/final/def_to_odb.log; exit 1)
 
 # GDS
-# Cells and macros from their layouts, then the seal ring and metal fill in the top cell. The kit's seal
-# ring script hands its width to the PCell's north-south side, so the die height goes in as the width.
+# Cells and macros from their layouts, then the seal ring and the Activ, GatPoly and metal fill in the top
+# cell. The kit's seal ring script hands its width to the PCell's north-south side, so the die height goes
+# in as the width.
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/stream_gds.py
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/stream_gds.py flow/fill.py
 	GDS_DEF=$(BUILD)/final/$(TOP).def GDS_OUT=$(BUILD)/final/$(TOP)_cells.gds $(PYTHON_EXE) flow/stream_gds.py
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/final/$(TOP)_cells.gds \
 	  -rd output=$(BUILD)/final/$(TOP)_sealed.gds \
 	  -rd width=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\2/p' $(BUILD)/final/$(TOP).def | awk '{print $$1 / 1000}') \
 	  -rd height=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1/p' $(BUILD)/final/$(TOP).def | awk '{print $$1 / 1000}') \
 	  > $(BUILD)/final/sealring.log 2>&1 || (tail -20 $(BUILD)/final/sealring.log; exit 1)
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
-	  $(BUILD)/final/$(TOP)_sealed.gds > $(BUILD)/final/metal_fill.log 2>&1 || (tail -20 $(BUILD)/final/metal_fill.log; exit 1)
+	FILL_IN=$(BUILD)/final/$(TOP)_sealed.gds FILL_OUT=$@ FILL_THREADS=$(FLOW_THREADS) $(PYTHON_EXE) flow/fill.py \
+	  > $(BUILD)/final/fill.log 2>&1 || (tail -20 $(BUILD)/final/fill.log; exit 1)
 
 gds: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP)_openroad.odb
 
