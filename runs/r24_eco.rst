@@ -40,15 +40,15 @@ data and frame pad at the clock tree stage, which the plan's link window allows
      - electrical items
      - ECO
    * - l2
-     - +0.22
+     - +0.274
      - -0.027 (link, slow)
      - 19 of 19
-     - hold only
+     - no margin, one link delay cell
    * - l3
-     - +0.22
-     - +0.05
+     - +0.231
+     - +0.010
      - 17 of 19 (327 fF)
-     - no margin
+     - no margin, two link delay cells
    * - l4
      - +0.220 (func fast)
      - +0.052 (shift typ)

@@ -223,6 +223,76 @@ progress" ran on scripts between the two commits named.
      - 79 (KLayout)
      - 39,416
      - 601,642
+   * - r19
+     - 9ba6c92 (on r18's layout)
+     - GDS fill stage
+     - 
+     - 
+     - 
+     - 
+     - 0 density (KLayout density deck)
+     - 
+     - 
+   * - r20
+     - 9f5ece3 (on r18's views)
+     - sign-off timing with the new exceptions
+     - +0.251 func fast
+     - 0
+     - +0.018 func fast
+     - 
+     - 
+     - 
+     - 601,642
+   * - r21
+     - cec096d (flow in progress)
+     - clock tree trials, repeated trunk
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - l1
+     - cec096d (flow in progress)
+     - sign-off timing, electrical, clocks on the repeated trunk
+     - +0.280
+     - 0
+     - -0.031 func slow (link output)
+     - 0
+     - 0 (router)
+     - 39,798
+     - 604,623
+   * - l2
+     - cec096d (flow in progress)
+     - sign-off timing, electrical, clocks, ir with the ADC test edge
+     - +0.274
+     - 0
+     - -0.027 func slow (link output)
+     - 0
+     - 0 (router)
+     - 39,782
+     - 603,620
+   * - l3
+     - 569acb9 (flow in progress)
+     - routed ECO without a margin
+     - +0.231
+     - 0
+     - +0.010
+     - 0
+     - 0 (router)
+     - 39,811
+     - 603,970
+   * - l4
+     - 569acb9
+     - routed ECO with a 20% margin
+     - +0.220 func fast
+     - 0
+     - +0.052 shift typ
+     - 0
+     - 0 (router)
+     - 39,818
+     - 604,041
 
 Records of the runs that decided something:
 
@@ -232,3 +302,8 @@ Records of the runs that decided something:
 - ``r09_extraction.rst``: routed timing misread without parasitics.
 - ``s1_first_signoff.rst``: the first full sign-off run and what it failed.
 - ``s3_release.rst``: the full sign-off run on the frozen RTL.
+- ``r19_fill.rst``: the Activ, GatPoly and metal fill stage.
+- ``r20_exceptions.rst``: the timing exceptions re-read, and rst_n timed in shift.
+- ``r21_clock_trunk.rst``: the core clock trunk by structure, l1 to l4 on it.
+- ``r23_electromigration.rst``: the trunk and the rail stacks.
+- ``r24_eco.rst``: the routed ECO stage.
