@@ -33,9 +33,6 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
-
 # NETLIST CHECKS
 # They run on the placed netlist until the routed one exists: make netlist-checks CHECK_NETLIST=... CHECK_SPEF=...
 CHECK_DIR := $(BUILD)/ownchecks
@@ -58,7 +55,7 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CELL_MODELS) \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_PARTS := signoff/spi_host.sv signoff/adc_source.sv
 
-.PHONY: netlist-checks netlist-faults scan-shift scan-shift-fault reset-check reset-check-fault mbist mbist-fault latency
+.PHONY: netlist-checks netlist-faults scan-shift scan-shift-plant scan-shift-fault reset-check reset-check-fault mbist mbist-fault latency
 
 netlist-checks: scan-shift reset-check mbist latency
 
@@ -82,12 +79,18 @@ scan-shift: $(CHECK_NETLIST) $(SCAN_CHAIN_LIST)
 	  grep -E '^(chain  | +[0-9]+  |PASS|FAIL)' $(SCAN_DIR)/shift.log || tail -20 $(SCAN_DIR)/shift.log; \
 	  test $$trace -eq 0 -a $$shift -eq 0 && grep -q '^PASS' $(SCAN_DIR)/shift.log
 
-# One flop of chain 3 drops out, so that chain is one shorter than its list.
-scan-shift-fault: $(CHECK_NETLIST) $(SCAN_CHAIN_LIST)
-	@mkdir -p $(FAULT_DIR)
+# One flop of chain 3 drops out, so that chain is one shorter than its list. The sign-off run plants the
+# same fault in its copy of the final netlist, with SCAN_FAULT_NETLIST naming that netlist itself.
+SCAN_FAULT_NETLIST ?= $(FAULT_DIR)/scan.v
+
+scan-shift-plant: $(CHECK_NETLIST) $(SCAN_CHAIN_LIST)
+	@mkdir -p $(dir $(SCAN_FAULT_NETLIST))
 	python3 signoff/scan_chains.py $(CHECK_NETLIST) $(SCAN_CHAIN_LIST) --models $(CELL_MODELS) \
-	  --skip 3:100 --fault-netlist $(FAULT_DIR)/scan.v
-	@! $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FAULT_DIR)/scan.v SCAN_DIR=$(FAULT_DIR)/scan \
+	  --skip 3:100 --fault-netlist $(SCAN_FAULT_NETLIST)
+
+scan-shift-fault: scan-shift-plant
+	@mkdir -p $(FAULT_DIR)
+	@! $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(SCAN_FAULT_NETLIST) SCAN_DIR=$(FAULT_DIR)/scan \
 	  > $(FAULT_DIR)/scan.log 2>&1
 	@grep -E '^ +3 .*FAIL' $(FAULT_DIR)/scan.log && grep -E '^FAIL scan shift: 1 chains' $(FAULT_DIR)/scan.log
 
@@ -137,11 +140,14 @@ latency: $(CHECK_NETLIST)
 	  python3 signoff/latency.py $(LATENCY_DIR)/sim.log $(LATENCY_DIR)/timing.rpt
 
 # CLOCK TREE
-# The routed database and the slow-corner parasitics that sign-off extracted from it
+# The routed database and the slow-corner parasitics that sign-off extracted from it. A fault copy of the
+# project holds sign-off's folders without their files, so the signoff target passes its run's folder on
+# in SIGNOFF_VIEWS by its full path.
+SIGNOFF_VIEWS ?= $(SIGNOFF_OUT)/release
 CLOCK_DIR := $(BUILD)/clockem/clock
 CLOCK_DB ?= $(BUILD)/final/$(TOP)_openroad.odb
-CLOCK_SPEF ?= $(SIGNOFF_OUT)/release/parasitics/slow_1p08V_125C.spef
-CLOCK_FAULT_PIN := u_core.u_law_east.u_sram.u_macro/A_CLK
+CLOCK_SPEF ?= $(SIGNOFF_VIEWS)/parasitics/slow_1p08V_125C.spef
+CLOCK_FAULT_MACRO := u_core.u_law_east.u_sram.u_macro
 
 .PHONY: clock-tree clock-tree-fault electromigration electromigration-fault
 
@@ -160,22 +166,24 @@ clock-tree:
 	$(call clock_sinks,$(CLOCK_DIR),$(CLOCK_SPEF))
 	@python3 signoff/clock_tree.py $(CLOCK_DIR)/sinks.tsv
 
-# The leaf net on one law SRAM clock pin gets a hundred times its resistance and capacitance, as if it were
-# a hundred times as long, so that pin arrives late and the insertion delay must fail.
+# The leaf net on one law SRAM clock pin gets fifty times its resistance and capacitance, as if it were
+# fifty times as long, so that pin arrives late and the insertion delay must fail. The BIST clock pin is
+# on the same net and may be the one that comes last. At a hundred times the edge no longer arrives within
+# half a period, which the check fails for another reason.
 clock-tree-fault:
 	$(call clock_sinks,$(CLOCK_DIR),$(CLOCK_SPEF))
 	@mkdir -p $(CLOCK_DIR)/fault
-	python3 signoff/clock_tree.py $(CLOCK_DIR)/sinks.tsv --lengthen $(CLOCK_FAULT_PIN) --factor 100 \
+	python3 signoff/clock_tree.py $(CLOCK_DIR)/sinks.tsv --lengthen $(CLOCK_FAULT_MACRO)/A_CLK --factor 50 \
 	  --spef $(CLOCK_SPEF) --out $(CLOCK_DIR)/fault/lengthened.spef
 	$(call clock_sinks,$(CLOCK_DIR)/fault,$(CLOCK_DIR)/fault/lengthened.spef)
 	@! python3 signoff/clock_tree.py $(CLOCK_DIR)/fault/sinks.tsv > $(CLOCK_DIR)/fault/clock_tree.log
-	@grep -F 'latest   $(CLOCK_FAULT_PIN) ' $(CLOCK_DIR)/fault/clock_tree.log
+	@grep -F 'latest   $(CLOCK_FAULT_MACRO)/' $(CLOCK_DIR)/fault/clock_tree.log
 	@grep -E '^(FIGURE|FAIL)' $(CLOCK_DIR)/fault/clock_tree.log
 
 # ELECTROMIGRATION
 # Sign-off's grid currents at the peak workload, the routed database and its slow-corner parasitics
 EM_DIR := $(BUILD)/clockem/em
-EM_IR_DIR ?= $(SIGNOFF_OUT)/release/ir
+EM_IR_DIR ?= $(SIGNOFF_VIEWS)/ir
 EM_NETS := VDD VSS
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
@@ -193,8 +201,8 @@ endef
 electromigration:
 	$(call em_check,$(EM_DIR),$(EM_IR_DIR))
 
-# One Metal1 rail segment of VDD is given 1 mA, which at 1.25 times is 4.7 times what a 0.44 um rail may
-# carry at 60% of the limit, and one rail via stack 2 mA, which is 20 times what its fourteen cuts may carry.
+# The first Metal1 rail segment of VDD in the current file is given 1 mA and the first rail via stack 2 mA,
+# far above what a rail or fourteen cuts may carry at 60% of the limit.
 electromigration-fault:
 	@mkdir -p $(EM_DIR)/fault/ir
 	@for net in $(EM_NETS); do cp $(EM_IR_DIR)/$$net.current.csv $(EM_DIR)/fault/ir/ || exit 1; done
@@ -204,3 +212,42 @@ electromigration-fault:
 	@! $(MAKE) --no-print-directory electromigration EM_DIR=$(EM_DIR)/fault EM_IR_DIR=$(EM_DIR)/fault/ir \
 	  > $(EM_DIR)/fault/electromigration.log 2>&1
 	@grep -E '^(Metal1 |Via1 |FIGURE|FAIL)' $(EM_DIR)/fault/electromigration.log
+
+# POWER INTEGRITY
+# Sign-off's static drop at the peak workload, scaled to 1.25 times peak, against 2% per rail
+.PHONY: power-integrity
+power-integrity:
+	python3 signoff/power_integrity.py $(SIGNOFF_VIEWS)/report.json
+
+# SIGN-OFF
+# SIGNOFF_ARGS passes options such as --record to the sign-off run. The flow is brought up to date through the GDS, sign-off runs on it, and every own check follows on the
+# views of that run whatever its verdict. A FAIL or ERROR verdict or any failed own check fails the target.
+RELEASE_DIR := $(SIGNOFF_OUT)/release
+RELEASE_SPEF := $(RELEASE_DIR)/parasitics/slow_1p08V_125C.spef
+OWN_CHECKS := scan-shift reset-check mbist latency clock-tree electromigration power-integrity check-floorplan
+OWN_CHECK_LOGS := $(SIGNOFF_OUT)/ownchecks
+OWN_CHECK_VIEWS := CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_SPEF=$(RELEASE_SPEF) \
+  SCAN_CHAIN_LIST=$(BUILD)/global/scan_chains.txt CLOCK_DB=$(BUILD)/final/$(TOP)_openroad.odb \
+  CLOCK_SPEF=$(RELEASE_SPEF) EM_IR_DIR=$(RELEASE_DIR)/ir CHECK_STAGE=global
+
+signoff: gds $(BUILD)/final/$(TOP).spef
+	@rm -rf $(OWN_CHECK_LOGS)
+	@mkdir -p $(OWN_CHECK_LOGS)
+	@{ SIGNOFF_VIEWS=$(abspath $(RELEASE_DIR)) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(RELEASE_DIR); \
+	  echo $$? > $(OWN_CHECK_LOGS)/signoff.status; } 2>&1 | tee $(OWN_CHECK_LOGS)/signoff.log
+	@for check in $(OWN_CHECKS); do \
+	  echo "own check $$check"; \
+	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VIEWS) > $(OWN_CHECK_LOGS)/$$check.log 2>&1; \
+	  echo $$? > $(OWN_CHECK_LOGS)/$$check.status; \
+	done
+	@echo; echo "Verdicts (logs in $(OWN_CHECK_LOGS))"
+	@failed=$$(cat $(OWN_CHECK_LOGS)/signoff.status); \
+	line=$$(grep '^SIGNOFF ' $(OWN_CHECK_LOGS)/signoff.log | tail -1); \
+	printf '%-17s %s\n' signoff "$${line:-no verdict, exit status $$failed}"; \
+	for check in $(OWN_CHECKS); do \
+	  status=$$(cat $(OWN_CHECK_LOGS)/$$check.status); \
+	  if [ "$$status" = 0 ]; then kind=PASS; else kind=FAIL; failed=1; fi; \
+	  line=$$(grep -E "^$$kind" $(OWN_CHECK_LOGS)/$$check.log | tail -1); \
+	  printf '%-17s %s\n' $$check "$${line:-$$kind with no verdict line, exit status $$status}"; \
+	done; \
+	test "$$failed" = 0
