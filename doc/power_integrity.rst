@@ -1,0 +1,86 @@
+Olifants-RBF power integrity
+============================
+
+The core runs from one 1.2 V supply (VDD, VSS) fed by six pad pairs on the west,
+north and east edges, and the output pads draw from IOVDD. We judge the core
+grid at 1.25 times the peak workload, against the specification's 2% (24 mV)
+static drop per rail and 60% of the technology LEF's DC current limit on every
+grid segment, via and clock trunk net. The figures below are from the full
+sign-off run s4 (layout of commit 9ba6c92, RTL 00f8233) and the project's
+checks on its views. ``make signoff`` rebuilds them: the sign-off run's power
+and IR reports, and the logs ``power-integrity.log`` and
+``electromigration.log`` of the project's checks in ``build/signoff/ownchecks``.
+
+Peak workload and power
+-----------------------
+
+The peak is the bench run test=workload: both lines active, full-scale noise on
+all eight channels and each delay stepping every sample, so no clock gate
+closes. Sign-off's power check reads its switching activity over 46 us of the
+run at the typical corner (1.2 V, 25 C).
+
+======================== ============ =============== ================
+rail                     peak (mW)    peak (mA)       1.25 x peak (mA)
+======================== ============ =============== ================
+VDD and VSS (core)       40.18        33.5            41.9
+IOVDD (output pads)      34.70
+======================== ============ =============== ================
+
+The core figure holds 7.1 mW of clock, 14.9 mW of flip-flops, 6.0 mW of
+logic and 12.2 mW of SRAMs. The SRAM power rests on the kit's typical Liberty,
+and the activity comes from a run without cell delays, so glitch power is left
+out. Both figures are estimates. The pad energy comes from the I/O Liberty and
+is drawn from the pad ring, not the core grid.
+
+Static IR drop
+--------------
+
+Sign-off solves the grid statically at the peak, with ideal sources at the core
+supply pads' pins on TopMetal2, and reads 0.502% on VDD and 0.249% on VSS. A
+static solve is linear in its currents, so the drop at 1.25 times peak is the
+same solve scaled by 1.25. We did not run a separate solve at 1.25 times.
+
+====== ============= ================== ============ ====================================
+rail   peak (%)      1.25 x peak (%)    (mV)         worst point
+====== ============= ================== ============ ====================================
+VDD    0.502         0.627              7.5          slice band at (1880.6, 786.7)   
+VSS    0.249         0.311              3.7          slice band at (2255.5, 782.8)   
+====== ============= ================== ============ ====================================
+
+Both lie far inside 2% (24 mV). The drop of the SRAMs' own grid is left out,
+since the macros are abstracts.
+
+Electromigration
+----------------
+
+The project's check takes sign-off's current on every grid segment and via at
+the peak, scales it by 1.25 and holds it to 60% of the LEF's DCCURRENTDENSITY,
+in mA per um of width for wires and per um2 of cut for vias. A via array is
+judged on all the solver's current that lands on it, against all its cuts. The
+worst on each layer in run s4 (ratio 1.0 is the limit):
+
+============ ================= ========== ======= ==========================================
+layer        limit             worst uA   ratio   where (um)
+============ ================= ========== ======= ==========================================
+Metal1       1 mA/um           46.9       0.301   VDD rail at (1637.6, 786.2)
+Via1         0.4 mA/um2        70.0       0.577   VSS rail stack at the first strap, (377.8, 691.7)
+Metal2       2 mA/um           6.3        0.018   VSS at (3275.1, 782.5)
+Via2         0.4 mA/um2        70.0       0.577   same stack
+Metal3       2 mA/um           2200.0     0.102   VDD pad connection at (4141.0, 945.5)
+Via3         0.4 mA/um2        70.0       0.577   same stack
+Metal4       2 mA/um           1933.8     0.102   VDD pad connection at (4162.1, 945.5)
+Via4         0.4 mA/um2        150.6      0.724   VDD law SRAM grid at (1131.6, 937.3)
+Metal5       2 mA/um           1001.8     0.278   VDD outer ring at (4028.2, 1286.2)
+TopVia1      1.4 mA/um2        1001.8     0.751   VDD ring to strap at (4127.2, 1286.2)
+TopMetal1    15 mA/um          3526.3     0.131   VDD ring at (325.3, 826.5)
+TopVia2      10 mA/um2         3393.8     0.349   VDD strap at (2027.7, 1285.2)
+TopMetal2    16 mA/um          3393.8     0.106   VDD strap at (2027.7, 1285.2)
+============ ================= ========== ======= ==========================================
+
+The core clock trunk runs from the ``clk_core`` pad to every branch buffer in
+nets of at most 300 um, and each is held to its whole switched charge, C x V x
+f at 1.25 times, through every wire and via. The worst is the net into the ADC
+clock mux's test edge at (836.2, 788.3): 7.7 uA through one Via1 cut, 0.887 of
+the limit. Its wires carry 0.032 of theirs. The plan's sections on power and
+electromigration derive the strap pitch, the rail feeds at each core edge and
+the trunk's segment length.
