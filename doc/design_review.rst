@@ -5,7 +5,11 @@ The plan was read against the requirements alone, and each finding below comes
 with the case that fails. Every finding led to a fix in the plan, and no
 requirement was eased. The last column names the bench run, the sign-off check
 or the project script that covers the finding, and the runs are those of the
-run table.
+run table. The figures are those of run s4, the full sign-off of the final
+layout (commit 9ba6c92 on the RTL frozen at 00f8233), and of the project
+scripts on its views. Every run of the sign-off bench named below passed in
+s4 on the RTL, and on the synthesized and the final netlists from three
+random start states and from all ones.
 
 Findings on the plan
 --------------------
@@ -26,9 +30,12 @@ Findings on the plan
        and clears every chain.
      - With ``test_mode`` at 1 each ``reset_sync`` passes ``rst_n`` through and
        the soft reset is gated off.
-     - scan shift script (``make scan-shift``) through all eight chains on the
-       placed netlist, with the reset nets watched; the final netlist is
-       still to come. Mode shift sets ``test_mode`` by case analysis
+     - scan shift script (``make scan-shift``) on the final netlist of run s4.
+       All eight chains shift for 1099 cycles with the 783 reset nets at flops
+       and latches watched, and none is asserted. Mode shift sets ``test_mode``
+       by case analysis, and s4 times the ``rst_n`` bypass there for recovery
+       (2.459 ns) and removal (3.523 ns) at slow. Bench run test=testmode shows
+       that ``ADC_RESET`` has no effect in test mode.
    * - R2
      - serious
      - An ADC-domain reset alone clears the write pointer while the read pointer
@@ -39,8 +46,13 @@ Findings on the plan
        synchronizer. The core ignores the FIFO until the first word written
        after both releases. The minimum length covers three cycles of each
        clock after the longer synchronizer.
-     - bench run test=resets (ADC reset alone, mid-traffic and swept over a
-       FIFO transfer in 2 ns steps, SPI access and trigger after it)
+     - bench run test=resets. It asserts the ADC reset alone 20 times in
+       mid-traffic, with the asserting write's last edge stepped over one FIFO
+       transfer in 2 ns steps, and follows each release with a trigger up to
+       115 ns later and a read of the flags (10 triggers taken, 10 ignored, no
+       sample missing). Both resets together follow, with an SPI read and a
+       trigger after them. The crossings check of run s4 finds each side's
+       release reaching the other side through a synchronizer.
    * - R3
      - serious
      - The lag bound protected the interpolation point but not the newest tap.
@@ -53,9 +65,11 @@ Findings on the plan
        read phases with a wrapper assertion that the ports never meet on one
        address. Taps older than sample 0 read as zero.
      - bench runs test=ranges (laws at both ends, ``tau`` stepping into the
-       bound) and test=mbist (a firing right after MBIST), the wrapper
-       assertion on the ports; gate simulation from random starts is still
-       to run
+       bound) and test=mbist (a firing right after MBIST reads zeros). The
+       channel buffer wrapper's assertion stops any RTL bench run in which the
+       ports meet on one word with a write, and none did in s4. The gate
+       simulations of s4 pass both runs on the synthesized and the final
+       netlists from random starts, where the assertion is absent.
    * - R4
      - serious
      - With the ADC clock 50 ppm off the core clock, one word too many arrives
@@ -64,8 +78,11 @@ Findings on the plan
      - ``adc_clk`` must be frequency-locked to ``clk_core``/2 at any phase. The
        FIFO absorbs phase only, and sticky ``OVERFLOW`` and ``UNDERFLOW`` raise
        ``irq``.
-     - bench runs test=phases (16 phases with jitter at fixed latency) and
-       test=offset (2000 ppm either way raises the flags and ``irq``)
+     - bench runs test=phases (16 word phases across 40 ns with 0.8 ns of
+       jitter, each at the same latency) and test=offset (at +2000 ppm
+       ``OVERFLOW`` and ``irq`` come 3,368 cycles into the firing, at -2000 ppm
+       ``UNDERFLOW`` after 1,685 cycles). The frequency lock itself is a board
+       requirement of the integration notes and is not tested.
    * - R5
      - serious
      - In four chips, ``trig`` through a synchronizer on ``adc_clk``, the FIFO
@@ -75,9 +92,13 @@ Findings on the plan
        at the next slot. The FIFO is read at a fixed slot with its read pointer
        a fixed distance behind after reset. The integration notes give the
        board timing under which the chips stay in lockstep.
-     - bench runs test=phases (one trigger-to-sum count at every phase, and
-       the decision point reported) and test=resets (``rst_n`` swept over
-       40 ns)
+     - bench runs test=phases (a trigger rising in each cycle of a slot gives
+       30 to 33 cycles to the first sum, one fixed synchronizer latency, the
+       same count at every word phase, and four phases at the reported decision
+       point) and test=resets (``rst_n`` swept over 40 ns in 1 ns steps, the
+       first trigger taken 3 cycles after the release). No test runs several
+       chips, so the board window of the integration notes rests on the plan's
+       clock latency estimate.
    * - R6
      - serious
      - Output link setup closed only through the clock pad's slower falling
@@ -87,8 +108,14 @@ Findings on the plan
      - Two delay cells in the forwarded-clock path, kept from optimization, and
        a 45 to 55% duty cycle that the constraints time. The plan budgets the
        window at slow and fast.
-     - sign-off timing, mode func, ``out_*`` ports at slow and fast (run s2:
-       slack met at every corner, one delay cell before each link pad)
+     - sign-off slack check of run s4 on the ``out_*`` ports in mode func.
+       Output setup is met by 1.058 ns at slow, 0.503 ns at typical and
+       0.220 ns at fast (``out_data[7]``, the worst setup of the chip), and
+       output hold by 0.057 ns at slow (``out_data[0]``, the worst hold of mode
+       func), 0.974 ns at typical and 1.577 ns at fast, with the falling
+       ``clk_core`` edge moved 0.5 ns either way for the duty cycle. The layout
+       has the two delay cells of the forwarded clock and two more in front of
+       each data and frame pad.
    * - R7
      - serious
      - Ten output registers on one leaf exceed the fanout limit of 8, and the
@@ -96,7 +123,11 @@ Findings on the plan
        the electrical check fails on all ten pads.
      - Two leaf nets from one parent mid-row, the 30 mA pad, and the ten pad
        pins listed as board-loaded macro pins with the reason.
-     - sign-off electrical and clocks checks (run s2: both pass)
+     - sign-off electrical (19 of 19) and clocks (13 of 13) checks of run s4.
+       No net exceeds fanout 8, and the link port registers' skew is 0.147 ns
+       against 0.5 ns at slow. The ten link pad pins, with ``spi_miso`` and
+       ``irq``, are listed as board-loaded pins, so the check holds their 8 pF
+       to the pads' delay tables and does not judge their slew.
    * - R8
      - serious
      - The input pad delays a falling edge about 0.6 ns more than a rising one
@@ -106,9 +137,13 @@ Findings on the plan
      - The falling-edge capture registers get their own branch, balanced into
        the window, with hold delay per edge. The plan budgets the window per
        edge in place of an insertion cap.
-     - sign-off timing (clocks, port skew, hold) at slow and fast (run s1 failed
-       port skew at 0.614 ns; run s2 passes with the falling-edge inverter at
-       the ADC tree's root)
+     - sign-off clocks and slack checks of run s4. The ADC port registers' skew
+       is 0.313 ns at slow, 0.144 ns at typical and 0.033 ns at fast against
+       0.6 ns, with a falling-edge register at the early end at every corner.
+       The ADC inputs meet hold by at least 1.31 ns and setup by at least
+       1.43 ns at every corner, and the falling-edge registers meet hold by
+       1.67 ns at slow and 1.32 ns at fast. The falling-edge inverter sits at
+       the ADC tree's root.
    * - R9
      - serious
      - Latency was counted to the launch of the first byte. The second byte,
@@ -116,18 +151,22 @@ Findings on the plan
      - Latency is counted to the last byte at the pad with the pad delay. The
        byte select sits in front of the pad register, so the last byte
        launches at edge 12.
-     - every bench run checks each sum's bytes in their cycles, and the
-       latency script (``make latency``) adds the slow-corner delays on the
-       placed netlist (127.5 ns against 130); the routed netlist is still to
-       come
+     - every bench run checks each sum's bytes in their cycles. The latency
+       script (``make latency``) on the final netlist of run s4, with its
+       slow-corner parasitics, gives 128.70 ns against 130 ns (12 edges to the
+       low byte's launch, 3.084 ns of clock insertion, 0.314 ns from clock to
+       output and 5.307 ns through the pad at 8 pF).
    * - R10
      - serious
      - MISO moved after the synchronized falling edge, which took 34 to 39 ns
        of the 40 ns half period and left the master no setup time.
      - MISO moves after the synchronized rising edge, which leaves about 45 ns.
        The plan gives the budget.
-     - bench run test=registers, with the master sampling at the latest point
-       the interface allows
+     - bench run test=registers and every SPI read of the other runs. The
+       master runs at the shortest 40 ns high and low times and fails a read in
+       which ``spi_miso`` changes less than 20 ns before a sampling edge. In
+       run s4 ``spi_miso`` meets its 12 ns bound from the ``clk_core`` edge by
+       3.544 ns at slow.
    * - R11
      - serious
      - The bands (70 + 220 + 240 + 336 um) overflowed the 862 um core before
@@ -137,8 +176,12 @@ Findings on the plan
      - Core height from the band stack with halos, width from the synthesized
        area at 52%. TAPS is set at the first synthesis to come nearest the
        planned size.
-     - the first-synthesis cell table and the TAPS choice (run r01), and the
-       floorplan check in CI (utilization, bands, halos)
+     - the first-synthesis cell table and the TAPS choice (runs r01 and r03),
+       and the floorplan check (``make check-floorplan``: utilization, bands,
+       halos, keep-outs), which passes on the global placement of run s4 and
+       runs in CI with a turned SRAM as its fault. Run s4 has 31,133
+       synthesized cells (buffers and ties aside) and 39,818 placed cells in a
+       3,746.9 by 907.2 um core.
    * - R12
      - minor
      - The recursion path into B_ADDR carries the SRAM's address hold. An
@@ -146,17 +189,24 @@ Findings on the plan
        ns after.
      - ``focal_law`` is synthesized for delay, and hold delay goes on the short
        inputs rather than at the SRAM pins.
-     - sign-off timing after routing, slow and fast (runs s1 and s2: setup and
-       hold met)
+     - sign-off slack check of run s4 in mode func. The recursion paths into
+       the channel buffers' ``B_ADDR`` meet setup by 1.535 ns and hold by
+       0.199 ns at slow, and hold by 0.069 ns at fast.
    * - R13
      - minor
      - Nine branch points on one clock net exceed fanout 8, and the clock pad's
        core output allows 0.51 pF against about 0.7 pF of trunk.
-     - A root buffer after the pad, west and east trunks with their own
-       drivers, via arrays at layer changes.
-     - sign-off electrical on clock nets (run s2: pass), and the clock trunk
-       EM script (``make electromigration``: fails, the trunk's layer changes
-       are single cuts, listed in the pending list)
+     - A root buffer after the pad and a trunk with its own drivers, at first
+       west and east trunks with via arrays at layer changes, now an H-tree
+       repeated every 300 um at most, so that no net exceeds fanout 8 and each
+       net's charge passes a single cut.
+     - sign-off electrical check of run s4 (no pin over its capacitance limit,
+       no net over fanout 8, clock nets included) and the clock tree script
+       (``make clock-tree``: insertion 3.138 ns against 3.5 ns, skew 0.476 ns
+       against 0.6 ns). The trunk is repeated in segments of at most 300 um in
+       place of via arrays (records r21 and r23). The EM script
+       (``make electromigration``) passes on s4 with the trunk's worst single
+       cut at 0.887 of the 60% limit (7.68 uA on the ADC test edge).
    * - R14
      - minor
      - The LEF via limit of 0.4 reads as 14 uA per 0.19 um cut under the LEF
@@ -164,18 +214,22 @@ Findings on the plan
        and the plan named neither.
      - The LEF standard's reading, mA per um of width for wires and mA per um2
        of cut for vias. Via arrays and the Metal5 pitch are sized to it.
-     - the EM script on the sign-off current files (``make electromigration``,
-       seen to fail on a raised segment current); it fails on the trunk vias
-       and on rail via stacks at the west core edge, listed in the pending
-       list
+     - the EM script on the sign-off current files of run s4
+       (``make electromigration``), in the LEF standard's units. It passes at
+       0.887 of 60% of the LEF limit, on the trunk's single cuts, with 0.751 on
+       the grid (a TopVia1 array) and 0.577 on the rail via stacks near the west
+       core edge. Its fault run (``make electromigration-fault``) fails on a
+       raised rail current (record r23).
    * - R15
      - minor
      - Every core supply pad sat within 0.4 mm of a short end, so the middle of
        the core was 1.6 mm from all of them.
      - The north core supply pads move to the middle third of the north row,
        and the TopMetal2 straps are sized for the long-axis drop.
-     - sign-off IR at the peak workload, fed only at the pads (run s2: 0.40%
-       against 1.6%)
+     - sign-off IR check of run s4 at the peak workload (test=workload), fed
+       only at the pads: 0.502% (6.02 mV) on VDD and 0.249% on VSS against
+       1.6%. The power integrity script (``make power-integrity``) scales these
+       to 1.25 times peak, 0.627% and 0.311% against 2%.
    * - R16
      - minor
      - A trigger during a firing, or just after its last read, re-presets the
@@ -184,9 +238,12 @@ Findings on the plan
      - A trigger is accepted only when idle, and others set ``TRIG_IGNORED``.
        ``trig`` has 50 ns minimum high and low times, its edge history resets
        to 1, and ``LINE_PAIR`` and ``FIRE_LEN`` are latched at the accepted edge.
-     - bench run test=collide (back-to-back and overlapping triggers, a
-       trigger in each cycle of a law load, narrow pulses, ``trig`` held
-       across each reset and MBIST)
+     - bench run test=collide (back-to-back firings, a second trigger in each
+       cycle of a law load, during the samples and two cycles before the end of
+       busy, narrow first pulses, ``FIRE_LEN`` written during a firing,
+       ``trig`` held across ``rst_n`` and across the ADC reset) and test=mbist
+       (``trig`` held across MBIST). No run writes ``LINE_PAIR`` during a
+       firing, so its latching at the accepted edge is not tested.
    * - R17
      - serious
      - Only the last tree level saturated. A 4-tap interpolator has a
@@ -196,10 +253,11 @@ Findings on the plan
        sized from it, and each stage rounds and then saturates where it
        narrows.
      - bench run test=ranges (alternating full scale at maximum weight). At
-       TAPS = 2, the chosen size, the gain is 1 and no input reaches the
-       16-bit range, so the saturation and the rounding from +32767.5 are
-       tested only in the reference model's self-test (made at TAPS 4), not
-       on the chip
+       TAPS = 2, the chosen size, the gain is 1 and no input reaches the 16-bit
+       range, so the saturation and the rounding from +32767.5 are tested only
+       in the reference model's self-test (made at TAPS 4), not on the chip.
+       Line coverage in run s4 misses only the adder tree's two saturation
+       branches (4 of 586 lines).
    * - R18
      - serious
      - MBIST started at a random cycle breaks the macros' enable rule around a
@@ -208,9 +266,16 @@ Findings on the plan
      - MBIST starts only when idle with a stepped switch-over. ADC words are
        taken and dropped, law writes and triggers are refused with flags, and
        the laws must be reloaded afterwards.
-     - bench run test=mbist (start in each phase, during a firing, a law write
-       and a trigger during the run), the wrapper assertion on the
-       switch-over, and MBIST on the placed netlist (``make mbist``)
+     - bench run test=mbist (a start in each cycle of a slot, starts during the
+       ADC reset and during a firing, and a law write, a trigger and a second
+       start during the run, all refused with their flags and without
+       ``OVERFLOW``, ``trig`` held across the run, every memory zero after it
+       and a firing right after it), the wrappers' switch-over assertions,
+       which stop any RTL bench run they catch, and MBIST on the final netlist
+       of run s4 (``make mbist``: ten memories, ``MBIST_RESULT`` 0000). The
+       probe bench's test=mbist_faults, in the mutant and coverage checks of
+       s4, gives each of the ten memories a stuck read bit in turn, which sets
+       ``MBIST_FAIL`` and that memory's bit alone.
    * - R19
      - minor
      - A plain clock mux that switches ``test_mode`` between two running clocks
@@ -219,7 +284,11 @@ Findings on the plan
      - Plain mux, ``test_mode`` changes only while ``rst_n`` is low, a full
        reset follows, and ``scan_en`` is gated with ``test_mode``.
      - bench run test=testmode (entry and exit with ``adc_clk`` present and
-       absent, then a reset and a firing)
+       absent, each followed by a reset, the reset values and a firing, then
+       capture with the ADC domain on ``clk_core``). The probe bench's
+       test=gates counts every gated clock in test mode with ``scan_en`` low
+       and high. No run raises ``scan_en`` while ``test_mode`` is 0, so the
+       gating of ``scan_en`` by ``test_mode`` is not tested.
    * - R20
      - minor
      - ``rst_n`` released in the middle of an SPI frame decodes the rest as a
@@ -229,9 +298,13 @@ Findings on the plan
      - The SPI slave arms only after it has seen ``spi_cs_n`` high, law words
        are written whole, and the interface states what the link pins do during
        reset and what survives a reset.
-     - bench run test=registers (release at each bit of an SPI frame, reset
-       one cycle after a law write), and the four-state reset check
-       (``make reset-check``)
+     - bench run test=registers (release at each of the 24 bits of an SPI
+       frame, a write during reset, and a reset 0 to 7 cycles after a law
+       write, which leaves the whole old or the whole new word), the link
+       monitor of every bench run (``out_clk`` pulse widths and the link pins
+       through each reset), and the four-state reset check on the final netlist
+       of run s4 (``make reset-check``: no control output unknown after reset,
+       from an unknown and from a random start).
 
 Second reading
 --------------
@@ -254,7 +327,7 @@ A second reading of the fixed plan found three more faults.
        longer match the laws.
      - Every write slot advances the write address and writes 0 when the FIFO
        word is missing. During a firing such a slot also sets ``UNDERFLOW``.
-     - bench run test=resets (ADC reset during a firing: slot timing kept,
+     - bench run test=resets (ADC reset during a firing: slot timing kept, 106
        zero samples, ``UNDERFLOW``)
    * - S2
      - serious
@@ -262,12 +335,18 @@ A second reading of the fixed plan found three more faults.
        because the shift mode held ``scan_en`` at 1.
      - Shift-mode timing leaves ``scan_en`` free, so the capture paths are
        timed on ``scan_clk`` with no asynchronous exception.
-     - sign-off timing in mode shift with ``scan_en`` free (runs s1 and s2: setup
-       and hold met at slow and fast)
+     - sign-off slack check of run s4 in mode shift, with ``scan_en`` free (the
+       constrained check finds no enable held in every mode). Setup is met by
+       1.266 ns at slow, and hold by 0.078, 0.052 and 0.063 ns at slow, typical
+       and fast. The worst hold at every corner is a capture path from the core
+       tree into the ADC tree (``read_gray`` into the read pointer
+       synchronizer).
    * - S3
      - minor
      - A trigger and an MBIST start in the same cycle were both accepted.
      - The firing control decides both requests. The trigger wins and
        ``MBIST_REFUSED`` is set.
-     - bench run test=collide (trigger against MBIST start at nine offsets,
-       the same cycle included)
+     - bench run test=collide (a trigger against an MBIST start at nine
+       offsets, the same cycle included). The trigger wins from the same cycle
+       on and sets ``MBIST_REFUSED``, and an MBIST start one cycle earlier
+       wins.
