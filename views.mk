@@ -1,16 +1,71 @@
 # HAND-OFF VIEWS
+VIEW_STAGE := $(BUILD)/final
 VIEW_DIR := $(BUILD)/views
+VIEW_WORK := $(VIEW_DIR)/work
 VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v func.sdc shift.sdc pad_list.rst \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+PAD_LIST := doc/pad_list.rst
 
-.PHONY: views
+.PHONY: views pad-list pad-list-check pad-list-check-fault
 
-$(VIEW_DIR)/olifants_%.lib: $(BUILD)/final/$(TOP).gds flow/views.tcl
-	@mkdir -p $(VIEW_DIR)
-	STAGE_DIR=$(CURDIR)/$(BUILD)/final VIEW_DIR=$(CURDIR)/$(VIEW_DIR) VIEW_CORNER=$* \
-	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(VIEW_DIR)/views_$*.log flow/views.tcl \
-	  > /dev/null 2>&1 || (tail -20 $(VIEW_DIR)/views_$*.log; exit 1)
+views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) pad-list
+	@cd $(VIEW_DIR) && ls -l $(VIEW_FILES)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/olifants_$(corner).lib)
-	cp $(BUILD)/final/$(TOP).gds $(VIEW_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
-	ls -l $(VIEW_DIR)
+# LAYOUT AND CONSTRAINTS
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_STAGE)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# PARASITICS
+# The kit's extraction rules hold one model. Sign-off times the slow corner with 1.12 and the fast corner
+# with 0.88 times its capacitance, so the corner files carry the extracted values in that unit.
+VIEW_CAPACITANCE_slow := 1.12
+VIEW_CAPACITANCE_typ := 1
+VIEW_CAPACITANCE_fast := 0.88
+
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_STAGE)/$(TOP).spef
+	@mkdir -p $(@D)
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEW_CAPACITANCE_$*) PF/' $< > $@
+	@grep -q '^\*C_UNIT $(VIEW_CAPACITANCE_$*) PF$$' $@ || (echo "$<: no capacitance unit of 1 PF"; rm -f $@; exit 1)
+
+# TIMING VIEWS
+# One corner a session, so that each view carries only its own corner's delays. The board driver comes out of
+# the constraints, because the model would count it into every arc from an input.
+$(VIEW_WORK)/func_model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_STAGE)/$(TOP).odb $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_WORK)/func_model.sdc flow/views.tcl $(SETTINGS)
+	VIEW_DB=$(abspath $(VIEW_STAGE)/$(TOP).odb) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_CORNER=$* \
+	  VIEW_SDC=$(abspath $(VIEW_WORK)/func_model.sdc) \
+	  $(call LAYOUT_RUN,$(FLOW_THREADS),flow/views.tcl,$(VIEW_WORK)/views_$*.log) > /dev/null 2>&1 \
+	  || (tail -20 $(VIEW_WORK)/views_$*.log; rm -f $@; exit 1)
+
+# The typical session writes the abstract and both netlists.
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_physical.v: $(VIEW_DIR)/$(TOP)_typ.lib ;
+
+# PAD LIST
+$(VIEW_DIR)/pad_list.rst: $(VIEW_STAGE)/$(TOP)_openroad.odb flow/pad_list.py
+	@mkdir -p $(VIEW_WORK)
+	PAD_DB=$< PAD_LIST=$@ openroad -python -no_splash -exit flow/pad_list.py > $(VIEW_WORK)/pad_list.log 2>&1 \
+	  || (cat $(VIEW_WORK)/pad_list.log; rm -f $@; exit 1)
+
+pad-list: $(VIEW_DIR)/pad_list.rst
+	@cmp -s $< $(PAD_LIST) || cp $< $(PAD_LIST)
+
+pad-list-check: $(VIEW_DIR)/pad_list.rst
+	@mkdir -p $(VIEW_WORK)
+	@diff $(PAD_LIST) $< > $(VIEW_WORK)/pad_list.diff \
+	  && echo "PASS pad list: $(PAD_LIST) matches the final database" \
+	  || (cat $(VIEW_WORK)/pad_list.diff; echo "FAIL pad list: $(PAD_LIST) differs from the final database"; exit 1)
+
+# A table with trig and rst_n swapped must fail the check.
+pad-list-check-fault: $(VIEW_DIR)/pad_list.rst
+	@mkdir -p $(VIEW_WORK)
+	sed 's/``trig`` /``swap`` /; s/``rst_n``/``trig`` /; s/``swap`` /``rst_n``/' $(PAD_LIST) > $(VIEW_WORK)/pad_list_fault.rst
+	@! $(MAKE) --no-print-directory pad-list-check PAD_LIST=$(VIEW_WORK)/pad_list_fault.rst

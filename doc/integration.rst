@@ -3,142 +3,253 @@ Olifants-RBF integration notes
 
 Olifants-RBF forms two receive lines from eight ADC channels and sends one
 16-bit partial sum per line every four core cycles. An instrument uses four
-chips and adds their sums in the host, without buffering, so the four chips
-must run in lockstep. These notes cover the board and host side. Ports,
-registers and their timing are in the Olifants-RBF interface, and the
+chips and adds their sums in the host without buffering, so the four chips
+must run in lockstep. These notes cover the board, the host and the tester.
+Ports, registers and their timing are specified in the Olifants-RBF interface,
+the pads and their bond pad centres are in the Olifants-RBF pad list, and the
 derivations are in the Olifants-RBF plan.
 
-Supplies and clocks
--------------------
+Figures marked run s4 come from the full sign-off run s4 and the project's
+checks on its layout, and will be replaced by those of the final run. The
+lockstep windows were timed on the same layout at each corner, with the
+hand-off parasitics and 5% derates.
+
+Supplies
+--------
 
 The core runs from VDD and the pads from IOVDD. The timing corners span 1.08 to
-1.32 V on VDD and 3.0 to 3.6 V on IOVDD. The output link draws about 24 mW from
-IOVDD at full activity, which the pad ring carries apart from the core grid.
+1.32 V on VDD and 3.0 to 3.6 V on IOVDD. The supply current at the peak
+workload (both lines active, full-scale noise on every channel, each delay
+stepping every sample) is read at the typical corner (1.2 V, 3.3 V, 25 C):
 
-All four chips share ``clk_core`` (100 MHz, 45 to 55% duty) and one board
-reference. Each chip's ``adc_clk`` must come from the same reference at
-``clk_core``/2. Any fixed phase works for a single chip, but lockstep needs the
-window below.
+============== ============= ============= ================== ======
+rail           power (mW)    current (mA)  at 1.25 x peak     source
+============== ============= ============= ================== ======
+VDD and VSS    40.2          33.5          41.9 mA            run s4
+IOVDD, IOVSS   34.7          10.5          13.1 mA            run s4
+============== ============= ============= ================== ======
+
+Both figures are estimates. The SRAM share of the core power (12.2 mW) rests
+on the kit's typical SRAM Liberty, and the switching activity comes from a
+simulation without cell delays, which leaves glitches out. The IOVDD current
+counts all of the output pads' power on IOVDD at 3.3 V with 8 pF on every
+output. The core grid is designed for 50 mA per rail. The static drop and the
+electromigration figures at 1.25 times peak are in the Olifants-RBF power
+integrity notes.
 
 Power-up and reset
 ------------------
 
 1. Hold ``rst_n`` low and ``test_mode`` at 0 while the supplies ramp.
-2. Start both clocks, and keep ``rst_n`` low after both run for at least the
-   minimum length in the interface, section Resets.
-3. Release ``rst_n`` within the board window below.
+2. Start ``clk_core`` and ``adc_clk``. ``out_clk`` is unknown until the first
+   falling ``clk_core`` edge with ``rst_n`` low, and then stays low.
+3. Keep ``rst_n`` low for at least the minimum length below with both clocks
+   running, and release it in the lockstep window.
 4. Raise ``spi_cs_n`` before the first frame. The SPI slave arms only after it
-   has seen ``spi_cs_n`` high.
+   has seen ``spi_cs_n`` high, from the fourth core cycle after the release.
+5. Wait until ``STATUS`` bit 3 reads 0 (at most 100 ns after ``rst_n`` rises),
+   then clear ``FLAGS``, because the first slots after a reset can set
+   ``UNDERFLOW``.
 
-``rst_n`` keeps the law memories, so laws loaded before a reset can be used
-after it. ``CTRL.ADC_RESET`` resets the ADC receiver and the FIFO alone, and a
-firing that runs through it writes 0 samples and sets ``UNDERFLOW``.
+================== ================================ ==========================================
+reset              minimum length                   clears
+================== ================================ ==========================================
+``rst_n`` low      100 ns, both clocks running      every register, the link pins held at 0
+``CTRL.ADC_RESET`` 100 ns (any SPI write is longer) ADC receiver and both FIFO sides
+================== ================================ ==========================================
+
+``rst_n`` keeps the memory contents, so laws loaded before a reset can be used
+after it. A firing that runs through ``ADC_RESET`` writes 0 samples and sets
+``UNDERFLOW``.
 
 Lockstep of four chips
 ----------------------
 
-Three decisions in each chip resolve on a clock edge, and they must resolve on
-the same edge in all four:
+Three decisions in each chip resolve on a ``clk_core`` edge, and they must
+resolve on the same edge in all four chips:
 
 - the release of the core reset, which starts the phase counter
 - the accepted ``trig`` edge, which picks the first slot of a firing
-- the FIFO's start-up decision, which fixes the slot in which each ADC word is
-  read
+- the FIFO's read of the ADC write pointer, which fixes the slot in which each
+  ADC word is read
 
-The first two are sampled by ``clk_core`` in every chip. Across the corners the
-sampling registers see the clock up to 3.5 ns after its rising edge at the pin,
-so an input edge that reaches the pins between about 0.5 and 3.5 ns after that
-edge may resolve a cycle apart in two chips. We therefore ask for this board
-timing:
+The four chips share one ``clk_core`` (100 MHz, 45 to 55% duty), routed to
+them with matched delays. ``adc_clk`` must come from the same reference at
+exactly ``clk_core``/2, because the 4-deep FIFO absorbs phase only. The
+windows below hold at each chip's own pins, so the board skew of ``clk_core``
+between the chips and the fan-out skew of ``trig`` and ``rst_n`` both count
+against them. Board flip-flops clocked on the falling edge of ``clk_core``,
+one each for ``trig`` and ``rst_n``, with a clock-to-output delay of 1 to 3 ns,
+land their edges inside the window.
 
-- ``trig`` and ``rst_n`` change 4 to 10 ns after a rising edge of ``clk_core`` at
-  the pins of every chip. Launching them from board flip-flops on the falling
-  edge of the reference meets this with up to 1 ns of board skew.
-- ``adc_clk`` rises 3 to 8 ns after a rising edge of ``clk_core`` at the pins of
-  every chip.
+An input that changes inside the sampling zone of its synchronizer may be
+taken at either of two edges. The zones below are the widest over the slow,
+typical and fast corners, counted from a rising ``clk_core`` edge at the pins.
+They were read by timing the hand-off views of run s4's layout with 5% derates,
+by hand: no committed check recomputes them, and they must be read again after
+any layout change.
 
-The ``adc_clk`` window keeps the FIFO's write pointer away from the edges on
-which the core samples it, so the start-up decision after each reset is the
-same in every chip. The window is the plan's estimate from clock latencies of
-0.6 to 1.3 ns on ``adc_clk`` and 0.9 to 3.5 ns on ``clk_core``, and the routed
-timing will narrow it.
+================= ======================== ========================== ======
+input             sampling zone (ns)       board window (ns)          source
+================= ======================== ========================== ======
+``rst_n`` rising  0.1 to 1.4               changes 3 to 9             s4 views
+``trig`` rising   0.4 to 2.1               changes 3 to 9             s4 views
+``adc_clk`` rise  6.1 to 9.5               rises 1 to 5               s4 views
+================= ======================== ========================== ======
 
-Outside the window a chip may take its first ADC word one slot early or late.
-That chip's sums are then one sample (40 ns) off for every firing until its next
-reset, while the flags stay clear. The host can see it in a calibration firing
-on a known reflector, where one chip's partial sum arrives one sample away from
-the other three. Moving ``adc_clk`` into the window and resetting the chip (or
-writing ``CTRL.ADC_RESET``) clears it.
+The ``adc_clk`` zone lies about 2 ns later than the Olifants-RBF interface,
+section ADC link, estimates from the insertion delays alone, because the
+FIFO's Gray pointer takes up to 2.5 ns at slow from its register to the
+core's synchronizer. The windows leave about 1 ns on each side of the zones
+for board skew. A
+divide-by-two flip-flop on the rising edge of ``clk_core`` meets the
+``adc_clk`` window if its clock-to-output delay, board wire included, lies
+between 1 and 5 ns.
 
-Law loading
------------
+A ``trig`` rise in its window is taken by the first synchronizer stage at the
+next rising edge, and the chip decides it in the cycle that begins at the
+second rising edge after the pin changed. Slot L, the first slot of the law
+load, is the first slot that begins after the accepted edge. Output sample n of the
+firing is read in slot L+4+n, and its four bytes are on the pins in slot L+7+n,
+in every chip alike. ``trig`` must stay high and low for at least 50 ns each.
 
-A law word is written whole. Write ``LAW_ADDR`` (element in bits 10:8, line in
-7:0), ``LAW_DATA0`` to ``LAW_DATA3``, then ``COMMAND.LAW_WRITE``. Elements 0 to 3
-go to the west law memory and 4 to 7 to the east one. At 12.5 MHz one word
-takes six frames, about 12 us, and the full set of 8 x 256 words about 25 ms.
+A chip whose ``adc_clk`` rises outside its window may take its first ADC word
+one slot early or late. Its sums are then one sample (40 ns) off for every
+firing until its next reset, and the flags stay clear. The host can see it in
+a calibration firing on a known reflector, where one chip's partial sum
+arrives one sample away from those of the other three. Moving ``adc_clk`` into
+the window and resetting the chip (or writing ``CTRL.ADC_RESET``) clears it. A
+``rst_n`` release outside its window can shift that chip's phase counter by
+one core cycle, and its bytes then leave one cycle (10 ns) apart from the
+others.
 
-A write that meets the law load of a firing waits, with ``STATUS`` bit 4 set,
-and the firing uses the old word. A write during a firing but outside its law
-load takes effect from the next firing.
+Output link at the host
+-----------------------
 
-Firing
-------
+The host captures each byte on the ``out_clk`` edge inside it, the high byte on
+the rising edge and the low byte on the falling edge, with 4.0 ns setup and
+1.5 ns hold at the pins. ``out_frame`` is 1 on the two bytes of line 0.
+``out_clk`` keeps running outside firings, while ``out_data`` and ``out_frame``
+stay at 0. The link is timed with 8 pF on each of its ten pins:
 
-Set ``LINE_PAIR`` and ``FIRE_LEN`` and raise ``trig``. Both registers are latched
-at the accepted edge. A trigger is accepted only while the chip is idle, and a
-refused one sets ``TRIG_IGNORED``. The chip is busy until the last sum of a
-firing has left, so the next trigger should follow no sooner than
-``FIRE_LEN`` + 9 sample times (40 ns each) after the previous one.
+========= ================= ================= ================================ ======
+corner    setup slack (ns)  hold slack (ns)   data valid around the edge (ns)  source
+========= ================= ================= ================================ ======
+slow      1.058             0.057             5.06 before, 1.56 after          run s4
+typical   0.503             0.974             4.50 before, 2.47 after          run s4
+fast      0.220             1.577             4.22 before, 3.08 after          run s4
+========= ================= ================= ================================ ======
 
-MBIST
------
+At slow the 30 mA pad's delay grows by about 0.1 ns per pF near 8 pF (the
+slow timing view), and hold has only 0.057 ns, so the ten loads must match
+within 0.5 pF.
 
-Start MBIST by writing ``COMMAND.MBIST_START`` while the chip is idle. The run
-takes about 103 us. ``STATUS`` bit 2 is set while it runs, and ``MBIST_DONE``, with ``MBIST_FAIL`` for any failure, can raise ``irq``.
-``MBIST_RESULT`` then names each failed memory.
+Law loading and firing
+----------------------
 
-During the run ADC words are dropped, and law accesses and triggers are refused
-(``LAW_REFUSED``, ``TRIG_IGNORED``). A start while the chip is busy sets
-``MBIST_REFUSED``, and so does a start in the same cycle as an accepted trigger.
-Every memory holds zeros afterwards, so all laws must be loaded again before
-the next firing.
+Write ``LAW_ADDR`` (element in bits 10:8, line in 7:0), ``LAW_DATA0`` to
+``LAW_DATA3``, then ``COMMAND.LAW_WRITE``. Elements 0 to 3 go to the west law
+memory and 4 to 7 to the east one. At 12.5 MHz one word takes six frames,
+about 12 us, and the full set of 8 x 256 words about 25 ms. A write that meets
+the law load of a firing waits, with ``STATUS`` bit 4 set, and the firing uses
+the old word.
 
-Output link at the receiver
----------------------------
+Set ``LINE_PAIR`` and ``FIRE_LEN`` and raise ``trig`` in all four chips. Both
+registers are latched at the accepted edge. The chip is busy until the last sum
+has left, so the next trigger should follow no sooner than ``FIRE_LEN`` + 9
+sample times (40 ns each) after the previous one, or it is ignored and sets
+``TRIG_IGNORED``.
 
-The receiver captures each byte on the ``out_clk`` edge inside it, the high byte
-on the rising edge and the low byte on the falling edge, with the setup and
-hold of the interface, section Output link. ``out_frame`` marks the two bytes of
-line 0. ``out_clk`` keeps running outside firings, while ``out_data`` and
-``out_frame`` stay at 0. During reset ``out_clk`` stops low without a short
-pulse and starts again after the release.
+Test
+----
 
-The link is timed with 8 pF on each of the ten pins. The pad delay changes by
-about 0.1 ns per pF at the slow corner and the narrowest margin is about
-0.25 ns, so the ten loads should match within 1 pF.
+``test_mode`` may change only while ``rst_n`` is low. In test mode the ADC
+flops are clocked from the ``clk_core`` pad and ``adc_clk`` is unused.
 
-Test mode
----------
+================ ============== ===================== =====================
+pin              function       scan shift            scan capture
+================ ============== ===================== =====================
+``test_mode``    0              1                     1
+``scan_en``      0              1                     0
+``clk_core``     100 MHz        scan clock, 20 MHz    scan clock, 20 MHz
+``rst_n``        reset          1                     1
+``adc_data[i]``  ADC data       scan-in of chain i    held
+``out_data[i]``  link data      scan-out of chain i   not strobed
+``adc_clk``      50 MHz         unused                unused
+================ ============== ===================== =====================
 
-``test_mode`` may change only while ``rst_n`` is low. With ``test_mode`` at 1 the
-chip has eight scan chains from ``adc_data[0..7]`` to ``out_data[0..7]``,
-``scan_en`` selects shift, and the scan clock is applied on ``clk_core`` at up to
-20 MHz. ``adc_clk`` is not used in test mode. To return to normal operation,
-hold ``rst_n`` low, set ``test_mode`` to 0, and keep ``rst_n`` low for its
-minimum length with both clocks running.
+Chain i (0 to 7) runs from ``adc_data[i]`` to ``out_data[i]``. The tester
+drives its inputs 5 to 15 ns after the rising scan clock edge and strobes the
+outputs 10 ns before the next rising edge (the Olifants-RBF plan, section Scan
+shift). While ``test_mode`` is 1, ``rst_n`` reaches every flop directly, so it
+must stay high through shift and capture.
+
+Scan procedure:
+
+1. Hold ``rst_n`` low, set ``test_mode`` to 1, then raise ``rst_n``.
+2. Set ``scan_en`` to 1 and shift 527 cycles, which loads every chain and
+   unloads the previous pattern (run s4: eight chains of 527 shift cycles).
+3. Set ``scan_en`` to 0 for the capture cycles, then shift again.
+4. To return to normal operation, hold ``rst_n`` low, set ``test_mode`` to 0
+   and keep ``rst_n`` low for its minimum length with both clocks running.
+
+One pattern takes 527 shift cycles and its capture, about 26.4 us at 20 MHz.
+The project's scan shift check passes a flush and a walking one through all
+eight chains in 1,099 cycles (run s4).
+
+MBIST runs in normal operation, with ``test_mode`` at 0. Write
+``COMMAND.MBIST_START`` while the chip is idle. The run takes 10,250 core
+cycles (102.5 us), and ``MBIST_DONE`` and ``irq`` rise 10,257 cycles after the
+cycle of the 24th ``spi_sclk`` edge of the starting write, give or take the SPI
+synchronizer's cycle (run s4 read 10,256). ``STATUS`` bit 2 is 1 while it runs.
+``MBIST_RESULT`` then names each failed memory, and ``MBIST_FAIL`` is set for
+any failure. ADC words are dropped during the run, law accesses and triggers
+are refused, and every memory holds zeros afterwards, so the laws must be
+loaded again before the next firing.
 
 Hand-off views
 --------------
 
-``make views`` builds the views for chip integration from the routed design:
+``make views`` builds the views from the final layout database into
+``build/views``. It runs the flow first where the layout is missing or out of
+date.
 
-- GDS of the chip with seal ring and fill
-- LEF abstract
-- Liberty at the slow, typical and fast corners
-- gate-level netlist
-- SPEF at each corner
-- SDC for the modes func and shift
+.. list-table::
+   :header-rows: 1
 
-The pad list is the pad table of the plan, section Floorplan. The IR and EM
-reports at 1.25 times peak come with the sign-off run.
+   * - file
+     - contents
+   * - ``olifants.gds``
+     - the chip with seal ring and Activ, GatPoly and metal fill
+   * - ``olifants.lef``
+     - abstract of the 4,450 x 1,610 um die, with pins on the 66 bond pads
+       (TopMetal2) and obstructions on every layer
+   * - ``olifants_slow.lib``, ``olifants_typ.lib``, ``olifants_fast.lib``
+     - timing model of mode func at one corner each: 1.08 V and 125 C, 1.2 V
+       and 25 C, 1.32 V and -40 C (the SRAMs' fast view at -55 C)
+   * - ``olifants.v``
+     - final netlist without supplies and without physical-only cells (fill,
+       pad fillers, corners, bond pads)
+   * - ``olifants_physical.v``
+     - final netlist of every cell, with supply connections
+   * - ``olifants_slow.spef``, ``olifants_typ.spef``, ``olifants_fast.spef``
+     - parasitics of the final layout at the slow (capacitance times 1.12),
+       typical and fast (times 0.88) extraction corners
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of both modes, as signed off
+   * - ``pad_list.rst``
+     - the Olifants-RBF pad list
+
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, from the functional constraints without the board driver,
+which the model would otherwise count into every arc from an input. The
+models hold arcs and checks only, so the constraints remain the reference for
+the asynchronous bounds on ``spi_miso``, ``irq``, ``trig`` and ``rst_n``. Their
+voltage map gives IOVDD the core voltage of the corner, while the pad delays
+in them are those of the kit's I/O Liberty at 3.0, 3.3 and 3.6 V. The kit's
+extraction rules hold one model, so the layout is extracted once and the slow
+and fast files state the capacitance in a unit of 1.12 and 0.88 pF, as the
+sign-off timing scales it.
+
+``make pad-list`` writes the pad list from the final database, and
+``make pad-list-check`` fails if the committed list differs from it.

@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $thread_count
 
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
-set final_dir $::env(STAGE_DIR)
 
 # LIBRARIES
 set typ_libs [list \
@@ -10,32 +10,33 @@ set typ_libs [list \
   $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $sram_dir/lib/${channel_sram}_typ_1p20V_25C.lib \
   $sram_dir/lib/${law_sram}_typ_1p20V_25C.lib]
-set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
-foreach lib [dict get $corner_libs $corner] {
+foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
 
 # DESIGN
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_def $final_dir/olifants.def
-
-# CONSTRAINTS
-# One corner a session, so that each timing view carries its own corner's delays.
+read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+read_spef $view_dir/olifants_$corner.spef
 
-# PARASITICS
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/olifants_$corner.spef
+# TIMING VIEW
+write_timing_model -library_name olifants_$corner $view_dir/olifants_$corner.lib
 
-# VIEWS
-write_timing_model $view_dir/olifants_$corner.lib
+# ABSTRACT AND NETLISTS
+# These hold no delays, so only the typical session writes them.
 if {$corner eq "typ"} {
   write_abstract_lef $view_dir/olifants.lef
-  write_verilog $view_dir/olifants.v
+
+  set physical_only {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {CORE_SPACER PAD_SPACER COVER}} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $view_dir/olifants.v
+  write_verilog -include_pwr_gnd $view_dir/olifants_physical.v
 }
