@@ -620,8 +620,8 @@ change is the via array that the current needs.
 As built
 ~~~~~~~~
 
-The layout of commit 7964e30 differs from this plan in a few points, and the
-sign-off run s3 judges it as built:
+The layout of commit 9ba6c92 differs from this plan in a few points, and the
+sign-off runs s4 and s5 judge it as built:
 
 - The Metal5 straps do not cross the standard-cell rails, because the grid
   generator draws straps in a layer's preferred direction only. The rails
@@ -629,12 +629,13 @@ sign-off run s3 judges it as built:
   over the SRAMs.
 - The core ring is on TopMetal1 and TopMetal2, with an outer Metal5 and
   TopMetal1 ring that joins the straps to the pads, whose core supply pins
-  end on TopMetal1.
-- The clock trunk's layer changes are single cuts. The project's
-  electromigration check reads 4.54 times the limit there, and the rail via
-  stacks at the west core ring read 2.2 times, so both stay open.
-- The west trunk feeds slices 0 to 4, and most ADC receiver registers of
-  channels 2 to 7 are placed in the slice band rather than the ADC band.
+  end on TopMetal1. The rails end at the core edge and do not join the ring.
+- The clock trunk is the repeated H-tree of the clock structure above, with
+  single cuts at its layer changes in place of via arrays, and the ADC clock
+  mux's test input has an edge of its own from the root.
+- The ADC fences hold the capture registers and the FIFO storage but not the
+  FIFO's read multiplexer, which the placer puts between the ADC band and the
+  slices. The routed ECO buffers the long nets from the storage to it.
 
 Test
 ----
