@@ -293,6 +293,36 @@ progress" ran on scripts between the two commits named.
      - 0 (router)
      - 39,818
      - 604,041
+   * - s4
+     - 9ba6c92
+     - full sign-off, frozen copy
+     - +0.220 func fast
+     - 0
+     - +0.052 shift typ
+     - 0
+     - 0 (KLayout)
+     - 39,818
+     - 604,041
+   * - s5
+     - 1ad45e8 (layout of 9ba6c92)
+     - make signoff on a clean checkout, recorded
+     - +0.220 func fast
+     - 0
+     - +0.052 shift typ
+     - 0
+     - 0 (KLayout)
+     - 39,818
+     - 604,041
+   * - v1
+     - 1ad45e8 (build of s5)
+     - release run
+     - +0.220 func fast
+     - 0
+     - +0.052 shift typ
+     - 0
+     - 0 (KLayout)
+     - 39,818
+     - 604,041
 
 Records of the runs that decided something:
 
@@ -307,3 +337,4 @@ Records of the runs that decided something:
 - ``r21_clock_trunk.rst``: the core clock trunk by structure, l1 to l4 on it.
 - ``r23_electromigration.rst``: the trunk and the rail stacks.
 - ``r24_eco.rst``: the routed ECO stage.
+- ``s5_closure.rst``: runs s4, s5 and v1, closure and the release.

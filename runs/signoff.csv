@@ -2,16 +2,16 @@ name,figure,value
 olifants,bench_cycles_per_sum,4
 olifants,bench_workload_end_ns,324355
 olifants,bench_workload_start_ns,278315
-olifants,cell_area_um2,601642
+olifants,cell_area_um2,604041
 olifants,core_area_um2,3.39917e+06
 olifants,die_area_um2,7.1645e+06
-olifants,excepted_endpoints,8889
-olifants,exceptions,16
-olifants,hold_slack_ns,0.018265
+olifants,excepted_endpoints,284
+olifants,exceptions,11
+olifants,hold_slack_ns,0.052219
 olifants,max_delays_ns,27
 olifants,period_ns,10
-olifants,power_mw,73.1631
-olifants,setup_slack_ns,0.250975
+olifants,power_mw,74.8765
+olifants,setup_slack_ns,0.21976
 olifants,synth_cells,32951
-olifants,timed_endpoints,31182
-olifants,wire_length_um,2.46087e+06
+olifants,timed_endpoints,31172
+olifants,wire_length_um,3.25416e+06
