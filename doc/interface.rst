@@ -7,6 +7,10 @@ on a byte-wide DDR link. An SPI slave loads the focal laws and the registers.
 This note fixes what is seen at the pads and in the registers. The derivations
 behind the numbers are in the plan.
 
+It describes release 1.1. Release 1.0 differs only in two registers: it has no
+``ELEMENT_MASK`` (address 0x12 reads 0 and ignores writes, and every element
+is summed), and its ``ID`` reads 0xB510 + TAPS.
+
 Ports
 -----
 
@@ -302,7 +306,13 @@ integer not above its argument:
 
 - interpolator: ``y = floor((sum_j c[f][j] * x[j] + 512) / 1024)``, 13 bits
 - apodizer: ``a = floor((y * W + 256) / 512)``, 16 bits
-- adder tree: ``s = sat16(floor((a_0 + ... + a_7 + 1) / 2))``
+- mask: ``b = 0`` if element e is dropped in this firing, else ``b = a``
+- adder tree: ``s = sat16(floor((b_0 + ... + b_7 + 1) / 2))``
+
+Element e is dropped in a firing when bit e of ``ELEMENT_MASK`` was 1 at the
+firing's accepted trigger edge. A dropped element adds 0 to both lines' sums in
+every output sample of the firing, and its engines, windows and law words run
+as usual. With all eight elements dropped every sum is 0.
 
 ``sat16`` clamps to the 16-bit two's-complement range. Every stage rounds half
 up. The worst-case gain is below 2 at every accepted TAPS (at most 89/64), so
@@ -348,7 +358,10 @@ A rising edge is accepted only if the chip is idle: no firing, law load or
 MBIST, and neither the core nor the ADC domain in reset. Otherwise it is
 ignored and sets ``TRIG_IGNORED``.
 
-At an accepted edge ``LINE_PAIR`` and ``FIRE_LEN`` are latched. The law load
+At an accepted edge ``LINE_PAIR``, ``FIRE_LEN`` and ``ELEMENT_MASK`` are
+latched: the firing uses the values that the registers hold in the cycle of the
+accepted edge, and a write that takes effect at the rising edge that ends that
+cycle applies to the next firing. The law load
 takes the four slots after the next slot boundary (slot L is the first slot
 that begins after the accepted edge, and the load runs in slots L to L+3). It
 reads eight words of each law memory, presets the eight engines of that
@@ -405,8 +418,9 @@ returns 0.
    * - 0x00
      - ``ID``
      - RO
-     - 0xB510 + TAPS
-     - identification and TAPS
+     - 0xB520 + TAPS
+     - [15:8] 0xB5, [7:4] revision (1 in release 1.0, 2 in release 1.1),
+       [3:0] TAPS
    * - 0x01
      - ``CTRL``
      - RW
@@ -466,6 +480,12 @@ returns 0.
      - RO
      - 0x0000
      - word of the last ``LAW_READ``, in the same order
+   * - 0x12
+     - ``ELEMENT_MASK``
+     - RW
+     - 0x0000
+     - [7:0] bit e = 1 drops element e from both lines' sums, from the next
+       accepted trigger edge on
 
 ``FIRE_LEN`` = 0 runs the law load and gives no sums.
 
@@ -506,8 +526,20 @@ Requests that meet
      - the write is done first, so the read returns the new word
    * - ``LAW_WRITE`` or ``LAW_READ`` with ``MBIST_START`` in one ``COMMAND`` write
      - the law access is done before MBIST starts
-   * - ``LINE_PAIR`` or ``FIRE_LEN`` written during a firing
-     - applies to the next firing
+   * - ``LINE_PAIR``, ``FIRE_LEN`` or ``ELEMENT_MASK`` written during a
+       firing or its law load
+     - applies to the next firing; the firing keeps the values latched at its
+       accepted edge
+   * - ``LINE_PAIR``, ``FIRE_LEN`` or ``ELEMENT_MASK`` write that takes effect
+       at the rising edge that ends the cycle of an accepted trigger edge
+     - the firing uses the old value, and the new one applies to the next
+       firing; a write that takes effect one edge earlier is used by the firing
+   * - ``ELEMENT_MASK`` written during MBIST
+     - written at once, MBIST unaffected; applies to the next firing
+   * - ``rst_n`` during a firing
+     - the firing ends, and ``ELEMENT_MASK`` and the mask latched for the
+       firing clear to 0, so the next firing sums every element unless the
+       register is written again
    * - trigger during a firing, a law load, MBIST or a reset
      - ignored, ``TRIG_IGNORED`` set
    * - ``MBIST_START`` while not idle (a firing, a law load, MBIST, or the ADC
@@ -523,8 +555,10 @@ Requests that meet
    * - MBIST against functional access
      - MBIST owns all ten memories through their BIST ports; the FIFO is
        emptied every slot and its words are dropped
-   * - SPI access while the core is in reset
-     - ignored; the slave arms after it sees ``spi_cs_n`` high
+   * - SPI access while the core is in reset, an ``ELEMENT_MASK`` write
+       included
+     - ignored, so the register stays 0; the slave arms after it sees
+       ``spi_cs_n`` high
    * - two flags set and cleared in one cycle
      - the set wins
 
