@@ -165,3 +165,4 @@ clean-flow:
 
 include verify.mk
 include views.mk
+include eco.mk
