@@ -489,6 +489,13 @@ returns 0.
 
 ``FIRE_LEN`` = 0 runs the law load and gives no sums.
 
+A read of ``ELEMENT_MASK`` returns the register, not the mask that a running
+firing latched. Firmware that must know which firing first drops an element
+writes the mask while no trigger can be accepted (``STATUS`` bit 0 low and
+``trig`` held low), or counts firings from the write on. A release 1.0 part
+ignores the write, so firmware uses the mask only where ``ID`` bits 7:4 read 2
+or more.
+
 ``STATUS`` bits 0 and 1 rise in the cycle after an accepted trigger edge. Bit 1
 falls at the end of slot L+3 and bit 0 at the end of the busy time. Bit 4 is 1
 while a law access waits. A flag is set in the cycle after its event, and
