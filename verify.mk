@@ -252,23 +252,12 @@ signoff: gds $(BUILD)/final/$(TOP).spef
 	done; \
 	test "$$failed" = 0
 
-# ROUTING LAYERS
-# The floorplan check reads the global placement, which has no signal wires, so the final layout's signal
-# routing is read here against Metal1 to Metal5.
-ROUTING_STAGE ?= $(BUILD)/final
-ROUTING_DIR ?= $(BUILD)/ownchecks/routing
-.PHONY: routing-layers routing-layers-fault
-routing-layers:
-	@mkdir -p $(ROUTING_DIR)
-	@test -f $(ROUTING_STAGE)/$(TOP).def || { echo "FAIL routing layers: $(ROUTING_STAGE)/$(TOP).def is missing"; exit 1; }
-	@ROUTING_DEF=$(ROUTING_STAGE)/$(TOP).def openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
-	  -log $(ROUTING_DIR)/routing_layers.log signoff/routing_layers.tcl > /dev/null 2>&1; status=$$?; \
-	  grep -E '^(  |PASS|FAIL)' $(ROUTING_DIR)/routing_layers.log || tail -5 $(ROUTING_DIR)/routing_layers.log; \
-	  test $$status -eq 0 && grep -q '^PASS' $(ROUTING_DIR)/routing_layers.log
-
-# The first Metal5 segment of a signal net moves to TopMetal1.
-routing-layers-fault:
-	@mkdir -p $(ROUTING_DIR)/fault
+# A signal segment moved from Metal5 to TopMetal1 in the final layout must fail the floorplan check.
+.PHONY: check-floorplan-routing-fault
+check-floorplan-routing-fault: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(BUILD)/fault/routing
 	awk '/^NETS /{nets = 1} nets && !done && /ROUTED Metal5 /{sub(/ROUTED Metal5 /, "ROUTED TopMetal1 "); done = 1} {print}' \
-	  $(ROUTING_STAGE)/$(TOP).def > $(ROUTING_DIR)/fault/$(TOP).def
-	@! $(MAKE) --no-print-directory routing-layers ROUTING_STAGE=$(ROUTING_DIR)/fault ROUTING_DIR=$(ROUTING_DIR)/fault/run
+	  $< > $(BUILD)/fault/routing/$(TOP).def
+	@! CHECK_DEF=$(BUILD)/fault/routing/$(TOP).def openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(BUILD)/fault/routing/check_floorplan.log flow/check_floorplan.tcl > /dev/null 2>&1
+	@grep -A1 '^FAIL signals' $(BUILD)/fault/routing/check_floorplan.log

@@ -56,7 +56,7 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isCore]} {
+  if {([$master isBlock] || [$master isCore]) && ![string match sg13g2_fill_* [$master getName]]} {
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
@@ -378,7 +378,7 @@ proc next_element {net {inverted 0}} {
     if {!$inverted && ($pin eq "SCD" || ($pin eq "D" && $master_name eq $::lockup_latch))} {
       return $inst
     }
-    if {[string match sg13g2_buf_* $master_name]} {
+    if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]} {
       set found [next_element [[$inst findITerm X] getNet] $inverted]
     } elseif {[string match sg13g2_inv_* $master_name]} {
       set found [next_element [[$inst findITerm Y] getNet] [expr {!$inverted}]]
@@ -400,7 +400,7 @@ proc reaches {net target {inverted 0}} {
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master_name] && [reaches [[$inst findITerm X] getNet] $target $inverted]} {
+    if {([string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]) && [reaches [[$inst findITerm X] getNet] $target $inverted]} {
       return 1
     }
     if {[string match sg13g2_inv_* $master_name] && [reaches [[$inst findITerm Y] getNet] $target [expr {!$inverted}]]} {
@@ -486,10 +486,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend problems "chain $chain does not end on the out_data\[$chain\] register"
   }
 }
+# Spare flops stand outside every chain.
 set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SCD] ne "NULL" && [$master getName] ne $clock_gate_cell} {
+  if {[$master findMTerm SCD] ne "NULL" && [$master getName] ne $clock_gate_cell && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }
@@ -517,11 +518,10 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    set layer [[$shape getTechLayer] getName]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [[$decoder getLayer] getName]
     if {[string match TopMetal* $layer]} {
       lappend problems "[$net getName] is routed on $layer"
       break
