@@ -702,6 +702,78 @@ and ties is 33,243. At TAPS = 2 the interpolator is a linear filter with a
 worst-case gain of 1, so the sums cannot reach the 16-bit range and the adder
 tree's saturation never acts.
 
+Release 1.1 element mask
+------------------------
+
+Release 1.1 adds ``ELEMENT_MASK`` (Olifants-RBF interface, section Registers)
+as a functional ECO on the final routed database of release 1.0. The RTL
+change is small and local:
+
+- ``spi_regs`` gets the 8-bit register at 0x12 on the register file's gated
+  clock, its read-back in the SPI read multiplexer, and the new ``ID``
+- ``firing_ctrl`` latches the register into ``element_drop`` at the accepted
+  trigger edge, beside ``LINE_PAIR`` and ``FIRE_LEN``
+- ``adder_tree`` takes 0 for a dropped element at the inputs of its first level
+
+Every other register keeps its function, so the ECO replaces the fan-in cones
+of the registers whose next state changes and adds the new ones:
+
+================================= ========= ===================== =====================
+registers                         count     1.0 cone (cells)      1.1 cone (cells)
+================================= ========= ===================== =====================
+``element_mask``, new             8         none                  66 (both, shared)
+``element_drop``, new             8         none
+``adder_tree.pair`` (level 1)     68        303                   408
+``spi_regs.miso_shift[7:0]``      8         218                   226
+================================= ========= ===================== =====================
+
+The cone counts are from the synthesized netlists of both releases, cut at
+registers, pads, memories and clock gates. ``miso_shift`` bits 15 to 8 keep
+their function and their cones. The ECO therefore adds about 700 logic cells
+and 16 flops and takes out the 1.0 cones that nothing else reads, about 500
+cells, before repair. The equivalence check against the synthesized 1.1 RTL
+catches a register whose cone changed but was not replaced.
+
+The register file's clock gate opens on every SPI write and during reset, so
+the new register is clocked by a write to 0x12 with no change to the gate. The
+16 new flops are scan flops with the core reset, like their neighbours.
+
+The ECO finds the cells to replace by tracing back from the changed
+registers' D pins in the routed database itself, since its cones also hold
+the scan, repair and hold buffers of the layout flow. The new cones come from
+the synthesized 1.1 netlist, whose leaves are registers, pads and memories
+that keep their names, and each leaf joins the database net on that
+instance's pin. The mask adds one AND level in front of the first adder level,
+whose registers take their data from the apodizer registers in the same
+cycle, so that path stays inside the cycle and gets no exception. Timing and
+design-rule repair may buffer and size the new cells and buffer the nets that
+the ECO changed, and no 1.0 cell is resized or moved.
+
+The new cells go in free rows next to their loads: the mask read-back near
+``miso_shift`` in the control area, the first level's new cones along the adder
+tree in the control band (x 1,200 to 3,200 um), and ``element_drop`` between
+``firing_ctrl`` and the adder tree. Every cell of release 1.0 is locked while
+the new cells are legalized, so none moves, and fillers give way where new cells
+land. The new flops are scan flops. Each is stitched into the chain of its
+nearest rising-edge core flop, right after it, which lengthens that chain by
+one and keeps every chain within one clock tree between its lockup latches.
+The 16 flops take their clock from existing leaf buffers of their own clock
+(the register file's gated clock for ``element_mask`` and the free core clock
+for ``element_drop``) where the buffer drives fewer than eight sinks, or from
+one new leaf buffer beside them at the same level, so the tree keeps its
+levels and its fanout limit. The fanout is counted after the flops are added.
+The ECO cells are placed first and the spare cells after them. The chain
+list is written again from the database, and the scan shift check runs
+through the new lengths. The new nets and those whose pins changed are
+routed again incrementally, then the design rules are repaired, the fillers put
+back, and the GDS and the hand-off views rebuilt.
+
+The frozen check starts from the 1.0 final database and keeps the ports, pin
+shapes and order, the outline, the placement of every 1.0 cell and the clock
+tree. It lists as exceptions the 1.0 cone cells taken out, the fillers taken
+out where new cells land, the new flops as new clock sinks, any new leaf buffer
+and the spare cells.
+
 Sign-off
 --------
 

@@ -74,3 +74,11 @@ build = "sh tests/faults/turn_sram.sh $build/global/olifants.def"
 command = "make check-floorplan BUILD=$build CHECK_STAGE=global -o $build/global/olifants.odb"
 says = "u_core.g_slice[3].u_slice.u_buffer.u_macro is turned R0"
 needs = ["$build/global/olifants.def"]
+
+# The layout DEF is read as it is (make -o), so that its stage rule does not rebuild the layout in the copy.
+[[fault]]
+name = "signal_on_top_metal"
+build = "sh tests/faults/top_metal_wire.sh $build/final/olifants.def"
+command = "make check-floorplan BUILD=$build CHECK_STAGE=final -o $build/final/olifants.odb"
+says = "FAIL signals stay on Metal1 to Metal5"
+needs = ["$build/final/olifants.def"]
