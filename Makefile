@@ -79,9 +79,9 @@ $(eval $(call layout_stage,final,flow/finish.tcl,$(FLOW_THREADS),$(BUILD)/eco/$(
 finish: final
 
 # The database for sign-off is rebuilt by OpenROAD from the DEF, since it cannot read the router's own.
-$(BUILD)/final/$(TOP)_openroad.odb: $(BUILD)/final/$(TOP).odb flow/def_to_odb.tcl
-	DEF_IN=$(BUILD)/final/$(TOP).def ODB_OUT=$@ openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
-	  -log $(BUILD)/final/def_to_odb.log flow/def_to_odb.tcl > /dev/null 2>&1 || (tail -20 $(BUILD)/final/def_to_odb.log; exit 1)
+$(BUILD)/%/$(TOP)_openroad.odb: $(BUILD)/%/$(TOP).odb flow/def_to_odb.tcl
+	DEF_IN=$(@D)/$(TOP).def ODB_OUT=$@ openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(@D)/def_to_odb.log flow/def_to_odb.tcl > /dev/null 2>&1 || (tail -20 $(@D)/def_to_odb.log; exit 1)
 
 # GDS
 # Cells and macros from their layouts, then the seal ring and the Activ, GatPoly and metal fill in the top
@@ -89,15 +89,20 @@ $(BUILD)/final/$(TOP)_openroad.odb: $(BUILD)/final/$(TOP).odb flow/def_to_odb.tc
 # in as the width.
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/stream_gds.py flow/fill.py
-	GDS_DEF=$(BUILD)/final/$(TOP).def GDS_OUT=$(BUILD)/final/$(TOP)_cells.gds $(PYTHON_EXE) flow/stream_gds.py
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/final/$(TOP)_cells.gds \
-	  -rd output=$(BUILD)/final/$(TOP)_sealed.gds \
-	  -rd width=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\2/p' $(BUILD)/final/$(TOP).def | awk '{print $$1 / 1000}') \
-	  -rd height=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1/p' $(BUILD)/final/$(TOP).def | awk '{print $$1 / 1000}') \
-	  > $(BUILD)/final/sealring.log 2>&1 || (tail -20 $(BUILD)/final/sealring.log; exit 1)
-	FILL_IN=$(BUILD)/final/$(TOP)_sealed.gds FILL_OUT=$@ FILL_THREADS=$(FLOW_THREADS) $(PYTHON_EXE) flow/fill.py \
-	  > $(BUILD)/final/fill.log 2>&1 || (tail -20 $(BUILD)/final/fill.log; exit 1)
+# stage folder
+define gds_rule
+$(1)/$(TOP).gds: $(1)/$(TOP).odb flow/stream_gds.py flow/fill.py
+	GDS_DEF=$(1)/$(TOP).def GDS_OUT=$(1)/$(TOP)_cells.gds $(PYTHON_EXE) flow/stream_gds.py
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$(1)/$(TOP)_cells.gds \
+	  -rd output=$(1)/$(TOP)_sealed.gds \
+	  -rd width=$$$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\2/p' $(1)/$(TOP).def | awk '{print $$$$1 / 1000}') \
+	  -rd height=$$$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1/p' $(1)/$(TOP).def | awk '{print $$$$1 / 1000}') \
+	  > $(1)/sealring.log 2>&1 || (tail -20 $(1)/sealring.log; exit 1)
+	FILL_IN=$(1)/$(TOP)_sealed.gds FILL_OUT=$(1)/$(TOP).gds FILL_THREADS=$(FLOW_THREADS) $(PYTHON_EXE) flow/fill.py \
+	  > $(1)/fill.log 2>&1 || (tail -20 $(1)/fill.log; exit 1)
+endef
+
+$(eval $(call gds_rule,$(BUILD)/final))
 
 gds: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP)_openroad.odb
 
