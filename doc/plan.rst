@@ -774,6 +774,133 @@ tree. It lists as exceptions the 1.0 cone cells taken out, the fillers taken
 out where new cells land, the new flops as new clock sinks, any new leaf buffer
 and the spare cells.
 
+Spare cells
+-----------
+
+Release 1.0 has no spare cells, so any fix after masks exist would need new
+base layers. Release 1.1 opens the base layers for its functional ECO, and we
+use that to seed spare groups across the core. A later fix can then be made in
+the metal layers alone by rewiring these cells.
+
+We place 24 groups of 20 logic cells, each with its own 6 tie cells. That is
+480 logic cells and 624 cells in all, 1.2% and 1.6% of the 39,818 placed cells
+of release 1.0. At this size a fix of a few tens of gates finds enough cells
+in any one group, and several such fixes fit before the groups run out. The
+groups take 7,750 um2 and raise the utilization by 0.23 points from 54.1%,
+so they fit into the free rows of release 1.0 without moving any cell.
+
+Group contents
+~~~~~~~~~~~~~~
+
+========= ==================== ===== =========================================================
+kind      cell                 count inputs
+========= ==================== ===== =========================================================
+``flop``  ``sg13g2_sdfrbpq_1`` 2     ``D``, ``SCD``, ``SCE`` and ``CLK`` low, ``RESET_B`` high
+``nand2`` ``sg13g2_nand2_1``   4     both low
+``nor2``  ``sg13g2_nor2_1``    4     both low
+``inv``   ``sg13g2_inv_1``     4     low
+``mux2``  ``sg13g2_mux2_1``    2     ``A0``, ``A1`` and ``S`` low
+``buf``   ``sg13g2_buf_2``     4     low
+tie       ``sg13g2_tielo``     5     feed the 38 low inputs
+tie       ``sg13g2_tiehi``     1     feeds the 2 ``RESET_B`` pins
+========= ==================== ===== =========================================================
+
+The mix follows the fixes that a change of control logic usually needs:
+
+- The flops are the project's scan flop, because a register cannot be built from
+  gates in metal. Two per group cover a new state bit or a retimed signal.
+- NAND2 and NOR2 make any function, and together with the inverters they give
+  the short cones that a wrong condition or a missing term needs.
+- The mux serves a new select and, fed back from a flop output, a load enable.
+- The buffers, at drive 2, mend a slow or long net that a fix creates.
+
+Cells of drive 1 keep the input load of a rewired net small, so a fix does not
+upset the timing of the net it taps.
+
+Places
+~~~~~~
+
+The groups follow the logic that a fix is most likely to touch:
+
+=============== ====== ==========================================================
+area            groups target points
+=============== ====== ==========================================================
+slice band      16     two over each ``chan_slice``
+control area    5      along ``spi_regs`` and ``firing_ctrl`` in the law strip
+output link     3      along ``out_link`` in the ADC band beside the output pads
+=============== ====== ==========================================================
+
+The target points come from the release 1.0 placement. The x span of each
+unit's cells, from their 5th to their 95th percentile, is cut into equal parts,
+and each group aims at the centre of its part, at the median height of the
+unit's cells there. The percentiles keep a few far cells, such as the pad
+registers of the link, from stretching the span.
+
+Each group is placed into free rows around its target point, the widest cells
+first, every cell at the nearest free place on the site grid. No placed cell
+moves, and the halos and the channel keep-outs stay empty. A spare is kept off
+every Metal1 wire and Via1 of the routed nets, with the Metal1 spacing as a
+margin, so that the router moves as few old wires as it can. On release 1.0 the
+farthest cell of a group lies 11 to 50 um from its target point.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every input of a spare is tied, so that no input floats and every output holds
+a known level. Each tie cell feeds at most 8 inputs, the kit's fanout limit,
+and the inputs of a group are shared out by row and then along it, so that
+every tie net stays short. ``RESET_B`` is tied high, so a flop taken into use
+without a reset needs no change on that pin. The flop clock is tied low and
+gets no tree, so the 48 spare flops are unclocked in timing and stand outside
+the scan chains. The one ``sg13g2_tiehi`` of a group has 6 loads left for a
+fix, for example a NAND2 used as an inverter.
+
+The cells are named ``spare_<group>_<kind>_<n>`` and the tie cells
+``spare_<group>_tielow_<n>`` and ``spare_<group>_tiehigh_<n>``, with their nets
+named after them. The groups are ``slice0a`` to ``slice7b``, ``controla`` to
+``controle`` and ``linka`` to ``linkc``. Every spare and tie cell, and every tie
+net, is dont_touch, so that repair neither removes nor resizes them.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage places the groups after its own cells are placed and before the
+incremental route. The fillers are removed before the groups are placed and put
+back afterwards. The router then routes the 144 tie nets.
+
+A trial on a copy of the release 1.0 database gave these figures:
+
+=================================================== ==========
+item                                                result
+=================================================== ==========
+spare and tie cells added                           624
+old cells moved, with every old cell locked          0
+spares moved by the detailed placer                  0
+router DRC violations after the detailed route       0
+``check_drc`` violations                             0
+antenna violations                                   0
+old nets whose wires the router changed              206
+=================================================== ==========
+
+The router moves some wires of neighbouring nets, clock leaf nets among them,
+so the ECO database is extracted and timed again as usual.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A later fix takes the cells of the nearest group. For each input that it uses,
+the wire to the tie net is removed and the input is wired to its new driver.
+The output is wired to its loads, and the net that the fix replaces is cut.
+All of this is in Metal1 to Metal5 and their vias, so the base layers stay as
+they are.
+
+A spare flop taken into use gets its clock from the nearest leaf net of its
+domain, which must then be timed for skew, and ``RESET_B`` moves from the tie
+to the domain's reset where the register needs one. Such a flop stays off the
+scan chains unless the fix also wires ``SCD`` and ``SCE``, because a metal fix
+cannot restitch a chain cheaply. The fix is then timed at both corners,
+checked by the router and signed off like the ECO itself.
+
 Sign-off
 --------
 
