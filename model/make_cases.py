@@ -24,6 +24,7 @@ class Case:
     laws: list                # laws[line][element], 64-bit words
     streams: list             # streams[channel][n]
     firings: int = 1
+    masks: tuple = ()         # ELEMENT_MASK values with sums of their own
 
 
 def package_taps(path):
@@ -189,10 +190,39 @@ def short(taps):
     return case, firing
 
 
+# ELEMENT MASKS
+# Every element and line has a weight and a moving delay, so that dropping any one element changes the
+# sums. The masks cover each element alone, all eight and a few groups.
+
+MASKS = tuple(1 << element for element in range(CHANNELS)) + (0xFF, 0x7E, 0xA5, 0x5A, 0xDA, 0x3C, 0x81)
+
+
+def masks(taps):
+    rng = random.Random(6)
+    fire_len = 16
+    laws = [[law(rng.randint(TAU_MIN, 64), (rng.randint(-2**19, 2**19 - 1), 2**19 - 1 - rng.randint(0, 2**16)),
+                 rng.randint(512, 2047))
+             for _ in range(CHANNELS)]
+            for _ in range(LINES)]
+    case = Case("masks", 0x33, fire_len, laws, noise(rng, fire_len), masks=MASKS)
+    firing = beamform(taps, case.laws, case.fire_len, case.streams)
+    assert firing.range_flag == 0
+    for mask in MASKS:
+        masked = beamform(taps, case.laws, case.fire_len, case.streams, element_mask=mask)
+        assert masked.sums != firing.sums, f"mask {mask:02x} changes no sum"
+        if mask == 0xFF:
+            assert masked.sums == [(0, 0)] * fire_len
+    return case, firing
+
+
 # FILES
 
 def write_hex(path, rows):
     path.write_text("\n".join([HEADER] + rows) + "\n")
+
+
+def sum_rows(sums):
+    return [f"{line0 & 0xFFFF:04x}{line1 & 0xFFFF:04x}" for line0, line1 in sums]
 
 
 def write_case(folder, case, firing, taps):
@@ -209,8 +239,13 @@ def write_case(folder, case, firing, taps):
         adc.append("".join(f"{case.streams[channel][n] & 0xFFF:03x}"
                            for channel in reversed(range(CHANNELS))))
     write_hex(folder / "adc.hex", adc)
-    write_hex(folder / "sums.hex", [f"{line0 & 0xFFFF:04x}{line1 & 0xFFFF:04x}"
-                                    for line0, line1 in firing.sums])
+    write_hex(folder / "sums.hex", sum_rows(firing.sums))
+    if case.masks:
+        write_hex(folder / "masks.hex", [f"{mask:02x}" for mask in case.masks])
+        masked = []
+        for mask in case.masks:
+            masked += sum_rows(beamform(taps, case.laws, case.fire_len, case.streams, element_mask=mask).sums)
+        write_hex(folder / "masked_sums.hex", masked)
 
 
 def main():
@@ -222,7 +257,7 @@ def main():
     if not 2 <= taps <= 6:
         raise SystemExit(f"TAPS {taps} outside 2 to 6")
 
-    for build in (workload, ranges, saturation, short):
+    for build in (workload, ranges, saturation, short, masks):
         case, firing = build(taps)
         write_case(args.out / case.name, case, firing, taps)
         print(f"{case.name}: FIRE_LEN {case.fire_len}, {len(case.streams[0])} rows, "

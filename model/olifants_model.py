@@ -130,14 +130,17 @@ def add_tree(products):
 @dataclass
 class Firing:
     sums: list       # sums[n] = (line 0, line 1)
-    totals: list     # totals[n] = (a_0 + ... + a_7 of line 0, of line 1)
+    totals: list     # totals[n] = (b_0 + ... + b_7 of line 0, of line 1)
     trace: list      # trace[line][element][n] = Sample
     range_flag: int  # FLAGS.RANGE after the firing
 
 
-def beamform(taps, laws, fire_len, streams, table=None):
-    """Run one firing. laws[line][element] are 64-bit law words and
-    streams[channel][m] is sample m of the firing on that channel."""
+def beamform(taps, laws, fire_len, streams, table=None, element_mask=0):
+    """Run one firing. laws[line][element] are 64-bit law words,
+    streams[channel][m] is sample m of the firing on that channel, and bit e
+    of element_mask drops element e from both lines' sums."""
+    if not 0 <= element_mask < 1 << CHANNELS:
+        raise ValueError(f"element mask {element_mask:#x} is not 8 bits")
     if table is None:
         table = coefficients.table(taps)
     if len(laws) != LINES or any(len(line) != CHANNELS for line in laws):
@@ -175,7 +178,7 @@ def beamform(taps, laws, fire_len, streams, table=None):
                     window.append(stream[m] if m >= 0 else 0)
                 y = interpolate(table[engine.tau & 15], window)
                 a = apodize(y, decoded[line][element].weight)
-                products.append(a)
+                products.append(0 if element_mask >> element & 1 else a)
                 trace[line][element].append(Sample(engine.tau, engine.d, engine.k, adv,
                                                    engine.range_flag, y, a))
             line_totals.append(sum(products))

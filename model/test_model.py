@@ -1,3 +1,4 @@
+import random
 import tempfile
 import unittest
 from pathlib import Path
@@ -211,6 +212,67 @@ class FiringTest(unittest.TestCase):
         self.assertEqual(run(laws, 2, [[0] * 3] * 8).range_flag, 0)
 
 
+class ElementMaskTest(unittest.TestCase):
+
+    def setUp(self):
+        rng = random.Random(5)
+        self.laws = [[word(rng.randint(32, 80), pd=rng.randint(-2**19, 2**19 - 1),
+                           pk=2**19 - 1 - rng.randint(0, 2**16), weight=rng.randint(1, 2047))
+                      for _ in range(8)] for _ in range(2)]
+        self.streams = [[rng.randint(-2048, 2047) for _ in range(24)] for _ in range(8)]
+        self.plain = run(self.laws, 24, self.streams)
+
+    def masked(self, mask):
+        return beamform(TAPS, self.laws, 24, self.streams, element_mask=mask)
+
+    def expected(self, mask):
+        return [tuple(add_tree([0 if mask >> element & 1 else self.plain.trace[line][element][n].a
+                                for element in range(8)])
+                      for line in range(2))
+                for n in range(24)]
+
+    def test_zero_mask_keeps_release_1v0(self):
+        firing = self.masked(0)
+        self.assertEqual(firing.sums, self.plain.sums)
+        self.assertEqual(firing.totals, self.plain.totals)
+        self.assertEqual(self.plain.sums, self.expected(0))
+
+    def test_each_element_dropped(self):
+        for element in range(8):
+            firing = self.masked(1 << element)
+            self.assertEqual(firing.sums, self.expected(1 << element), element)
+            self.assertNotEqual(firing.sums, self.plain.sums, element)
+            self.assertEqual(firing.trace, self.plain.trace, element)
+            self.assertEqual(firing.range_flag, self.plain.range_flag, element)
+
+    def test_several_dropped(self):
+        for mask in (0x03, 0x5A, 0xC3, 0x7F, 0xFE):
+            self.assertEqual(self.masked(mask).sums, self.expected(mask), mask)
+
+    def test_all_dropped(self):
+        firing = self.masked(0xFF)
+        self.assertEqual(firing.sums, [(0, 0)] * 24)
+        self.assertEqual(firing.totals, [(0, 0)] * 24)
+        self.assertEqual(firing.trace, self.plain.trace)
+
+    def test_dropped_engine_still_sets_range(self):
+        laws = [[word(32)] * 8, [word(32)] * 7 + [word(8144)]]
+        self.assertEqual(beamform(TAPS, laws, 3, [[0] * 3] * 8, element_mask=0x80).range_flag, 1)
+
+    def test_mask_before_saturation(self):
+        block = [-2048, 2047, 2047, -2048, 2047, -2048, -2048, 2047]
+        laws = [[word(40, weight=2047)] * 8] * 2
+        firing = beamform(TAPS, laws, 12, [block * 2] * 8, element_mask=0x0F)
+        self.assertEqual(firing.totals[5], (40924, 40924))
+        self.assertEqual(firing.sums[5], (20462, 20462))
+        self.assertEqual(firing.sums[9], (-20470, -20470))
+
+    def test_mask_width(self):
+        for bad in (-1, 0x100):
+            with self.assertRaises(ValueError):
+                self.masked(bad)
+
+
 class CaseFileTest(unittest.TestCase):
 
     def read(self, path):
@@ -240,6 +302,27 @@ class CaseFileTest(unittest.TestCase):
         expected = beamform(TAPS, [laws[:8], laws[8:]], params[0], streams)
         self.assertEqual(sums, [(line0 & 0xFFFF) << 16 | (line1 & 0xFFFF)
                                 for line0, line1 in expected.sums])
+
+    def test_mask_case_files(self):
+        case, firing = make_cases.masks(TAPS)
+        with tempfile.TemporaryDirectory() as folder:
+            folder = Path(folder)
+            make_cases.write_case(folder, case, firing, TAPS)
+            masks = self.read(folder / "masks.hex")
+            masked = self.read(folder / "masked_sums.hex")
+            sums = self.read(folder / "sums.hex")
+
+        self.assertEqual(masks, list(make_cases.MASKS))
+        self.assertEqual(len(masked), len(masks) * case.fire_len)
+        for index, mask in enumerate(masks):
+            expected = beamform(TAPS, case.laws, case.fire_len, case.streams, element_mask=mask)
+            rows = masked[index * case.fire_len:(index + 1) * case.fire_len]
+            self.assertEqual(rows, [(line0 & 0xFFFF) << 16 | (line1 & 0xFFFF)
+                                    for line0, line1 in expected.sums], mask)
+            self.assertNotEqual(rows, sums, mask)
+        all_dropped = masks.index(0xFF)
+        self.assertEqual(masked[all_dropped * case.fire_len:(all_dropped + 1) * case.fire_len],
+                         [0] * case.fire_len)
 
 if __name__ == "__main__":
     unittest.main()

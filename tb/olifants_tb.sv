@@ -16,6 +16,10 @@ module olifants_tb;
   localparam logic [6:0] LAW_DATA0    = 7'h0A;
   localparam logic [6:0] LAW_RDATA0   = 7'h0E;
 
+  localparam logic [6:0] UNUSED       = 7'h12;   // lowest unused address
+
+  localparam logic [15:0] ID_BASE = 16'hB510;   // TAPS in bits 3:0
+
   localparam logic [15:0] MBIST_START = 16'h0001;
   localparam logic [15:0] LAW_WRITE   = 16'h0002;
   localparam logic [15:0] LAW_READ    = 16'h0004;
@@ -140,6 +144,7 @@ module olifants_tb;
   logic [15:0] chip_irq_mask = 16'h00FF;
   logic [15:0] law_data_shadow [4];
   int     cycles_per_sum = 0;
+  bit     scan_toggling = 0;
   event   start_test;
 
   // CASE DATA
@@ -193,8 +198,8 @@ module olifants_tb;
 
   // REGISTERS
 
-  task automatic reg_write(logic [6:0] address, logic [15:0] data);
-    spi.write(address, data);
+  // Bench copy of the registers that a write changes
+  task automatic shadow_write(logic [6:0] address, logic [15:0] data);
     case (address)
       FIRE_LEN:  chip_fire_len = data & 16'h0FFF;
       LINE_PAIR: chip_line_pair = data & 16'h007F;
@@ -202,6 +207,11 @@ module olifants_tb;
       LAW_DATA0, LAW_DATA0 + 7'd1, LAW_DATA0 + 7'd2, LAW_DATA0 + 7'd3: law_data_shadow[address - LAW_DATA0] = data;
       default: ;
     endcase
+  endtask
+
+  task automatic reg_write(logic [6:0] address, logic [15:0] data);
+    spi.write(address, data);
+    shadow_write(address, data);
   endtask
 
   task automatic reg_read(logic [6:0] address, output logic [15:0] data);
@@ -360,7 +370,7 @@ module olifants_tb;
   task automatic read_id();
     logic [15:0] value;
     reg_read(ID, value);
-    if (value[15:4] != 12'hB51 || value[3:0] < 2 || value[3:0] > 6) begin
+    if (value[15:4] != ID_BASE[15:4] || value[3:0] < 2 || value[3:0] > 6) begin
       fail($sformatf("ID reads %04h", value));
     end else begin
       taps = int'(value[3:0]);
@@ -725,7 +735,7 @@ module olifants_tb;
 
   // REGISTERS
   task automatic check_reset_values(string what);
-    reg_expect(ID, 16'hB510 + 16'(taps), 16'hFFFF, what);
+    reg_expect(ID, ID_BASE + 16'(taps), 16'hFFFF, what);
     reg_expect(CTRL, 16'h0000, 16'hFFFF, what);
     reg_expect(COMMAND, 16'h0000, 16'hFFFF, what);
     reg_expect(STATUS, 16'h0000, 16'hFFFF, what);
@@ -768,7 +778,7 @@ module olifants_tb;
     // RESET VALUES
     check_reset_values("reset value");
     for (int i = 0; i < 4; i++) reg_expect(LAW_RDATA0 + 7'(i), 16'h0000, 16'hFFFF, "reset value");
-    reg_expect(7'h12, 16'h0000, 16'hFFFF, "unused address");
+    reg_expect(UNUSED, 16'h0000, 16'hFFFF, "unused address");
     reg_expect(7'h7F, 16'h0000, 16'hFFFF, "unused address");
     if (irq !== 1'b0) fail("irq set after reset");
 
@@ -797,15 +807,15 @@ module olifants_tb;
     reg_write(MBIST_RESULT, 16'hFFFF);
     for (int i = 0; i < 4; i++) reg_write(LAW_RDATA0 + 7'(i), 16'hFFFF);
     reg_write(COMMAND, 16'hFFF8);
-    reg_write(7'h12, 16'hFFFF);
+    reg_write(UNUSED, 16'hFFFF);
     reg_write(7'h7F, 16'hFFFF);
-    reg_expect(ID, 16'hB510 + 16'(taps), 16'hFFFF, "read-only");
+    reg_expect(ID, ID_BASE + 16'(taps), 16'hFFFF, "read-only");
     reg_expect(STATUS, 16'h0000, 16'hFFFF, "read-only");
     reg_expect(MBIST_RESULT, 16'h0000, 16'hFFFF, "read-only");
     for (int i = 0; i < 4; i++) reg_expect(LAW_RDATA0 + 7'(i), 16'h0000, 16'hFFFF, "read-only");
     reg_expect(COMMAND, 16'h0000, 16'hFFFF, "write-only");
     reg_expect(FLAGS, 16'h0000, 16'hFFFF, "unused command bits");
-    reg_expect(7'h12, 16'h0000, 16'hFFFF, "unused address");
+    reg_expect(UNUSED, 16'h0000, 16'hFFFF, "unused address");
     reg_expect(7'h7F, 16'h0000, 16'hFFFF, "unused address");
 
     // LAW WORDS
@@ -842,8 +852,8 @@ module olifants_tb;
     chip_line_pair = 16'h0012;
     reg_expect(LINE_PAIR, 16'h0012, 16'hFFFF, "long frame");
     spi.frame({1'b1, ID, 16'h0000}, 31, 0.0, value);
-    if (value != 16'hB510 + 16'(taps)) fail($sformatf("long read frame returns %04h", value));
-    for (int i = 0; i < 8; i++) reg_expect(ID, 16'hB510 + 16'(taps), 16'hFFFF, "read burst");
+    if (value != ID_BASE + 16'(taps)) fail($sformatf("long read frame returns %04h", value));
+    for (int i = 0; i < 8; i++) reg_expect(ID, ID_BASE + 16'(taps), 16'hFFFF, "read burst");
 
     // SPI DURING RESET
     rst_n = 1'b0;
@@ -967,9 +977,9 @@ module olifants_tb;
   endtask
 
   // SINGLE CASE FIRING IN TWO HALVES
-  task automatic start_case_firing(int margin, real high_ns, output longint first_edge, output longint expected);
+  // The case rows start at sample 0 whatever FIRE_LEN and LINE_PAIR hold.
+  task automatic trigger_case_firing(int margin, real high_ns, output longint first_edge, output longint expected);
     longint word;
-    set_fire(int'(params[0]), int'(params[1]));
     first_edge = trigger_edge(margin);
     expected = predicted_group(first_edge);
     word = cal_word + (expected - cal_group) / 4;
@@ -979,6 +989,11 @@ module olifants_tb;
     fork
       pulse_trig(first_edge, trigger_fraction, high_ns);
     join_none
+  endtask
+
+  task automatic start_case_firing(int margin, real high_ns, output longint first_edge, output longint expected);
+    set_fire(int'(params[0]), int'(params[1]));
+    trigger_case_firing(margin, high_ns, first_edge, expected);
   endtask
 
   task automatic finish_case_firing(longint first_edge, longint expected, string what);
@@ -1089,6 +1104,90 @@ module olifants_tb;
     clear_flags();
   endtask
 
+  // Model sums of the loaded case, first count samples
+  task automatic case_sums(int count, output group_t expected [$]);
+    expected.delete();
+    for (int n = 0; n < count; n++) expected.push_back('{0, sums[n][31:16], sums[n][15:0]});
+  endtask
+
+  // Sums of the probe laws on the case rows, which repeat channels 0 and 5 from 2 + reach samples late
+  task automatic probe_case_sums(int count, output group_t expected [$]);
+    logic [11:0] line0;
+    logic [11:0] line1;
+    expected.delete();
+    for (int n = 0; n < count; n++) begin
+      line0 = 12'h000;
+      line1 = 12'h000;
+      if (n >= 2 + reach) begin
+        line0 = adc.rows[n - 2 - reach][11:0];
+        line1 = adc.rows[n - 2 - reach][71:60];
+      end
+      expected.push_back('{0, {{4{line0[11]}}, line0}, {{4{line1[11]}}, line1}});
+    end
+  endtask
+
+  // Sums of a firing of unknown length, at most longest, with the first at expected
+  task automatic take_firing(longint expected, int longest, string what, output group_t got [$]);
+    wait_for_cycle(expected + 4 * longest + 6);
+    take_groups(expected + 4 * longest, got);
+    if (got.size() == 0) begin
+      fail($sformatf("%s: no sums", what));
+      return;
+    end
+    if (got[0].cycle != expected) fail($sformatf("%s: first sum at cycle %0d, expected %0d", what, got[0].cycle, expected));
+    for (int n = 1; n < got.size(); n++) begin
+      if (got[n].cycle != got[0].cycle + 4 * n) begin
+        fail($sformatf("%s: sum %0d at cycle %0d, expected %0d", what, n, got[n].cycle, got[0].cycle + 4 * n));
+        break;
+      end
+    end
+  endtask
+
+  // Write of a register that a firing latches at its accepted edge. The write
+  // takes effect offset edges after the edge that begins the cycle of the
+  // accepted edge, so the firing must use the new value up to offset 0 and the
+  // old one from offset 1 on, and the next firing the new one. Both values
+  // run the loaded case, and old_sums and new_sums are their sums.
+  task automatic latched_write_sweep(logic [6:0] address, logic [15:0] old_value, logic [15:0] new_value,
+                                     group_t old_sums [$], group_t new_sums [$], int offsets [$], string what);
+    longint first_edge;
+    longint expected;
+    real    edge24;
+    int     longest;
+    group_t got [$];
+    string  used;
+    string  label;
+    longest = (old_sums.size() > new_sums.size()) ? old_sums.size() : new_sums.size();
+    if (differing_sums(old_sums, new_sums) == 0) fail($sformatf("%s: both values give the same sums", what));
+    used = "";
+    foreach (offsets[i]) begin
+      label = $sformatf("%s at %0d", what, offsets[i]);
+      reg_write(address, old_value);
+      trigger_case_firing(260, 60.0, first_edge, expected);
+      edge24 = edge_ns[cycle % 8192] + real'(first_edge + offsets[i] - 3 - cycle) * period_ns + 0.3 * period_ns;
+      spi.write_at(address, new_value, edge24);
+      shadow_write(address, new_value);
+      take_firing(expected, longest, label, got);
+      if (differing_sums(got, old_sums) == 0) used = {used, "o"};
+      else if (differing_sums(got, new_sums) == 0) used = {used, "n"};
+      else used = {used, "x"};
+      if (offsets[i] <= 0 && differing_sums(got, new_sums) != 0) begin
+        fail($sformatf("%s: write taking effect %0d edges after the accepted edge's cycle began, firing not on the new value", what, offsets[i]));
+      end
+      if (offsets[i] > 0 && differing_sums(got, old_sums) != 0) begin
+        fail($sformatf("%s: write taking effect %0d edges after the accepted edge's cycle began, firing not on the old value", what, offsets[i]));
+      end
+
+      // NEXT FIRING
+      trigger_case_firing(24, 60.0, first_edge, expected);
+      take_firing(expected, longest, {label, ", next firing"}, got);
+      if (differing_sums(got, new_sums) != 0) fail($sformatf("%s: next firing not on the new value", label));
+    end
+    reg_write(address, old_value);
+    note($sformatf("%s, taking effect at edges %0d..%0d from the one that begins the accepted edge's cycle: %s (o old value, n new value)",
+                   what, offsets[0], offsets[offsets.size() - 1], used));
+  endtask
+
   // COLLISIONS
   task automatic test_collide();
     string       cases [$];
@@ -1107,7 +1206,10 @@ module olifants_tb;
     longint      first_group;
     int          mismatches;
     real         high_ns;
-    logic [31:0] fire_len;
+    group_t      old_sums [$];
+    group_t      short_sums [$];
+    group_t      probe_sums [$];
+    int          offsets [$];
 
     cases.push_back("short");
     watchdog_ns = 3.5e6;
@@ -1132,16 +1234,33 @@ module olifants_tb;
     firing_with_extra(40, 60.0, "trigger during the samples");
     firing_with_extra(4 * longint'(params[0]) + 33, 60.0, "trigger two cycles before the end of busy");
 
-    // FIRE_LEN WRITTEN DURING A FIRING
-    start_case_firing(260, 60.0, first_edge, expected);
-    edge24 = edge_ns[cycle % 8192] + real'(first_edge + 10 - cycle) * period_ns + 0.3 * period_ns;
-    spi.write_at(FIRE_LEN, 16'd3, edge24);
-    chip_fire_len = 16'd3;
-    finish_case_firing(first_edge, expected, "FIRE_LEN written during a firing");
-    fire_len = params[0];
-    params[0] = 3;
-    case_firings(1, "firing after a FIRE_LEN change");
-    params[0] = fire_len;
+    // FIRE_LEN AND LINE_PAIR WRITTEN AROUND THE ACCEPTED EDGE AND DURING A FIRING
+    // Slot L begins 1 to 4 edges after the accepted edge's cycle, so offsets 6 and 10 fall
+    // in the law load's reads and 40 in the samples. The new line pair holds the probe laws.
+    set_fire(int'(params[0]), int'(params[1]));
+    case_sums(int'(params[0]), old_sums);
+    case_sums(3, short_sums);
+    probe_case_sums(int'(params[0]), probe_sums);
+    offsets = '{-1, 0, 1, 2, 6, 10, 40};
+    latched_write_sweep(FIRE_LEN, 16'(params[0]), 16'd3, old_sums, short_sums, offsets, "FIRE_LEN write");
+    latched_write_sweep(LINE_PAIR, 16'(params[1]), 16'(cal_pair), old_sums, probe_sums, offsets, "LINE_PAIR write");
+    expect_flags(params[4] != 0 ? RANGE : 8'h00, 8'hFF, "FIRE_LEN and LINE_PAIR writes");
+
+    // FIRE_LEN 0
+    // The law load runs and no sum leaves. The chip is idle again after slot L + 7.
+    // The STATUS read samples about 20 cycles after the accepted edge.
+    set_fire(0, int'(params[1]));
+    first_edge = trigger_edge(100);
+    fork
+      pulse_trig(first_edge, 0.7, 60.0);
+    join_none
+    wait_for_cycle(first_edge - 42);
+    reg_expect(STATUS, 16'h0001, 16'h0001, "firing of FIRE_LEN 0");
+    wait_for_cycle(first_edge + 80);
+    expect_no_groups("firing of FIRE_LEN 0");
+    reg_expect(STATUS, 16'h0000, 16'hFFFF, "after a firing of FIRE_LEN 0");
+    expect_flags(params[4] != 0 ? RANGE : 8'h00, 8'hFF, "firing of FIRE_LEN 0");
+    case_check("firing after one of FIRE_LEN 0");
 
     // LAW WRITE AND READ DURING THE LAW LOAD
     old_word = laws[3];
@@ -1439,7 +1558,7 @@ module olifants_tb;
         wait_for_cycle(release_cycle + 2 + select);
         #(1.0);
         reg_read(ID, value);
-        read_taken = value == 16'hB510 + 16'(taps);
+        read_taken = value == ID_BASE + 16'(taps);
         if (!read_taken && value != 16'h0000) fail($sformatf("%s: ID reads %04h", what, value));
         if (!read_taken && select >= 2) fail($sformatf("%s: SPI frame with spi_cs_n high until cycle %0d after the release ignored", what, select + 2));
         if (read_taken && select <= 1) fail($sformatf("%s: SPI frame with spi_cs_n falling in cycle %0d after the release taken", what, select + 2));
@@ -1735,6 +1854,27 @@ module olifants_tb;
     case_check("firing after MBIST");
   endtask
 
+  // Register, law and firing traffic whose results do not depend on scan_en
+  task automatic scan_free_traffic(string what);
+    logic [15:0] pattern;
+    logic [63:0] word;
+    logic [63:0] read_word;
+    reg_expect(ID, ID_BASE + 16'(taps), 16'hFFFF, what);
+    pattern = 16'($urandom);
+    reg_write(IRQ_MASK, pattern);
+    reg_expect(IRQ_MASK, pattern & 16'h00FF, 16'hFFFF, what);
+    reg_write(IRQ_MASK, 16'h00FF);
+    reg_write(LAW_ADDR, pattern);
+    reg_expect(LAW_ADDR, pattern & 16'h07FF, 16'hFFFF, what);
+    word = {32'($urandom), 32'($urandom)};
+    law_write(6, 200, word);
+    law_read(6, 200, read_word);
+    if (read_word != word) fail($sformatf("%s: law reads %016h, written %016h", what, read_word, word));
+    calibrate({what, ", probe"});
+    case_check({what, ", firing"});
+    reg_expect(STATUS, 16'h0000, 16'hFFFF, what);
+  endtask
+
   // TEST MODE
   task automatic test_testmode();
     string cases [$];
@@ -1747,6 +1887,27 @@ module olifants_tb;
     load_case_laws();
     calibrate("probe before test mode");
     case_check("firing before test mode");
+
+    // SCAN_EN WITH TEST_MODE AT 0
+    // scan_en counts only while test_mode is 1. It toggles at random and then stays high
+    // through traffic that must give what it gives with scan_en low.
+    scan_toggling = 1;
+    fork
+      begin
+        while (scan_toggling) begin
+          wait_cycles(1 + $urandom % 6);
+          #(period_ns * random_fraction(0.1, 0.9));
+          scan_en = 1'($urandom);
+        end
+      end
+    join_none
+    scan_free_traffic("scan_en toggling with test_mode at 0");
+    scan_toggling = 0;
+    wait_cycles(8);
+    scan_en = 1'b1;
+    scan_free_traffic("scan_en high with test_mode at 0");
+    scan_en = 1'b0;
+    scan_free_traffic("scan_en low again");
 
     for (int clock_running = 1; clock_running >= 0; clock_running--) begin
       rst_n = 1'b0;
@@ -1961,7 +2122,7 @@ module olifants_tb;
     gates_open(0, 0);
     reg_write(IRQ_MASK, 16'(MBIST_DONE | MBIST_FAIL));
     reg_write(FIRE_LEN, 16'h0010);
-    reg_expect(ID, 16'hB510 + 16'(taps), 16'hFFFF, "ID");
+    reg_expect(ID, ID_BASE + 16'(taps), 16'hFFFF, "ID");
     clear_flags();
     wait_cycles(10);
     gates_check("register writes and reads");
