@@ -11,8 +11,8 @@ derivations are in the Olifants-RBF plan.
 
 Figures marked run s4 come from the full sign-off run s4 and the project's
 checks on its layout, and will be replaced by those of the final run. The
-lockstep windows were timed on the same layout at each corner, with the
-hand-off parasitics and 5% derates.
+sampling zones of the lockstep section come from the final layout of release
+1.0 (run s6).
 
 Supplies
 --------
@@ -83,25 +83,35 @@ one each for ``trig`` and ``rst_n``, with a clock-to-output delay of 1 to 3 ns,
 land their edges inside the window.
 
 An input that changes inside the sampling zone of its synchronizer may be
-taken at either of two edges. The zones below are the widest over the slow,
-typical and fast corners, counted from a rising ``clk_core`` edge at the pins.
-They were read by timing the hand-off views of run s4's layout with 5% derates,
-by hand: no committed check recomputes them, and they must be read again after
-any layout change.
+taken at either of two edges. A zone is counted from a rising ``clk_core``
+edge at the pins and runs from the latest change that the first stage still
+takes at that edge to the earliest change that it surely leaves for the next
+one, with the stage's setup and hold (recovery and removal for ``rst_n``).
+For ``adc_clk`` the change is the FIFO's Gray write pointer, which moves on
+the rising edge and crosses from its register in the ADC domain to the core's
+synchronizer. The zones come from ``make lockstep-windows`` on the final
+layout of release 1.0 (run s6). It times each corner in a session of its own
+on the extracted parasitics, with 5% derates and without clock uncertainty,
+and it fails when a zone reaches into its board window. It must pass again
+after any layout change.
 
-================= ======================== ========================== ======
-input             sampling zone (ns)       board window (ns)          source
-================= ======================== ========================== ======
-``rst_n`` rising  0.1 to 1.4               changes 3 to 9             s4 views
-``trig`` rising   0.4 to 2.1               changes 3 to 9             s4 views
-``adc_clk`` rise  6.1 to 9.5               rises 1 to 5               s4 views
-================= ======================== ========================== ======
+================ ============ ============ ============ ============ ================= =========== ======
+input            slow (ns)    typical (ns) fast (ns)    widest (ns)  board window (ns) margin (ns) source
+================ ============ ============ ============ ============ ================= =========== ======
+``rst_n`` rising 0.86 to 1.35 0.55 to 0.85 0.37 to 0.56 0.37 to 1.35 changes 3 to 9    1.37        run s6
+``trig`` rising  1.56 to 2.01 1.02 to 1.30 0.73 to 0.91 0.73 to 2.01 changes 3 to 9    0.99        run s6
+``adc_clk`` rise 6.21 to 8.33 7.88 to 9.07 8.83 to 9.50 6.21 to 9.50 rises 1 to 5      1.21        run s6
+================ ============ ============ ============ ============ ================= =========== ======
 
-The ``adc_clk`` zone lies about 2 ns later than the Olifants-RBF interface,
-section ADC link, estimates from the insertion delays alone, because the
-FIFO's Gray pointer takes up to 2.5 ns at slow from its register to the
-core's synchronizer. The windows leave about 1 ns on each side of the zones
-for board skew. A
+The margin is the gap between the widest zone and the nearest edge of its
+window, repeated every core period. The ``rst_n`` zone ends 1.65 ns before its
+window opens and starts 1.37 ns after the previous one closes. The ``trig``
+zone ends 0.99 ns before its window opens, and the ``adc_clk`` zone starts
+1.21 ns after its window closes and ends 1.50 ns before the next one opens.
+These gaps are what the board skew may take. The Gray pointer crossing takes
+1.39 to 2.65 ns at slow, 0.83 to 1.51 ns at typical and 0.53 to 0.90 ns at
+fast, and it moves the ``adc_clk`` zone that much earlier than the insertion
+delays alone would put it (the Olifants-RBF interface, section ADC link). A
 divide-by-two flip-flop on the rising edge of ``clk_core`` meets the
 ``adc_clk`` window if its clock-to-output delay, board wire included, lies
 between 1 and 5 ns.

@@ -198,9 +198,16 @@ its first word at the first phase 0 that starts at least two cycles after
 that word became visible to it, and from then on one word at phase 0 of every
 slot. So the word taken in the slot whose phase 0 starts at the rising
 ``clk_core`` edge T is the word whose f1 edge lies in (T - 100 ns, T - 60 ns]
-at the clock pins, at start-up and in steady state. Within about 1 ns of
-either end of that window (shifted by the difference of the two clocks'
-insertion delays) the synchronizer decides, and either word can be taken.
+at the clock pins, at start-up and in steady state. The delays inside the chip
+move both ends of that window earlier, and where the f1 edge lies 0.50 to
+3.79 ns before either end (the widest over the corners) the synchronizer
+decides, and either word can be taken. That band counts the difference of the
+two clocks' insertion delays, the synchronizer's setup and hold, and the
+crossing of the Gray write pointer from its register in the ADC domain to the
+core's synchronizer, which takes up to 2.65 ns at slow. It is the ``adc_clk``
+sampling zone of the Olifants-RBF integration notes, section Lockstep of four
+chips, counted back from the next rising ``clk_core`` edge, and those notes
+give it by corner.
 Once chosen, the distance holds while the f1 edge drifts within
 (T - 140 ns, T - 40 ns).
 

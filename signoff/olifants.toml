@@ -82,3 +82,10 @@ build = "sh tests/faults/top_metal_wire.sh $build/final/olifants.def"
 command = "make check-floorplan BUILD=$build CHECK_STAGE=final -o $build/final/olifants.odb"
 says = "FAIL signals stay on Metal1 to Metal5"
 needs = ["$build/final/olifants.def"]
+
+[[fault]]
+name = "long_trig_wire"
+build = "python3 tests/faults/lengthen_net.py $build/final/olifants.spef 'u_core.u_trig_sync.first_stage$_DFF_PN1_/D' 20"
+command = "make lockstep-windows BUILD=$build CHECK_NETLIST=$build/final/olifants.v CHECK_SPEF=$build/final/olifants.spef"
+says = "FAIL lockstep windows: trig zone"
+needs = ["$build/final/olifants.v", "$build/final/olifants.spef"]
