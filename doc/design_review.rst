@@ -242,8 +242,13 @@ Findings on the plan
        cycle of a law load, during the samples and two cycles before the end of
        busy, narrow first pulses, ``FIRE_LEN`` written during a firing,
        ``trig`` held across ``rst_n`` and across the ADC reset) and test=mbist
-       (``trig`` held across MBIST). No run writes ``LINE_PAIR`` during a
-       firing, so its latching at the accepted edge is not tested.
+       (``trig`` held across MBIST). Test=collide also writes ``LINE_PAIR``
+       and ``FIRE_LEN`` so that each takes effect at seven edges from one
+       before to 40 after the start of the accepted edge's cycle, and checks
+       the running firing and the next one byte for byte: up to that start
+       the firing takes the new value, from the next edge on it keeps the
+       old one (added with release 1.1's bench, passing on the release 1.0
+       RTL).
    * - R17
      - serious
      - Only the last tree level saturated. A 4-tap interpolator has a
@@ -287,8 +292,10 @@ Findings on the plan
        absent, each followed by a reset, the reset values and a firing, then
        capture with the ADC domain on ``clk_core``). The probe bench's
        test=gates counts every gated clock in test mode with ``scan_en`` low
-       and high. No run raises ``scan_en`` while ``test_mode`` is 0, so the
-       gating of ``scan_en`` by ``test_mode`` is not tested.
+       and high. Test=testmode also toggles ``scan_en`` at random and then
+       holds it high with ``test_mode`` at 0 through register accesses, a law
+       write and read and two firings, all of which give the model's results
+       (added with release 1.1's bench, passing on the release 1.0 RTL).
    * - R20
      - minor
      - ``rst_n`` released in the middle of an SPI frame decodes the rest as a
