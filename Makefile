@@ -168,6 +168,8 @@ picture: $(BUILD)/$(TOP).png
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/global $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/fault $(BUILD)/$(TOP).png
 
+include lockstep.mk
+include fill_effect.mk
 include verify.mk
 include views.mk
 include eco.mk
