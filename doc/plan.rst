@@ -770,9 +770,43 @@ back, and the GDS and the hand-off views rebuilt.
 
 The frozen check starts from the 1.0 final database and keeps the ports, pin
 shapes and order, the outline, the placement of every 1.0 cell and the clock
-tree. It lists as exceptions the 1.0 cone cells taken out, the fillers taken
-out where new cells land, the new flops as new clock sinks, any new leaf buffer
-and the spare cells.
+tree. It lists as exceptions the 1.0 cone cells taken out, the new flops as
+new clock sinks, the new leaf buffer and the spare flops. The check does not
+count fillers, so those taken out where new cells land need no entry. The
+table is generated from the ECO's report by ``eco/frozen_table.py``, and
+``make r11-frozen-check`` fails when the committed table and a new ECO
+differ.
+
+The ECO's targets follow from these counts and are goals of release 1.1's
+sign-off configuration: at most 1,500 cells added (about 700 cone cells, 16
+flops, one leaf buffer, the 624 spare cells and at most 150 repair and delay
+cells), at most 2,500 nets rerouted, and no cell of release 1.0 moved or
+resized. The bound on the nets was set after the first trial of the ECO,
+whose router changed 2,261 nets: the 1,359 that the ECO touched, the 144 tie
+nets of the spares, and neighbours whose wires the router moved.
+
+Metal fill
+~~~~~~~~~~
+
+Release 1.0 is timed without its metal fill, which only the GDS holds, and
+record r25 found that fill, taken as grounded, costs up to 0.16 ns of hold at
+the output link and at one read pointer synchronizer at slow. Release 1.1 puts
+the fill into the timing ahead of its last repair. After the ECO, the final
+stage's fillers and the GDS with its fill are built as usual. The fill of that
+GDS then goes into a copy of the DEF as a ground net, which the extractor sees,
+and the copy is extracted and scaled to sign-off's slow corner. On those
+parasitics, in one session at the slow corner, each end that misses hold by
+more than the target of 0.02 ns gets the least delay that meets it, in front of
+the end: the short delay cell (about 0.2 ns) while more than 0.15 ns is
+missing, otherwise a buffer of drive 1 (about 0.1 ns). What the output link
+gains in hold at slow it loses in setup at fast, so no longer delay cell is
+used. The mask ECO's cone cells are sized where a path through them misses
+setup by more than 0.05 ns with the fill. No other cell changes, the new cells
+are legalized with every other cell locked, the touched nets are routed
+again, and the final views and the GDS are written from that database.
+Grounded fill bounds the effect from above, so the unfilled layout that
+sign-off extracts has more hold margin still, and its setup at fast is the one
+that the delay takes from.
 
 Spare cells
 -----------
@@ -857,7 +891,8 @@ fix, for example a NAND2 used as an inverter.
 
 The cells are named ``spare_<group>_<kind>_<n>`` and the tie cells
 ``spare_<group>_tielow_<n>`` and ``spare_<group>_tiehigh_<n>``, with their nets
-named after them. The groups are ``slice0a`` to ``slice7b``, ``controla`` to
+named after them and ending in ``_net``, since a Verilog net may not share
+its name with an instance. The groups are ``slice0a`` to ``slice7b``, ``controla`` to
 ``controle`` and ``linka`` to ``linkc``. Every spare and tie cell, and every tie
 net, is dont_touch, so that repair neither removes nor resizes them.
 

@@ -343,7 +343,7 @@ namespace eval spare_cells {
             [$tie findITerm $pin] connect $net
             [$tie findITerm $pin] setSpecial
           }
-          set net [odb::dbNet_create $block [$tie getName]]
+          set net [odb::dbNet_create $block "[$tie getName]_net"]
           [$tie findITerm $tie_pin] connect $net
           foreach pin $share {
             [lindex $pin 2] connect $net
