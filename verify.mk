@@ -1,9 +1,9 @@
 # VERIFICATION AND SIGN-OFF
 SIGNOFF_CONFIG := signoff/olifants.toml
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 
-.PHONY: model bench mutants coverage equivalence early ci ci-steps signoff
+.PHONY: model bench bench-1v1 mutants coverage equivalence early ci ci-steps signoff
 
 model:
 	python3 model/test_model.py
@@ -26,7 +26,11 @@ equivalence: $(BUILD)/global/$(TOP).odb
 early: $(BUILD)/global/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global/$(TOP).def --out $(SIGNOFF_OUT)/early
 
-CI_STEPS := model bench mutants coverage flow-ci equivalence early check-floorplan-fault
+# The patched bench of release 1.1 on the patched RTL
+bench-1v1: r11-src
+	signoff run $(SIGNOFF_CONFIG_1v1) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_1v1
+
+CI_STEPS := model bench bench-1v1 mutants coverage flow-ci equivalence early check-floorplan-fault
 
 ci: $(CI_STEPS)
 
@@ -220,36 +224,72 @@ power-integrity:
 	python3 signoff/power_integrity.py $(SIGNOFF_VIEWS)/report.json
 
 # SIGN-OFF
-# SIGNOFF_ARGS passes options such as --record to the sign-off run. The flow is brought up to date through the GDS, sign-off runs on it, and every own check follows on the
-# views of that run whatever its verdict. A FAIL or ERROR verdict or any failed own check fails the target.
-RELEASE_DIR := $(SIGNOFF_OUT)/release
-RELEASE_SPEF := $(RELEASE_DIR)/parasitics/slow_1p08V_125C.spef
-OWN_CHECKS := scan-shift reset-check mbist latency clock-tree electromigration power-integrity check-floorplan
+# Both releases are brought up to date through their GDS, and sign-off runs on each with its own
+# configuration, side by side. Every own check then runs on the views of each run whatever its verdict,
+# with one verdict line each. A FAIL or ERROR verdict or any failed own check fails the target.
+# SIGNOFF_ARGS passes options such as --record to both runs.
+RELEASES := 1v0 1v1
+SIGNOFF_CONFIG_1v0 := signoff/olifants.toml
+SIGNOFF_CONFIG_1v1 := signoff/olifants_1v1.toml
+RELEASE_DIR_1v0 := $(SIGNOFF_OUT)/release
+RELEASE_DIR_1v1 := $(SIGNOFF_OUT)/release_1v1
+STAGE_1v0 := final
+STAGE_1v1 := r11/final
+CHAINS_1v0 := $(BUILD)/global/scan_chains.txt
+CHAINS_1v1 := $(BUILD)/r11/eco/scan_chains.txt
+RELEASE_DIR := $(RELEASE_DIR_1v0)
+OWN_CHECKS := scan-shift reset-check mbist latency clock-tree electromigration power-integrity check-floorplan \
+  $(LOCKSTEP_CHECK)
 OWN_CHECK_LOGS := $(SIGNOFF_OUT)/ownchecks
-OWN_CHECK_VIEWS := CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_SPEF=$(RELEASE_SPEF) \
-  SCAN_CHAIN_LIST=$(BUILD)/global/scan_chains.txt CLOCK_DB=$(BUILD)/final/$(TOP)_openroad.odb \
-  CLOCK_SPEF=$(RELEASE_SPEF) EM_IR_DIR=$(RELEASE_DIR)/ir CHECK_STAGE=global
 
-signoff: gds $(BUILD)/final/$(TOP).spef
+# release
+define own_check_views
+CHECK_NETLIST=$(BUILD)/$(STAGE_$(1))/$(TOP).v CHECK_SPEF=$(RELEASE_DIR_$(1))/parasitics/slow_1p08V_125C.spef \
+  SCAN_CHAIN_LIST=$(CHAINS_$(1)) CLOCK_DB=$(BUILD)/$(STAGE_$(1))/$(TOP)_openroad.odb \
+  CLOCK_SPEF=$(RELEASE_DIR_$(1))/parasitics/slow_1p08V_125C.spef EM_IR_DIR=$(RELEASE_DIR_$(1))/ir \
+  SIGNOFF_VIEWS=$(abspath $(RELEASE_DIR_$(1))) CHECK_STAGE=$(STAGE_$(1)) CHECK_DIR=$(BUILD)/ownchecks/$(1) \
+  CLOCK_DIR=$(BUILD)/clockem/$(1)/clock EM_DIR=$(BUILD)/clockem/$(1)/em LOCKSTEP_STAGE=$(BUILD)/$(STAGE_$(1))
+endef
+
+signoff: gds $(BUILD)/final/$(TOP).spef r11-gds $(BUILD)/r11/final/$(TOP).spef r11-frozen-check
 	@rm -rf $(OWN_CHECK_LOGS)
 	@mkdir -p $(OWN_CHECK_LOGS)
-	@{ SIGNOFF_VIEWS=$(abspath $(RELEASE_DIR)) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(RELEASE_DIR); \
-	  echo $$? > $(OWN_CHECK_LOGS)/signoff.status; } 2>&1 | tee $(OWN_CHECK_LOGS)/signoff.log
+	@for release in $(RELEASES); do \
+	  case $$release in 1v0) config=$(SIGNOFF_CONFIG_1v0); out=$(RELEASE_DIR_1v0);; \
+	    *) config=$(SIGNOFF_CONFIG_1v1); out=$(RELEASE_DIR_1v1);; esac; \
+	  { SIGNOFF_VIEWS=$(abspath $(SIGNOFF_OUT))/$$(basename $$out) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    --out $$out > $(OWN_CHECK_LOGS)/signoff_$$release.log 2>&1; \
+	    echo $$? > $(OWN_CHECK_LOGS)/signoff_$$release.status; } & \
+	done; wait
+	@for release in $(RELEASES); do tail -3 $(OWN_CHECK_LOGS)/signoff_$$release.log; done
 	@for check in $(OWN_CHECKS); do \
-	  echo "own check $$check"; \
-	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VIEWS) > $(OWN_CHECK_LOGS)/$$check.log 2>&1; \
-	  echo $$? > $(OWN_CHECK_LOGS)/$$check.status; \
+	  echo "own check $$check, release 1.0"; \
+	  $(MAKE) --no-print-directory $$check $(call own_check_views,1v0) > $(OWN_CHECK_LOGS)/$${check}_1v0.log 2>&1; \
+	  echo $$? > $(OWN_CHECK_LOGS)/$${check}_1v0.status; \
+	  echo "own check $$check, release 1.1"; \
+	  $(MAKE) --no-print-directory $$check $(call own_check_views,1v1) > $(OWN_CHECK_LOGS)/$${check}_1v1.log 2>&1; \
+	  echo $$? > $(OWN_CHECK_LOGS)/$${check}_1v1.status; \
 	done
 	@echo; echo "Verdicts (logs in $(OWN_CHECK_LOGS))"
-	@failed=$$(cat $(OWN_CHECK_LOGS)/signoff.status); \
-	line=$$(grep '^SIGNOFF ' $(OWN_CHECK_LOGS)/signoff.log | tail -1); \
-	printf '%-17s %s\n' signoff "$${line:-no verdict, exit status $$failed}"; \
-	for check in $(OWN_CHECKS); do \
-	  status=$$(cat $(OWN_CHECK_LOGS)/$$check.status); \
-	  if [ "$$status" = 0 ]; then kind=PASS; else kind=FAIL; failed=1; fi; \
-	  line=$$(grep -E "^$$kind" $(OWN_CHECK_LOGS)/$$check.log | tail -1); \
-	  printf '%-17s %s\n' $$check "$${line:-$$kind with no verdict line, exit status $$status}"; \
+	@failed=0; \
+	for release in $(RELEASES); do \
+	  status=$$(cat $(OWN_CHECK_LOGS)/signoff_$$release.status); \
+	  test "$$status" = 0 || failed=1; \
+	  line=$$(grep '^SIGNOFF ' $(OWN_CHECK_LOGS)/signoff_$$release.log | tail -1); \
+	  printf '%-4s %-17s %s\n' $$release signoff "$${line:-no verdict, exit status $$status}"; \
+	  for check in $(OWN_CHECKS); do \
+	    status=$$(cat $(OWN_CHECK_LOGS)/$${check}_$$release.status); \
+	    if [ "$$status" = 0 ]; then kind=PASS; else kind=FAIL; failed=1; fi; \
+	    line=$$(grep -E "^$$kind" $(OWN_CHECK_LOGS)/$${check}_$$release.log | tail -1); \
+	    printf '%-4s %-17s %s\n' $$release $$check "$${line:-$$kind with no verdict line, exit status $$status}"; \
+	  done; \
 	done; \
+	case " $(SIGNOFF_ARGS) " in *" --record "*) \
+	  for name in $(foreach release,$(RELEASES),$(basename $(notdir $(SIGNOFF_CONFIG_$(release))))); do \
+	    grep -q "^$$name," runs/signoff.csv && echo "recorded: $$name" \
+	      || { echo "FAIL record: runs/signoff.csv has no figure of $$name"; failed=1; }; \
+	  done;; \
+	esac; \
 	test "$$failed" = 0
 
 # A signal segment moved from Metal5 to TopMetal1 in the final layout must fail the floorplan check.
