@@ -357,3 +357,134 @@ A second reading of the fixed plan found three more faults.
        offsets, the same cycle included). The trigger wins from the same cycle
        on and sets ``MBIST_REFUSED``, and an MBIST start one cycle earlier
        wins.
+
+Findings on release 1.1
+-----------------------
+
+The change that adds ``ELEMENT_MASK`` (Olifants-RBF interface, sections
+Registers and Requests that meet) and the ECO plan (Olifants-RBF implementation
+plan, sections Release 1.1 element mask and Spare cells) were read against the
+requirements and the specification alone, before the ECO was scripted, and
+each case below was worked through the plan. The runs named are those of the
+run table: the bench runs are those of the release 1.1 bench, which holds
+every run of release 1.0 unchanged, and s6 is ``make signoff`` on a clean
+checkout, which runs both releases' configurations and every own check on
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - The new register sits on the register file's gated clock. If the gate
+       opened only for the addresses of release 1.0, a write to 0x12 would be
+       lost and the mask would never change.
+     - The gate opens on every SPI write and during reset, whatever the
+       address, so the new flops take every write to 0x12 with no change to
+       the gate.
+     - bench runs element_mask and mask_resets (every mask written and read
+       back, then used by a firing), on the RTL and, in s6's gate-level
+       simulation, on the final netlist of release 1.1.
+   * - E2
+     - serious
+     - Timing repair after the ECO could resize or buffer release 1.0 cells,
+       which would change cells that the frozen table keeps.
+     - Every release 1.0 cell and every net that the ECO does not touch is
+       dont_touch during repair, and only new cells are legalized, with every
+       other cell locked.
+     - s6, configuration ``olifants_1v1``: frozen (placement and clock tree
+       unchanged but for the listed exceptions) and goals (cells moved 0,
+       cells resized 0).
+   * - E3
+     - serious
+     - The ECO had no sign-off of its own: the configuration of release 1.0
+       points at the 1.0 database and RTL.
+     - ``signoff/olifants_1v1.toml`` includes the locked limits unchanged, the
+       patched RTL and bench, the ECO's netlist and database, a frozen table
+       whose start is release 1.0's final database, and the ECO's targets as
+       goals.
+     - s6, configuration ``olifants_1v1``, every check.
+   * - E4
+     - serious
+     - With the mask at 0 the chip must give every result of release 1.0, and
+       nothing compares release 1.1's netlist with release 1.0's.
+     - Release 1.1's bench runs every test of release 1.0 unchanged, with the
+       mask at its reset value, on the patched RTL and the final netlist.
+       A formal comparison of the two releases is not made: ``ID`` differs by
+       design, and the equivalence check compares the final netlist with the
+       synthesized patched RTL instead.
+     - bench and gate-level simulation of s6 on release 1.1 (the runs of
+       release 1.0 among them); equiv and rtl of s6. Not covered: a proof
+       that release 1.1 with the mask at 0 equals release 1.0.
+   * - E5
+     - serious
+     - The fan-in cones in the routed database also hold scan, repair and hold
+       buffers, so cones cut from the synthesized netlist of release 1.0 would
+       leave dead cells or miss some.
+     - The ECO sweeps the old cones from the changed registers' D pins in the
+       database itself, one level after the other, and takes out only cells
+       that then drive nothing.
+     - equiv of s6 on release 1.1 (every register's next state), structure of
+       s6 (no unread input, no undriven net); the ECO report lists the 422
+       cells taken out.
+   * - E6
+     - serious
+     - A new flop without the core reset would leave the mask unknown after
+       ``rst_n``, and a firing after reset could drop elements at random.
+     - The 16 new flops take the core reset from the reset tree of their
+       neighbours, like every register of release 1.0.
+     - bench run mask_resets (reset in mid-firing clears the register and the
+       latched mask); four-state reset check on release 1.1's final netlist
+       in s6.
+   * - E7
+     - serious
+     - Flops hung on existing leaf buffers could break the fanout limit of 8
+       or the clock tree's skew.
+     - A new flop joins a leaf net only where it then drives fewer than nine
+       sinks, counted after the flops are added; seven take one new leaf
+       buffer of the same cell beside them.
+     - ECO report (largest fanout on a new cell's net: 8); electrical and
+       clocks of s6 on release 1.1; clock tree check of s6 on release 1.1.
+   * - E8
+     - minor
+     - New scan flops spread over the chains could put a chain across two
+       clock trees, and spare flops in a chain would shift through
+       unclocked cells.
+     - Each new flop follows its nearest rising-edge core flop in that flop's
+       chain, and the spare flops stay outside the chains with their clock
+       tied low.
+     - scan shift check of s6 on release 1.1 through the new chain lengths
+       (529 to 537 flops).
+   * - E9
+     - minor
+     - Spares placed before the ECO cells would take the free rows next to the
+       changed registers.
+     - The ECO cells are placed first, the spare groups after them.
+     - ECO report: the farthest cone cell and spare distances.
+   * - E10
+     - minor
+     - Firmware that reads ``ELEMENT_MASK`` back could take the value for the
+       mask of the running firing.
+     - The specification says that a read returns the register, not the
+       latched mask, and how firmware knows which firing first drops an
+       element.
+     - specification text (Olifants-RBF interface, section Registers).
+   * - E11
+     - minor
+     - Firmware written for release 1.1 could write 0x12 on a release 1.0 part
+       and believe an element dropped.
+     - ``ID`` carries the revision in bits 7:4 (0xB520 + TAPS for release
+       1.1), and the specification tells firmware to check it.
+     - bench run element_mask reads ``ID``; MBIST check of s6 accepts either
+       revision.
+   * - E12
+     - minor
+     - New cells land where the fill of release 1.0 was drawn.
+     - The fill is drawn again on the GDS of release 1.1.
+     - DRC of s6 on release 1.1, with the density windows.
