@@ -140,3 +140,12 @@ r11-views: r11-gds $(R11)/final/$(TOP).spef
 .PHONY: r11-frozen-check
 r11-frozen-check: $(R11)/eco/$(TOP).odb
 	python3 eco/frozen_table.py --check $(R11)/eco/eco.rpt signoff/olifants_1v1_frozen.toml
+
+# PICTURE
+# The release 1.1 layout with the ECO's cells in red and the spare groups in green
+.PHONY: r11-picture
+$(R11)/$(TOP)_eco.png: $(R11)/final/$(TOP).def flow/picture_eco.py | $(BUILD)/final/$(TOP).def
+	PICTURE_DEF=$(R11)/final/$(TOP).def PICTURE_START_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ \
+	  $(PYTHON_EXE) flow/picture_eco.py
+
+r11-picture: $(R11)/$(TOP)_eco.png
