@@ -190,3 +190,21 @@ Not modeled or not checked
 - Electromigration and static IR drop, which the fill leaves alone as it
   carries no current.
 - Crosstalk, as in every run, since no timing here uses coupling.
+
+Release 1.1
+-----------
+
+Release 1.1 puts the fill into its timing ahead of its last repair (the
+Olifants-RBF implementation plan, section Metal fill, and record r26). Its
+final stage times the ECO layout at slow on parasitics extracted with the fill
+of its own GDS as a ground net, adds the least delay at the ends that miss
+hold (14 cells: the nine link ports and the read pointer synchronizer) and
+sizes one new cone cell for setup. ``make fill-effect FILL_BUILD=build/r11``
+on the final layout of release 1.1 then gives, on the unscaled basis, link
+hold at slow +0.327 ns unfilled and +0.194 ns with grounded fill, shift hold at
+slow +0.176 and +0.201 ns, the link's setup at fast +0.184 and +0.219 ns, and a
+clock insertion of 3.170 ns with the fill. Every margin stays positive with
+the fill's bound from above.
+
+Release 1.0 keeps its layout, and with it the two hold misses above under
+grounded fill: it is signed off without fill in the extraction, as before.
