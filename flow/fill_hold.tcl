@@ -117,8 +117,14 @@ dict for {end slack} $before {
       lappend released_insts [$load getName]
     }
     set cell [expr {$target - $slack > 0.15 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
-    set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
-    set box [[$block findInst [get_full_name [get_property $driver instance]]] getBBox]
+    # Beside the end, so that the cell drives a short wire and the long one stays with its driver. A pad
+    # stands outside the rows, so a cell ahead of one goes beside the net's driver in the core.
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
+      set box [[$block findInst [get_full_name [get_property $driver instance]]] getBBox]
+    } else {
+      set box [[$iterm getInst] getBBox]
+    }
     set point [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     set sta_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set buffer [insert_buffer -buffer_cell $cell -load_pins $sta_pin -location $point -buffer_name fill_hold \

@@ -198,7 +198,7 @@ Release 1.1 puts the fill into its timing ahead of its last repair (the
 Olifants-RBF implementation plan, section Metal fill, and record r26). Its
 final stage times the ECO layout at slow on parasitics extracted with the fill
 of its own GDS as a ground net, adds the least delay at the ends that miss
-hold (14 cells: the nine link ports and the read pointer synchronizer) and
+hold (15 cells: the nine link ports and the read pointer synchronizer) and
 sizes one new cone cell for setup. ``make fill-effect FILL_BUILD=build/r11``
 on the final layout of release 1.1 then gives, on the unscaled basis, link
 hold at slow +0.327 ns unfilled and +0.194 ns with grounded fill, shift hold at

@@ -93,15 +93,24 @@ end                                                         before (ns)  after (
 ``out_frame``                                               -0.103       +0.044               two buffers
 ``out_data[6]``, ``out_data[5]``, ``out_data[7]``           +0.006 to    +0.064 to +0.076     one buffer each
                                                             +0.014
-read pointer synchronizer 2, first stage                    -0.112       +0.696               one buffer
+read pointer synchronizer 2, first stage                    -0.112       +0.034               two buffers
 =========================================================== ============ ==================== ==========================
 
 The worst setup with the fill was -0.024 ns, on a new path of the adder cone
 (``out_sample[0]`` of slice 7 into ``pair[3][15]``, a ripple chain of
 drive-1 cells). One cone cell (``eco_mask_257``, NOR2 from drive 1 to 2) took
-it to +0.071 ns. The 14 delay cells and the resized cell were legalized with
-every other cell locked, and the 27 touched nets routed again with no router
-violation and no antenna. The "after" figures are estimates, since the new
+it to +0.071 ns. The 15 delay cells and the resized cell were legalized with
+every other cell locked, and the 28 touched nets routed again with no router
+violation and no antenna.
+
+A first version placed each delay cell beside the driver of the end's net. At
+the synchronizer that put a drive-1 buffer at the far end of a long wire, and
+the first ``make signoff`` of that build (run t2, stopped) failed sign-off's
+electrical check there: 308.1 fF against the cell's 300 fF at slow. The cells
+now go beside the end (beside the net's driver only ahead of a pad, which
+stands outside the rows), and the synchronizer takes two buffers next to its
+flop; sign-off's electrical and slack checks then passed on the rebuilt layout
+(a trial with ``--only electrical,slack``) and in s6. The "after" figures are estimates, since the new
 nets have no extracted parasitics in that session.
 
 Re-extracted with the fill of the final GDS (``make fill-effect
