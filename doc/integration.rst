@@ -9,10 +9,17 @@ Ports, registers and their timing are specified in the Olifants-RBF interface,
 the pads and their bond pad centres are in the Olifants-RBF pad list, and the
 derivations are in the Olifants-RBF plan.
 
-Figures marked run s4 come from the full sign-off run s4 and the project's
-checks on its layout, and will be replaced by those of the final run. The
-sampling zones of the lockstep section come from the final layout of release
-1.0 (run s6).
+These notes cover release 1.0 and release 1.1, which adds ``ELEMENT_MASK``
+(the Olifants-RBF interface, section Registers) as an ECO on release 1.0's
+layout; where the two differ, both are given. Figures marked run s4 come from
+the full sign-off run s4 of release 1.0 and the project's checks on its
+layout. Run s5 rebuilt that layout from a clean checkout, and its final DEF and
+synthesized netlist were byte for byte those of s4, so the s4 figures stand for
+release 1.0; s5's own figures, recorded in ``runs/signoff.csv``, are the same.
+Run s6 rebuilt release 1.0 once more from a clean checkout, and its sign-off
+figures of release 1.0 lie within the record check's 2% of s5's. Figures of
+release 1.1 come from run s6, the ``make signoff`` run that builds and signs
+off both releases.
 
 Supplies
 --------
@@ -164,8 +171,11 @@ about 12 us, and the full set of 8 x 256 words about 25 ms. A write that meets
 the law load of a firing waits, with ``STATUS`` bit 4 set, and the firing uses
 the old word.
 
-Set ``LINE_PAIR`` and ``FIRE_LEN`` and raise ``trig`` in all four chips. Both
-registers are latched at the accepted edge. The chip is busy until the last sum
+Set ``LINE_PAIR`` and ``FIRE_LEN`` (and in release 1.1 ``ELEMENT_MASK``, to
+drop failed elements) and raise ``trig`` in all four chips. These registers
+are latched at the accepted edge, so a write during a firing applies to the
+next one. Read ``ID`` first: 0xB510 + TAPS is a release 1.0 part, which has no
+``ELEMENT_MASK`` and sums every element, and 0xB520 + TAPS is release 1.1. The chip is busy until the last sum
 has left, so the next trigger should follow no sooner than ``FIRE_LEN`` + 9
 sample times (40 ns each) after the previous one, or it is ignored and sets
 ``TRIG_IGNORED``.
@@ -197,15 +207,18 @@ must stay high through shift and capture.
 Scan procedure:
 
 1. Hold ``rst_n`` low, set ``test_mode`` to 1, then raise ``rst_n``.
-2. Set ``scan_en`` to 1 and shift 527 cycles, which loads every chain and
-   unloads the previous pattern (run s4: eight chains of 527 shift cycles).
+2. Set ``scan_en`` to 1 and shift as many cycles as the longest chain has
+   flops, which loads every chain and unloads the previous pattern: 527 in
+   release 1.0 (eight chains of 527, run s4), 537 in release 1.1 (chains of
+   528 to 537, run s6; the shorter chains take leading don't-care bits).
 3. Set ``scan_en`` to 0 for the capture cycles, then shift again.
 4. To return to normal operation, hold ``rst_n`` low, set ``test_mode`` to 0
    and keep ``rst_n`` low for its minimum length with both clocks running.
 
-One pattern takes 527 shift cycles and its capture, about 26.4 us at 20 MHz.
-The project's scan shift check passes a flush and a walking one through all
-eight chains in 1,099 cycles (run s4).
+One pattern takes 527 shift cycles (release 1.1: 537) and its capture, about
+26.4 us (26.9 us) at 20 MHz. The project's scan shift check passes a flush and
+a walking one through all eight chains in 1,099 cycles (run s4) and, in
+release 1.1, 1,115 cycles (run s6).
 
 MBIST runs in normal operation, with ``test_mode`` at 0. Write
 ``COMMAND.MBIST_START`` while the chip is idle. The run takes 10,250 core
