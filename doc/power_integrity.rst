@@ -7,9 +7,13 @@ grid at 1.25 times the peak workload, against the specification's 2% (24 mV)
 static drop per rail and 60% of the technology LEF's DC current limit on every
 grid segment, via and clock trunk net. The figures below are from the full
 sign-off run s4 (layout of commit 9ba6c92, RTL 00f8233) and the project's
-checks on its views. ``make signoff`` rebuilds them: the sign-off run's power
-and IR reports, and the logs ``power-integrity.log`` and
-``electromigration.log`` of the project's checks in ``build/signoff/ownchecks``.
+checks on its views, for release 1.0. Run s5 rebuilt that layout from a clean
+checkout with its DEF and netlist byte for byte those of s4, so these figures
+stand for release 1.0. Release 1.1's are in the last section, from run s6.
+``make signoff`` rebuilds them: the sign-off runs' power and IR reports, and
+the logs ``power-integrity_1v0.log``, ``power-integrity_1v1.log``,
+``electromigration_1v0.log`` and ``electromigration_1v1.log`` of the project's
+checks in ``build/signoff/ownchecks``.
 
 Peak workload and power
 -----------------------

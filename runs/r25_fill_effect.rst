@@ -202,9 +202,13 @@ hold (15 cells: the nine link ports and the read pointer synchronizer) and
 sizes one new cone cell for setup. ``make fill-effect FILL_BUILD=build/r11``
 on the final layout of release 1.1 then gives, on the unscaled basis, link
 hold at slow +0.327 ns unfilled and +0.194 ns with grounded fill, shift hold at
-slow +0.176 and +0.201 ns, the link's setup at fast +0.184 and +0.219 ns, and a
-clock insertion of 3.170 ns with the fill. Every margin stays positive with
+slow +0.176 and +0.075 ns, the link's setup at fast +0.184 and +0.219 ns, and a
+clock insertion of 3.059 and 3.170 ns. Every margin stays positive with
 the fill's bound from above.
 
 Release 1.0 keeps its layout, and with it the two hold misses above under
 grounded fill: it is signed off without fill in the extraction, as before.
+
+The typical corner was not timed with the fill on release 1.1. Its worst hold
+without fill is +0.124 ns (sign-off, both modes), and at slow the fill took
+0.101 ns from the synchronizer's shift hold on the unscaled basis.

@@ -114,8 +114,9 @@ flop; sign-off's electrical and slack checks then passed on the rebuilt layout
 nets have no extracted parasitics in that session.
 
 Re-extracted with the fill of the final GDS (``make fill-effect
-FILL_BUILD=build/r11``, the flow's unscaled basis), release 1.1 keeps every
-margin:
+FILL_BUILD=build/r11`` on the rebuilt layout of e3, the flow's unscaled basis),
+release 1.1 keeps every margin. The worst shift hold with fill is the read
+pointer synchronizer again, at +0.075 ns:
 
 =================================== ========== =========== ========
 figure (ns)                         unfilled   grounded    change
@@ -127,9 +128,9 @@ func slow, hold worst               +0.176     +0.194      +0.018
 func fast, link setup (worst)       +0.184     +0.219      +0.035
 func fast, hold worst               +0.078     +0.077      -0.001
 shift slow, setup worst             +1.415     +1.157      -0.258
-shift slow, hold worst              +0.176     +0.201      +0.025
-shift fast, hold worst              +0.078     +0.077      -0.001
-core clock insertion, slow          3.140      3.170
+shift slow, hold worst              +0.176     +0.075      -0.101
+shift fast, hold worst              +0.078     +0.052      -0.026
+core clock insertion, slow          3.059      3.170       +0.111
 =================================== ========== =========== ========
 
 The link's setup at fast, the one figure that the delay takes from, falls from

@@ -323,6 +323,61 @@ progress" ran on scripts between the two commits named.
      - 0 (KLayout)
      - 39,818
      - 604,041
+   * - e1
+     - 4fa0192 (flow in progress)
+     - release 1.1: mask ECO on release 1.0's final database, with the spares
+       (global-route estimate)
+     - +0.187 func (link ``out_data[5]``)
+     - 0
+     - +0.096
+     - 0
+     - 0 (router)
+     - 40,793
+     - 615,555
+   * - t1
+     - 4fa0192 (flow in progress)
+     - release 1.1: sign-off of e1's layout before the fill-aware repair,
+       configuration ``olifants_1v1``
+     - +0.220 func fast
+     - 0
+     - +0.050
+     - 0
+     - 0 (KLayout)
+     - 40,793
+     - 615,560
+   * - e2
+     - 4fa0192
+     - release 1.1: fill-aware repair, delay cells beside the net's driver
+       (flow timing, extracted, unscaled)
+     - +0.184 func fast (link)
+     - 0
+     - +0.078 fast
+     - 0
+     - 0 (router)
+     - 40,807
+     - 615,679
+   * - t2
+     - 5ef05a7
+     - make signoff on a clean checkout, both releases, stopped: release 1.1
+       failed electrical (a delay cell driving 308.1 fF)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 40,807
+     - 615,679
+   * - e3
+     - 1a6c658
+     - release 1.1: fill-aware repair, delay cells beside the end; sign-off
+       electrical and slack only
+     - +0.156 func fast (``out_data[4]``)
+     - 0
+     - +0.065 func fast
+     - 0
+     - 0 (router)
+     - 40,808
+     - 615,689
 
 Records of the runs that decided something:
 
@@ -338,3 +393,6 @@ Records of the runs that decided something:
 - ``r23_electromigration.rst``: the trunk and the rail stacks.
 - ``r24_eco.rst``: the routed ECO stage.
 - ``s5_closure.rst``: runs s4, s5 and v1, closure and the release.
+- ``r25_fill_effect.rst``: the metal fill in the extraction, on both releases.
+- ``r26_mask_eco.rst``: the element mask as an ECO (e1 to e3, t1, t2).
+- ``r27_spare_cells.rst``: the spare cells of release 1.1.
