@@ -15,3 +15,19 @@ olifants,setup_slack_ns,0.21976
 olifants,synth_cells,32951
 olifants,timed_endpoints,31172
 olifants,wire_length_um,3.25416e+06
+olifants_1v1,bench_cycles_per_sum,4
+olifants_1v1,bench_workload_end_ns,324355
+olifants_1v1,bench_workload_start_ns,278315
+olifants_1v1,cell_area_um2,615689
+olifants_1v1,core_area_um2,3.39917e+06
+olifants_1v1,die_area_um2,7.1645e+06
+olifants_1v1,excepted_endpoints,286
+olifants_1v1,exceptions,11
+olifants_1v1,hold_slack_ns,0.065233
+olifants_1v1,max_delays_ns,27
+olifants_1v1,period_ns,10
+olifants_1v1,power_mw,75.0016
+olifants_1v1,setup_slack_ns,0.156492
+olifants_1v1,synth_cells,33029
+olifants_1v1,timed_endpoints,31285
+olifants_1v1,wire_length_um,3.32224e+06
