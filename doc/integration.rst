@@ -32,8 +32,10 @@ stepping every sample) is read at the typical corner (1.2 V, 3.3 V, 25 C):
 ============== ============= ============= ================== ======
 rail           power (mW)    current (mA)  at 1.25 x peak     source
 ============== ============= ============= ================== ======
-VDD and VSS    40.2          33.5          41.9 mA            run s4
-IOVDD, IOVSS   34.7          10.5          13.1 mA            run s4
+VDD and VSS    40.2          33.5          41.9 mA            run s4 (1.0)
+IOVDD, IOVSS   34.7          10.5          13.1 mA            run s4 (1.0)
+VDD and VSS    40.3          33.6          42.0 mA            run s6 (1.1)
+IOVDD, IOVSS   34.7          10.5          13.1 mA            run s6 (1.1)
 ============== ============= ============= ================== ======
 
 Both figures are estimates. The SRAM share of the core power (12.2 mW) rests
@@ -97,27 +99,33 @@ one, with the stage's setup and hold (recovery and removal for ``rst_n``).
 For ``adc_clk`` the change is the FIFO's Gray write pointer, which moves on
 the rising edge and crosses from its register in the ADC domain to the core's
 synchronizer. The zones come from ``make lockstep-windows`` on the final
-layout of release 1.0 (run s6). It times each corner in a session of its own
+layouts of both releases in run s6, which ``make signoff`` runs. It times each corner in a session of its own
 on the extracted parasitics, with 5% derates and without clock uncertainty,
 and it fails when a zone reaches into its board window. It must pass again
 after any layout change.
 
-================ ============ ============ ============ ============ ================= =========== ======
-input            slow (ns)    typical (ns) fast (ns)    widest (ns)  board window (ns) margin (ns) source
-================ ============ ============ ============ ============ ================= =========== ======
-``rst_n`` rising 0.86 to 1.35 0.55 to 0.85 0.37 to 0.56 0.37 to 1.35 changes 3 to 9    1.37        run s6
-``trig`` rising  1.56 to 2.01 1.02 to 1.30 0.73 to 0.91 0.73 to 2.01 changes 3 to 9    0.99        run s6
-``adc_clk`` rise 6.21 to 8.33 7.88 to 9.07 8.83 to 9.50 6.21 to 9.50 rises 1 to 5      1.21        run s6
-================ ============ ============ ============ ============ ================= =========== ======
+================ ======= ============ ============ ============ ============ ================= =========== ======
+input            release slow (ns)    typical (ns) fast (ns)    widest (ns)  board window (ns) margin (ns) source
+================ ======= ============ ============ ============ ============ ================= =========== ======
+``rst_n`` rising 1.0     0.86 to 1.35 0.55 to 0.85 0.37 to 0.56 0.37 to 1.35 changes 3 to 9    1.37        run s6
+``trig`` rising  1.0     1.56 to 2.01 1.02 to 1.30 0.73 to 0.91 0.73 to 2.01 changes 3 to 9    0.99        run s6
+``adc_clk`` rise 1.0     6.21 to 8.33 7.88 to 9.07 8.83 to 9.50 6.21 to 9.50 rises 1 to 5      1.21        run s6
+``rst_n`` rising 1.1     0.88 to 1.36 0.55 to 0.85 0.37 to 0.57 0.37 to 1.36 changes 3 to 9    1.37        run s6
+``trig`` rising  1.1     1.60 to 2.05 1.04 to 1.32 0.74 to 0.92 0.74 to 2.05 changes 3 to 9    0.95        run s6
+``adc_clk`` rise 1.1     6.22 to 8.34 7.89 to 9.08 8.83 to 9.51 6.22 to 9.51 rises 1 to 5      1.22        run s6
+================ ======= ============ ============ ============ ============ ================= =========== ======
 
 The margin is the gap between the widest zone and the nearest edge of its
-window, repeated every core period. The ``rst_n`` zone ends 1.65 ns before its
-window opens and starts 1.37 ns after the previous one closes. The ``trig``
-zone ends 0.99 ns before its window opens, and the ``adc_clk`` zone starts
-1.21 ns after its window closes and ends 1.50 ns before the next one opens.
+window, repeated every core period. In release 1.0 the ``rst_n`` zone ends
+1.65 ns before its window opens and starts 1.37 ns after the previous one
+closes. The ``trig`` zone ends 0.99 ns before its window opens, and the
+``adc_clk`` zone starts 1.21 ns after its window closes and ends 1.50 ns before
+the next one opens. Release 1.1 moves them by at most 0.04 ns (its ``trig``
+zone ends 0.95 ns before the window), and a board for both releases takes the
+smaller margins.
 These gaps are what the board skew may take. The Gray pointer crossing takes
 1.39 to 2.65 ns at slow, 0.83 to 1.51 ns at typical and 0.53 to 0.90 ns at
-fast, and it moves the ``adc_clk`` zone that much earlier than the insertion
+fast in release 1.0 (1.39 to 2.68, 0.83 to 1.52 and 0.54 to 0.90 ns in 1.1), and it moves the ``adc_clk`` zone that much earlier than the insertion
 delays alone would put it (the Olifants-RBF interface, section ADC link). A
 divide-by-two flip-flop on the rising edge of ``clk_core`` meets the
 ``adc_clk`` window if its clock-to-output delay, board wire included, lies
@@ -149,17 +157,23 @@ the rising edge and the low byte on the falling edge, with 4.0 ns setup and
 ``out_clk`` keeps running outside firings, while ``out_data`` and ``out_frame``
 stay at 0. The link is timed with 8 pF on each of its ten pins:
 
-========= ================= ================= ================================ ======
-corner    setup slack (ns)  hold slack (ns)   data valid around the edge (ns)  source
-========= ================= ================= ================================ ======
-slow      1.058             0.057             5.06 before, 1.56 after          run s4
-typical   0.503             0.974             4.50 before, 2.47 after          run s4
-fast      0.220             1.577             4.22 before, 3.08 after          run s4
-========= ================= ================= ================================ ======
+========= ======= ================= ================= ================================ ======
+corner    release setup slack (ns)  hold slack (ns)   data valid around the edge (ns)  source
+========= ======= ================= ================= ================================ ======
+slow      1.0     1.058             0.057             5.06 before, 1.56 after          run s4
+typical   1.0     0.503             0.974             4.50 before, 2.47 after          run s4
+fast      1.0     0.220             1.577             4.22 before, 3.08 after          run s4
+slow      1.1     0.939             0.235             4.94 before, 1.74 after          run s6
+typical   1.1     0.423             1.081             4.42 before, 2.58 after          run s6
+fast      1.1     0.156             1.645             4.16 before, 3.15 after          run s6
+========= ======= ================= ================= ================================ ======
 
 At slow the 30 mA pad's delay grows by about 0.1 ns per pF near 8 pF (the
-slow timing view), and hold has only 0.057 ns, so the ten loads must match
-within 0.5 pF.
+slow timing view). In release 1.0 hold has only 0.057 ns at slow, so the ten
+loads must match within 0.5 pF. Release 1.1 adds delay on the link's data so
+that its hold at slow holds with the metal fill taken as grounded (record r25),
+which leaves 0.235 ns of hold at slow and 0.156 ns of setup at fast without
+fill, so there too the loads must match within about 1 pF.
 
 Law loading and firing
 ----------------------
@@ -233,9 +247,10 @@ loaded again before the next firing.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final layout database into
-``build/views``. It runs the flow first where the layout is missing or out of
-date.
+``make views`` builds the views of release 1.0 from its final layout database
+into ``build/views``, and ``make r11-views`` those of release 1.1 into
+``build/r11/views``. Each runs the flow first where the layout is missing or
+out of date.
 
 .. list-table::
    :header-rows: 1

@@ -88,3 +88,27 @@ clock mux's test edge at (836.2, 788.3): 7.7 uA through one Via1 cut, 0.887 of
 the limit. Its wires carry 0.032 of theirs. The plan's sections on power and
 electromigration derive the strap pitch, the rail feeds at each core edge and
 the trunk's segment length.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the element mask as an ECO with 1,412 cells, 624 of them
+spare cells whose inputs are tied and which draw leakage only. Its figures come
+from run s6 (``make signoff`` on a clean checkout, configuration
+``olifants_1v1``) and the project's checks on its views. The grid is that of
+release 1.0: the ECO keeps its cells in the free rows and adds no strap.
+
+=================================================== ============== ==============
+figure                                              release 1.0    release 1.1
+=================================================== ============== ==============
+core power at the peak, typical (mW)                40.18          40.30
+output pad power (mW)                               34.70          34.70
+VDD static drop at peak, at 1.25 x peak (%)         0.502, 0.627   0.503, 0.629
+VSS static drop at peak, at 1.25 x peak (%)         0.249, 0.311   0.250, 0.312
+worst grid electromigration ratio (TopVia1)         0.751          0.754
+worst clock trunk ratio (one Via1 cut)              0.887          0.887
+=================================================== ============== ==============
+
+The worst points of drop and current sit where they were in release 1.0; the
+ECO's cells lie in the control band and beside the slice band, away from
+them.
