@@ -109,6 +109,4 @@ worst grid electromigration ratio (TopVia1)         0.751          0.754
 worst clock trunk ratio (one Via1 cut)              0.887          0.887
 =================================================== ============== ==============
 
-The worst points of drop and current sit where they were in release 1.0; the
-ECO's cells lie in the control band and beside the slice band, away from
-them.
+The worst points of drop and current sit where they were in release 1.0.
