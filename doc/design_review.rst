@@ -488,3 +488,23 @@ both.
      - New cells land where the fill of release 1.0 was drawn.
      - The fill is drawn again on the GDS of release 1.1.
      - DRC of s6 on release 1.1, with the density windows.
+
+Questions from the release 1.1 tests
+------------------------------------
+
+Writing release 1.1's tests from the specification alone raised these
+questions. None is a fault found in the design, and none has a test yet.
+
+- Whether a dropped element's engines still set ``RANGE``. The specification
+  says that a dropped element's engines, windows and law words run as usual,
+  which implies that they do; the bench does not check it.
+- The mask latched for a firing clears at reset together with
+  ``ELEMENT_MASK``, and the two cannot be told apart at the pins: the bench
+  sees only that the next firing sums every element.
+- What ``spi_miso`` drives during a frame that the slave ignores because the
+  core is in reset; the specification says only that the access is ignored.
+- Whether a ``CTRL.ADC_RESET`` written in the first SPI frame after ``rst_n``
+  rises behaves as one written later.
+- Where the ``trig`` synchronizer sits relative to its pad; the lockstep
+  check times its zone in both releases, but the specification gives no
+  placement.
