@@ -503,8 +503,9 @@ questions. None is a fault found in the design, and none has a test yet.
   sees only that the next firing sums every element.
 - What ``spi_miso`` drives during a frame that the slave ignores because the
   core is in reset; the specification says only that the access is ignored.
-- Whether a ``CTRL.ADC_RESET`` written in the first SPI frame after ``rst_n``
-  rises behaves as one written later.
-- Where the ``trig`` synchronizer sits relative to its pad; the lockstep
-  check times its zone in both releases, but the specification gives no
-  placement.
+- What the ADC side does in the first cycle of an ADC reset; the
+  specification gives the reset's minimum length and what it clears, not its
+  first cycle.
+- Where the ``trig`` synchronizer sits; the specification gives its window at
+  the pins, and the lockstep check times its zone in both releases, but no
+  test reads its place.
