@@ -378,6 +378,27 @@ progress" ran on scripts between the two commits named.
      - 0 (router)
      - 40,808
      - 615,689
+   * - s6
+     - 701cc05
+     - make signoff on a clean checkout, recorded: release 1.0,
+       configuration ``olifants``
+     - +0.220 func fast
+     - 0
+     - +0.052 shift typ
+     - 0
+     - 0 (KLayout)
+     - 39,818
+     - 604,041
+   * - s6
+     - 701cc05
+     - the same run: release 1.1, configuration ``olifants_1v1``
+     - +0.156 func fast
+     - 0
+     - +0.065 fast
+     - 0
+     - 0 (KLayout)
+     - 40,808
+     - 615,689
 
 Records of the runs that decided something:
 
@@ -396,3 +417,5 @@ Records of the runs that decided something:
 - ``r25_fill_effect.rst``: the metal fill in the extraction, on both releases.
 - ``r26_mask_eco.rst``: the element mask as an ECO (e1 to e3, t1, t2).
 - ``r27_spare_cells.rst``: the spare cells of release 1.1.
+- ``s6_release_1v1.rst``: run s6, both releases from a clean checkout, and the
+  release run v2 of release 1.1.
