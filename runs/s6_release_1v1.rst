@@ -57,7 +57,8 @@ its coverage reads 99.3% of lines and 99.2% of branches, against 99.3% and
 Release 1.1
 -----------
 
-Configuration ``olifants_1v1`` passed 29 checks, among them frozen (7 of 7,
+Configuration ``olifants_1v1`` includes the locked limits unchanged, and its
+lock check passed under that name. It passed 29 checks, among them frozen (7 of 7,
 with the 422 cells taken out and the 65 new or spare clock sinks as listed
 exceptions) and goals (cells added 1,412 of at most 1,500, nets rerouted 2,286
 of at most 2,500, cells moved 0, cells resized 0). Timing: setup +0.156 ns
