@@ -399,6 +399,16 @@ progress" ran on scripts between the two commits named.
      - 0 (KLayout)
      - 40,808
      - 615,689
+   * - v2
+     - 7d61fc3 (build of s6)
+     - release run of release 1.1: fails on the ``top_layer`` tool row alone
+     - +0.156 func fast
+     - 0
+     - +0.065 fast
+     - 0
+     - 0 (KLayout)
+     - 40,808
+     - 615,689
 
 Records of the runs that decided something:
 

@@ -71,6 +71,22 @@ Mutants: 29 of 30 and 19 of 20 on the patched RTL. The survivors are those of
 release 1.0 (record r05): ``frame_fall`` in the ADC frame receiver without
 its reset, and ``lag_carry`` stuck at 0 in the focal-law engine.
 
+Release run v2
+--------------
+
+After s6's record was committed (7d61fc3), run v2 was ``signoff run
+signoff/olifants_1v1.toml --release`` on the same clean checkout, pulled to
+that commit, and on s6's build::
+
+    FAIL  routing      5 of 6 items passed, 606 s
+            fail top_layer: 46 nets above Metal5: adc_clk on TopMetal2 at 372.000 105.000 um, adc_data[0] on TopMetal2 ...
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL olifants_1v1 (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
+
+A release run allows nothing open, so it fails on the ``top_layer`` tool row,
+and on that item alone: the record check passed on all 18 figures, the
+mutant bars held on the design's own bench, and every other check passed.
+
 Before s6
 ---------
 
