@@ -7,9 +7,12 @@ on a byte-wide DDR link. An SPI slave loads the focal laws and the registers.
 This note fixes what is seen at the pads and in the registers. The derivations
 behind the numbers are in the plan.
 
-It describes release 1.1. Release 1.0 differs only in two registers: it has no
-``ELEMENT_MASK`` (address 0x12 reads 0 and ignores writes, and every element
-is summed), and its ``ID`` reads 0xB510 + TAPS.
+It describes release 1.2. Release 1.1 differs only in ``FLAGS.RANGE`` and
+``ID``: its range events set ``RANGE`` whether their element is dropped or
+kept, and its ``ID`` reads 0xB520 + TAPS. Release 1.0 differs from release 1.1
+only in two registers: it has no ``ELEMENT_MASK`` (address 0x12 reads 0 and
+ignores writes, and every element is summed), and its ``ID`` reads
+0xB510 + TAPS.
 
 Ports
 -----
@@ -254,8 +257,8 @@ Each element has one engine per line. The engine holds ``tau`` (13 bits,
 unsigned, in sixteenths of a sample), the decision variable ``d`` (22 bits,
 signed) and the increment ``k`` (20 bits, signed). The law load presets them:
 
-- ``tau = min(max(TAU0, TAU_MIN), TAU_MAX)``, and ``RANGE`` is set if the
-  clamp changed the value
+- ``tau = min(max(TAU0, TAU_MIN), TAU_MAX)``, and the engine makes a range
+  event if the clamp changed the value
 - ``d = PD`` and ``k = PK``, sign-extended
 
 with ``TAU_MIN = 32`` (2.0 samples) and ``TAU_MAX = 16 * (512 - TAPS) + 15``.
@@ -265,8 +268,8 @@ registers of the previous sample:
 
 - ``e = d + k`` (23 bits, exact)
 - ``adv = (e >= 0)``
-- ``tau_n = tau + 1`` if ``adv`` and ``tau < TAU_MAX``, else ``tau``; ``RANGE``
-  is set if ``adv`` and ``tau = TAU_MAX``
+- ``tau_n = tau + 1`` if ``adv`` and ``tau < TAU_MAX``, else ``tau``; the
+  engine makes a range event if ``adv`` and ``tau = TAU_MAX``
 - ``d_n = e - 2^19`` if ``adv``, else ``max(e, -2^21)``
 - ``k_n = k - 1`` if ``adv``, else ``k``
 
@@ -274,6 +277,9 @@ So the first output sample already uses one step (``tau_0`` is ``TAU0`` plus
 ``adv``), and ``tau`` advances by at most one sixteenth per output sample. ``d``
 stays below 2^19. An advance needs ``k >= -d``, so ``k`` never falls below
 -2^19 and always fits its 20 bits.
+
+A range event sets ``FLAGS.RANGE`` (section Range events) and changes nothing
+else: the engine goes on with the clamped ``tau``.
 
 The newest tap of output sample n is sample ``m_n = n - (tau_n >> 4)`` of the
 firing, and the fractional phase is ``f_n = tau_n & 15``. The read address on
@@ -319,7 +325,8 @@ integer not above its argument:
 Element e is dropped in a firing when bit e of ``ELEMENT_MASK`` was 1 at the
 firing's accepted trigger edge. A dropped element adds 0 to both lines' sums in
 every output sample of the firing, and its engines, windows and law words run
-as usual. With all eight elements dropped every sum is 0.
+as usual, but its range events set no flag (section Range events). With all
+eight elements dropped every sum is 0.
 
 ``sat16`` clamps to the 16-bit two's-complement range. Every stage rounds half
 up. The worst-case gain is below 2 at every accepted TAPS (at most 89/64), so
@@ -328,6 +335,35 @@ adder tree narrows and saturates. At full scale and ``W = 2047`` the sum
 saturates without a wrap, and ``a_0 + ... + a_7 = 65535`` (a true sum of
 +32767.5) gives +32767. At TAPS = 2 the gain is 1 and the sum cannot reach
 the 16-bit range.
+
+Range events
+------------
+
+A range event belongs to the firing whose law load or output sample made it:
+a clamp belongs to the law load's preset, and a step at ``TAU_MAX`` to the
+output sample whose read cycle it is. Both engines of element e (lines 0 and 1)
+are judged by bit e of the mask that was latched at that firing's accepted
+trigger edge (section Firing sequence):
+
+- element e kept (bit e was 0): the event sets ``FLAGS.RANGE``, with the
+  timing of every flag (section Registers), and ``irq`` with it if
+  ``IRQ_MASK`` bit 1 is 1;
+- element e dropped (bit e was 1): the event sets nothing, neither
+  ``FLAGS.RANGE`` nor ``irq``. A ``RANGE`` already set stays set.
+
+Only the mask latched for the event's own firing counts. The presets come in
+slots L to L+3, after the accepted edge, and the last step comes in the read
+cycle of output sample ``FIRE_LEN``-1. The chip stays busy for the three slots
+after that sample's slot, so no trigger can be accepted, and no new mask
+latched, until every range event of the firing has been judged. A write to
+``ELEMENT_MASK`` during a firing, and a trigger that is ignored, leave the
+judgement of that firing's events as it is. A firing with ``FIRE_LEN`` = 0 has
+presets and no steps. Law accesses (``LAW_WRITE``, ``LAW_READ``), MBIST and
+idle cycles make no range events.
+
+A release 1.1 part sets ``RANGE`` for every range event, dropped element or
+not. Firmware tells the two apart by ``ID`` bits 7:4 (3 or more: a dropped
+element's events are not flagged).
 
 Output link
 -----------
@@ -425,9 +461,9 @@ returns 0.
    * - 0x00
      - ``ID``
      - RO
-     - 0xB520 + TAPS
-     - [15:8] 0xB5, [7:4] revision (1 in release 1.0, 2 in release 1.1),
-       [3:0] TAPS
+     - 0xB530 + TAPS
+     - [15:8] 0xB5, [7:4] revision (1 in release 1.0, 2 in release 1.1,
+       3 in release 1.2), [3:0] TAPS
    * - 0x01
      - ``CTRL``
      - RW
@@ -449,7 +485,8 @@ returns 0.
      - ``FLAGS``
      - RW1C
      - 0x0000
-     - sticky: [0] ``TRIG_IGNORED``, [1] ``RANGE``, [2] ``OVERFLOW``,
+     - sticky: [0] ``TRIG_IGNORED``, [1] ``RANGE`` (a range event of an
+       element kept in its firing), [2] ``OVERFLOW``,
        [3] ``UNDERFLOW``, [4] ``LAW_REFUSED``, [5] ``MBIST_REFUSED``,
        [6] ``MBIST_DONE``, [7] ``MBIST_FAIL``
    * - 0x05
@@ -501,7 +538,9 @@ firing latched. Firmware that must know which firing first drops an element
 writes the mask while no trigger can be accepted (``STATUS`` bit 0 low and
 ``trig`` held low), or counts firings from the write on. A release 1.0 part
 ignores the write, so firmware uses the mask only where ``ID`` bits 7:4 read 2
-or more.
+or more. Where they read 3 or more, a dropped element's range events set no
+flag either, so firmware that drops an element need not keep its law words in
+range.
 
 ``STATUS`` bits 0 and 1 rise in the cycle after an accepted trigger edge. Bit 1
 falls at the end of slot L+3 and bit 0 at the end of the busy time. Bit 4 is 1
@@ -569,6 +608,33 @@ Requests that meet
    * - MBIST against functional access
      - MBIST owns all ten memories through their BIST ports; the FIFO is
        emptied every slot and its words are dropped
+   * - ``ELEMENT_MASK`` write that sets or clears bit e during a firing in
+       which an engine of element e makes a range event, before or after the
+       write
+     - the event is judged by the mask latched at the firing's accepted edge:
+       it sets ``RANGE`` if bit e was 0 then, whatever the register holds at
+       the event
+   * - ``ELEMENT_MASK`` write that takes effect at the rising edge that ends
+       the cycle of an accepted trigger edge, with a clamp at that firing's
+       law load
+     - the firing's mask is the old value, for its sums and for its range
+       events; the new value applies to the next firing
+   * - range event at the last output sample of a firing, and a trigger edge
+       at the first cycle in which the chip is idle again, with a new
+       ``ELEMENT_MASK``
+     - the event belongs to the ending firing and is judged by its mask; the
+       new mask applies to the new firing's events only
+   * - trigger ignored during a firing whose element e makes a range event
+     - no mask is latched; the event is judged by the running firing's mask,
+       and ``TRIG_IGNORED`` is set as well
+   * - range event of a kept element in the cycle of a ``FLAGS`` write that
+       clears ``RANGE``
+     - ``RANGE`` stays set (the set wins)
+   * - ``rst_n`` in mid-firing, before or after a range event
+     - ``FLAGS``, ``ELEMENT_MASK`` and the latched mask clear to 0 and the
+       firing ends; an event in the cycle in which ``rst_n`` falls sets
+       nothing, and the next firing judges its events by the mask latched at
+       its own accepted edge (0 unless the register is written again)
    * - SPI access while the core is in reset, an ``ELEMENT_MASK`` write
        included
      - ignored, so the register stays 0; the slave arms after it sees
