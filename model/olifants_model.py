@@ -135,12 +135,16 @@ class Firing:
     range_flag: int  # FLAGS.RANGE after the firing
 
 
-def beamform(taps, laws, fire_len, streams, table=None, element_mask=0):
+def beamform(taps, laws, fire_len, streams, table=None, element_mask=0, revision=3):
     """Run one firing. laws[line][element] are 64-bit law words,
     streams[channel][m] is sample m of the firing on that channel, and bit e
-    of element_mask drops element e from both lines' sums."""
+    of element_mask drops element e from both lines' sums. From revision 3
+    (release 1.2) a dropped element's range events set no FLAGS.RANGE; at
+    revisions 1 and 2 every engine's range events set it."""
     if not 0 <= element_mask < 1 << CHANNELS:
         raise ValueError(f"element mask {element_mask:#x} is not 8 bits")
+    if revision not in (1, 2, 3):
+        raise ValueError(f"revision {revision} is not 1, 2 or 3")
     if table is None:
         table = coefficients.table(taps)
     if len(laws) != LINES or any(len(line) != CHANNELS for line in laws):
@@ -186,5 +190,7 @@ def beamform(taps, laws, fire_len, streams, table=None, element_mask=0):
         sums.append(tuple(line_sums))
         totals.append(tuple(line_totals))
 
-    range_flag = int(any(engine.range_flag for line in engines for engine in line))
+    flagged = [element for element in range(CHANNELS)
+               if revision < 3 or not element_mask >> element & 1]
+    range_flag = int(any(engines[line][element].range_flag for line in range(LINES) for element in flagged))
     return Firing(sums, totals, trace, range_flag)

@@ -212,6 +212,49 @@ class FiringTest(unittest.TestCase):
         self.assertEqual(run(laws, 2, [[0] * 3] * 8).range_flag, 0)
 
 
+class DroppedRangeTest(unittest.TestCase):
+    """Release 1.2: a dropped element's range events set no FLAGS.RANGE."""
+
+    def out_of_range(self, element, line):
+        quiet = word(32)
+        laws = [[quiet] * 8, [quiet] * 8]
+        laws[line][element] = word(8144)          # clamped at the preset
+        return laws
+
+    def test_each_element_dropped_or_kept(self):
+        for element in range(8):
+            for line in range(2):
+                laws = self.out_of_range(element, line)
+                streams = [[0] * 3] * 8
+                self.assertEqual(beamform(TAPS, laws, 3, streams).range_flag, 1)
+                self.assertEqual(beamform(TAPS, laws, 3, streams, element_mask=1 << element).range_flag, 0)
+                self.assertEqual(beamform(TAPS, laws, 3, streams, element_mask=0xFF ^ (1 << element)).range_flag, 1)
+                self.assertEqual(beamform(TAPS, laws, 3, streams, element_mask=1 << element,
+                                          revision=2).range_flag, 1)
+
+    def test_step_at_limit_of_dropped_element(self):
+        quiet = word(32)
+        laws = [[quiet] * 8, [quiet] * 7 + [word(8141, pd=0, pk=2**19 - 1)]]
+        streams = [[0] * 3] * 8
+        self.assertEqual(beamform(TAPS, laws, 3, streams).range_flag, 1)
+        self.assertEqual(beamform(TAPS, laws, 3, streams, element_mask=0x80).range_flag, 0)
+        self.assertEqual(beamform(TAPS, laws, 3, streams, element_mask=0x7F).range_flag, 1)
+
+    def test_kept_element_while_others_dropped(self):
+        quiet = word(32)
+        laws = [[quiet] * 8, [quiet] * 8]
+        laws[0][2] = word(31)
+        laws[1][5] = word(8144)
+        streams = [[0] * 3] * 8
+        self.assertEqual(beamform(TAPS, laws, 3, streams, element_mask=0x24).range_flag, 0)
+        self.assertEqual(beamform(TAPS, laws, 3, streams, element_mask=0x20).range_flag, 1)
+        self.assertEqual(beamform(TAPS, laws, 3, streams, element_mask=0x04).range_flag, 1)
+
+    def test_bad_revision(self):
+        with self.assertRaises(ValueError):
+            beamform(TAPS, [[word(32)] * 8] * 2, 1, [[0]] * 8, revision=4)
+
+
 class ElementMaskTest(unittest.TestCase):
 
     def setUp(self):
@@ -256,8 +299,9 @@ class ElementMaskTest(unittest.TestCase):
         self.assertEqual(firing.trace, self.plain.trace)
 
     def test_dropped_engine_still_sets_range(self):
+        # Release 1.1 (revision 2) only: release 1.2 changes this outcome (DroppedRangeTest).
         laws = [[word(32)] * 8, [word(32)] * 7 + [word(8144)]]
-        self.assertEqual(beamform(TAPS, laws, 3, [[0] * 3] * 8, element_mask=0x80).range_flag, 1)
+        self.assertEqual(beamform(TAPS, laws, 3, [[0] * 3] * 8, element_mask=0x80, revision=2).range_flag, 1)
 
     def test_mask_before_saturation(self):
         block = [-2048, 2047, 2047, -2048, 2047, -2048, -2048, 2047]
