@@ -278,8 +278,8 @@ So the first output sample already uses one step (``tau_0`` is ``TAU0`` plus
 stays below 2^19. An advance needs ``k >= -d``, so ``k`` never falls below
 -2^19 and always fits its 20 bits.
 
-A range event sets ``FLAGS.RANGE`` (section Range events) and changes nothing
-else: the engine goes on with the clamped ``tau``.
+A range event is judged as section Range events describes and changes nothing
+else in the engine: the engine goes on with the clamped ``tau``.
 
 The newest tap of output sample n is sample ``m_n = n - (tau_n >> 4)`` of the
 firing, and the fractional phase is ``f_n = tau_n & 15``. The read address on
@@ -341,21 +341,26 @@ Range events
 
 A range event belongs to the firing whose law load or output sample made it:
 a clamp belongs to the law load's preset, and a step at ``TAU_MAX`` to the
-output sample whose read cycle it is. Both engines of element e (lines 0 and 1)
-are judged by bit e of the mask that was latched at that firing's accepted
-trigger edge (section Firing sequence):
+output sample whose read cycle it is. The event's cycle is the preset of the
+engine, cycle 2 + 4l + (e mod 4) of the law load for line l of element e
+(counting from 0 at the first cycle of slot L), or the read cycle of the
+output sample, phase 0 for line 0 and phase 2 for line 1. Both engines of
+element e are judged by bit e of the mask that was latched at that firing's
+accepted trigger edge (section Firing sequence):
 
-- element e kept (bit e was 0): the event sets ``FLAGS.RANGE``, with the
-  timing of every flag (section Registers), and ``irq`` with it if
-  ``IRQ_MASK`` bit 1 is 1;
+- element e kept (bit e was 0): ``FLAGS.RANGE`` reads 1 from the second cycle
+  after the event's cycle, and ``irq``, which follows ``FLAGS`` and
+  ``IRQ_MASK`` alone, rises in that cycle too if ``IRQ_MASK`` bit 1 is 1;
 - element e dropped (bit e was 1): the event sets nothing, neither
   ``FLAGS.RANGE`` nor ``irq``. A ``RANGE`` already set stays set.
 
 Only the mask latched for the event's own firing counts. The presets come in
 slots L to L+3, after the accepted edge, and the last step comes in the read
-cycle of output sample ``FIRE_LEN``-1. The chip stays busy for the three slots
-after that sample's slot, so no trigger can be accepted, and no new mask
-latched, until every range event of the firing has been judged. A write to
+cycle of output sample ``FIRE_LEN``-1. The chip stays busy for the four slots
+after that sample's slot (after slot L+3 when ``FIRE_LEN`` = 0), so no trigger
+can be accepted, and no new mask latched, until every range event of the
+firing has been judged. A reset clears the latched mask with
+``ELEMENT_MASK``. A write to
 ``ELEMENT_MASK`` during a firing, and a trigger that is ignored, leave the
 judgement of that firing's events as it is. A firing with ``FIRE_LEN`` = 0 has
 presets and no steps. Law accesses (``LAW_WRITE``, ``LAW_READ``), MBIST and
@@ -535,8 +540,11 @@ returns 0.
 
 A read of ``ELEMENT_MASK`` returns the register, not the mask that a running
 firing latched. Firmware that must know which firing first drops an element
-writes the mask while no trigger can be accepted (``STATUS`` bit 0 low and
-``trig`` held low), or counts firings from the write on. A release 1.0 part
+writes the mask while no trigger can be accepted (``STATUS`` bit 0 low, and
+``trig`` held low from the start of the frame until 100 ns after its 24th
+``spi_sclk`` edge), or counts firings from the write on. A trigger that rises
+after that window is decided after the write has taken effect, so its firing
+uses the new mask. A release 1.0 part
 ignores the write, so firmware uses the mask only where ``ID`` bits 7:4 read 2
 or more. Where they read 3 or more, a dropped element's range events set no
 flag either, so firmware that drops an element need not keep its law words in
@@ -589,10 +597,6 @@ Requests that meet
        firing; a write that takes effect one edge earlier is used by the firing
    * - ``ELEMENT_MASK`` written during MBIST
      - written at once, MBIST unaffected; applies to the next firing
-   * - ``rst_n`` during a firing
-     - the firing ends, and ``ELEMENT_MASK`` and the mask latched for the
-       firing clear to 0, so the next firing sums every element unless the
-       register is written again
    * - trigger during a firing, a law load, MBIST or a reset
      - ignored, ``TRIG_IGNORED`` set
    * - ``MBIST_START`` while not idle (a firing, a law load, MBIST, or the ADC
@@ -627,14 +631,15 @@ Requests that meet
    * - trigger ignored during a firing whose element e makes a range event
      - no mask is latched; the event is judged by the running firing's mask,
        and ``TRIG_IGNORED`` is set as well
-   * - range event of a kept element in the cycle of a ``FLAGS`` write that
-       clears ``RANGE``
+   * - range event of a kept element whose ``RANGE`` is set at the edge at
+       which a ``FLAGS`` write that clears ``RANGE`` takes effect
      - ``RANGE`` stays set (the set wins)
-   * - ``rst_n`` in mid-firing, before or after a range event
-     - ``FLAGS``, ``ELEMENT_MASK`` and the latched mask clear to 0 and the
-       firing ends; an event in the cycle in which ``rst_n`` falls sets
-       nothing, and the next firing judges its events by the mask latched at
-       its own accepted edge (0 unless the register is written again)
+   * - ``rst_n`` during a firing, before or after a range event
+     - the firing ends, and ``FLAGS``, ``ELEMENT_MASK`` and the mask latched
+       for the firing clear to 0; an event in the cycle in which ``rst_n``
+       falls sets nothing, and the next firing sums every element and judges
+       its events by the mask latched at its own accepted edge (0 unless the
+       register is written again)
    * - SPI access while the core is in reset, an ``ELEMENT_MASK`` write
        included
      - ignored, so the register stays 0; the slave arms after it sees
