@@ -173,3 +173,4 @@ include fill_effect.mk
 include verify.mk
 include views.mk
 include eco.mk
+include eco_1v2.mk
