@@ -9,6 +9,10 @@ import klayout.db as db
 source_path = os.path.abspath(os.environ["FILL_IN"])
 target_path = os.path.abspath(os.environ["FILL_OUT"])
 workers = int(os.environ.get("FILL_THREADS", "1"))
+# A metal-only change redraws the fill of its changed metals alone, and copies every other layer's fill
+# from the GDS that it starts from.
+kept_path = os.environ.get("FILL_KEEP")
+redrawn = os.environ.get("FILL_LAYERS", "").split()
 started = time.time()
 
 layout = db.Layout()
@@ -213,6 +217,11 @@ for left in range(frame.left, frame.right, step):
     for bottom in range(frame.bottom, frame.top, step):
         tiles.append(db.Box(left, bottom, min(left + step, frame.right), min(bottom + step, frame.top)))
 jobs = [(metal, tile) for metal in range(len(METALS)) for tile in tiles] + [(None, frame)]
+if kept_path:
+    unknown = set(redrawn) - {name for name, *_ in METALS}
+    if unknown:
+        sys.exit(f"FILL_LAYERS names no metal of the fill: {' '.join(sorted(unknown))}")
+    jobs = [(metal, tile) for metal, tile in jobs if metal is not None and METALS[metal][0] in redrawn]
 
 # PARALLEL FILL
 # Forked workers share the layout read above, and hand back the fill arrays they placed.
@@ -227,6 +236,24 @@ for patterns in [feol_patterns] + metal_patterns:
         for (number, datatype), box in shapes:
             cell.shapes(layout.layer(number, datatype)).insert(box)
         cells[name] = cell
+
+# KEPT FILL
+# Fill arrays of the layers that are not redrawn, copied from the start GDS by their pattern cells' names
+if kept_path:
+    kept = db.Layout()
+    kept.read(kept_path)
+    copied = 0
+    for instance in kept.top_cell().each_inst():
+        name = instance.cell.name
+        if not name.startswith("FILL_") or any(name.startswith(f"FILL_{metal}_") for metal in redrawn):
+            continue
+        if name not in cells:
+            sys.exit(f"{kept_path}: fill cell {name} is not one of this script's patterns")
+        array = instance.cell_inst.dup()
+        array.cell_index = cells[name].cell_index()
+        top.insert(array)
+        copied += instance.na * instance.nb if instance.is_regular_array() else 1
+    print(f"copied {copied} fill patterns of the layers kept from {kept_path}")
 
 # The fill is placed in units of the manufacturing grid, and this only confirms it.
 grid = units(GRID)
