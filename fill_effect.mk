@@ -50,3 +50,23 @@ fill-effect: $(FILL_FROM)/timing.rpt $(FILL_DIR)/timing.rpt
 	    printf '%-9s ' $$side; grep -E '^(PASS|FAIL)' $(FILL_DIR)/clock_$$side.log || { echo "no verdict"; tail -3 $(FILL_DIR)/clock_$$side.log; }; \
 	  done; \
 	  test $$unfilled -eq 0 -a $$filled -eq 0
+
+# SLACK WITH FILL AT EVERY CORNER
+# Both modes at the slow, typical and fast corners, each on the filled extraction in sign-off's capacitance
+# unit for that corner.
+FILL_CORNERS := slow typ fast
+$(FILL_DIR)/$(TOP)_%.spef: $(FILL_DIR)/$(TOP).spef
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEW_CAPACITANCE_$*) PF/' $< > $@
+	@grep -q '^\*C_UNIT $(VIEW_CAPACITANCE_$*) PF$$' $@ || (echo "$<: no capacitance unit of 1 PF"; rm -f $@; exit 1)
+
+.PHONY: fill-timing
+fill-timing: $(foreach corner,$(FILL_CORNERS),$(FILL_DIR)/$(TOP)_$(corner).spef) flow/timing_report.tcl
+	@rm -f $(FILL_DIR)/fill_timing.rpt
+	@for mode in func shift; do for corner in $(FILL_CORNERS); do \
+	  STAGE_DIR=$(CURDIR)/$(FILL_DIR) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    REPORT_SPEF=$(CURDIR)/$(FILL_DIR)/$(TOP)_$$corner.spef \
+	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(FILL_DIR)/timing_$${mode}_$${corner}.log \
+	    flow/timing_report.tcl > /dev/null 2>&1 || { tail -5 $(FILL_DIR)/timing_$${mode}_$${corner}.log; exit 1; }; \
+	  cat $(FILL_DIR)/timing_$${mode}_$${corner}.rpt >> $(FILL_DIR)/fill_timing.rpt; \
+	done; done
+	@grep -E ' mode, |^setup WNS' $(FILL_DIR)/fill_timing.rpt

@@ -5,6 +5,11 @@ set_thread_count $thread_count
 # One corner and one mode a session, as sign-off times them, since a generated clock mixes corners
 set corner $::env(REPORT_CORNER)
 set mode $::env(REPORT_MODE)
+set typ_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $sram_dir/lib/${channel_sram}_typ_1p20V_25C.lib \
+  $sram_dir/lib/${law_sram}_typ_1p20V_25C.lib]
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -20,8 +25,9 @@ source $platform_dir/setRC.tcl
 
 # PARASITICS
 # Routed stages are timed on the SPEF that extraction wrote from the DEF, as sign-off times them
-if {[file exists $::env(STAGE_DIR)/olifants.spef]} {
-  read_spef $::env(STAGE_DIR)/olifants.spef
+set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : "$::env(STAGE_DIR)/olifants.spef"}]
+if {[file exists $spef]} {
+  read_spef $spef
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement
