@@ -1,9 +1,9 @@
 # VERIFICATION AND SIGN-OFF
 SIGNOFF_CONFIG := signoff/olifants.toml
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 
-.PHONY: model bench bench-1v1 mutants coverage equivalence early ci ci-steps signoff
+.PHONY: model bench bench-1v1 bench-1v2 mutants coverage equivalence early ci ci-steps signoff
 
 model:
 	python3 model/test_model.py
@@ -30,7 +30,11 @@ early: $(BUILD)/global/$(TOP).odb
 bench-1v1: r11-src
 	signoff run $(SIGNOFF_CONFIG_1v1) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_1v1
 
-CI_STEPS := model bench bench-1v1 mutants coverage flow-ci equivalence early check-floorplan-fault
+# The patched bench of release 1.2 on the patched RTL
+bench-1v2: r12-src
+	signoff run $(SIGNOFF_CONFIG_1v2) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_1v2
+
+CI_STEPS := model bench bench-1v1 bench-1v2 mutants coverage flow-ci equivalence early check-floorplan-fault
 
 ci: $(CI_STEPS)
 
@@ -224,19 +228,23 @@ power-integrity:
 	python3 signoff/power_integrity.py $(SIGNOFF_VIEWS)/report.json
 
 # SIGN-OFF
-# Both releases are brought up to date through their GDS, and sign-off runs on each with its own
+# The three releases are brought up to date through their GDS, and sign-off runs on each with its own
 # configuration, side by side. Every own check then runs on the views of each run whatever its verdict,
 # with one verdict line each. A FAIL or ERROR verdict or any failed own check fails the target.
-# SIGNOFF_ARGS passes options such as --record to both runs.
-RELEASES := 1v0 1v1
+# SIGNOFF_ARGS passes options such as --record to every run.
+RELEASES := 1v0 1v1 1v2
 SIGNOFF_CONFIG_1v0 := signoff/olifants.toml
 SIGNOFF_CONFIG_1v1 := signoff/olifants_1v1.toml
+SIGNOFF_CONFIG_1v2 := signoff/olifants_1v2.toml
 RELEASE_DIR_1v0 := $(SIGNOFF_OUT)/release
 RELEASE_DIR_1v1 := $(SIGNOFF_OUT)/release_1v1
+RELEASE_DIR_1v2 := $(SIGNOFF_OUT)/release_1v2
 STAGE_1v0 := final
 STAGE_1v1 := r11/final
+STAGE_1v2 := r12/final
 CHAINS_1v0 := $(BUILD)/global/scan_chains.txt
 CHAINS_1v1 := $(BUILD)/r11/eco/scan_chains.txt
+CHAINS_1v2 := $(BUILD)/r11/eco/scan_chains.txt
 RELEASE_DIR := $(RELEASE_DIR_1v0)
 OWN_CHECKS := scan-shift reset-check mbist latency clock-tree electromigration power-integrity check-floorplan \
   $(LOCKSTEP_CHECK)
@@ -251,12 +259,14 @@ CHECK_NETLIST=$(BUILD)/$(STAGE_$(1))/$(TOP).v CHECK_SPEF=$(RELEASE_DIR_$(1))/par
   CLOCK_DIR=$(BUILD)/clockem/$(1)/clock EM_DIR=$(BUILD)/clockem/$(1)/em LOCKSTEP_STAGE=$(BUILD)/$(STAGE_$(1))
 endef
 
-signoff: gds $(BUILD)/final/$(TOP).spef r11-gds $(BUILD)/r11/final/$(TOP).spef r11-frozen-check
+signoff: gds $(BUILD)/final/$(TOP).spef r11-gds $(BUILD)/r11/final/$(TOP).spef r11-frozen-check \
+  r12-gds r12-synth $(BUILD)/r12/final/$(TOP).spef r12-frozen-check
 	@rm -rf $(OWN_CHECK_LOGS)
 	@mkdir -p $(OWN_CHECK_LOGS)
 	@for release in $(RELEASES); do \
 	  case $$release in 1v0) config=$(SIGNOFF_CONFIG_1v0); out=$(RELEASE_DIR_1v0);; \
-	    *) config=$(SIGNOFF_CONFIG_1v1); out=$(RELEASE_DIR_1v1);; esac; \
+	    1v1) config=$(SIGNOFF_CONFIG_1v1); out=$(RELEASE_DIR_1v1);; \
+	    *) config=$(SIGNOFF_CONFIG_1v2); out=$(RELEASE_DIR_1v2);; esac; \
 	  { SIGNOFF_VIEWS=$(abspath $(SIGNOFF_OUT))/$$(basename $$out) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    --out $$out > $(OWN_CHECK_LOGS)/signoff_$$release.log 2>&1; \
 	    echo $$? > $(OWN_CHECK_LOGS)/signoff_$$release.status; } & \
@@ -269,6 +279,9 @@ signoff: gds $(BUILD)/final/$(TOP).spef r11-gds $(BUILD)/r11/final/$(TOP).spef r
 	  echo "own check $$check, release 1.1"; \
 	  $(MAKE) --no-print-directory $$check $(call own_check_views,1v1) > $(OWN_CHECK_LOGS)/$${check}_1v1.log 2>&1; \
 	  echo $$? > $(OWN_CHECK_LOGS)/$${check}_1v1.status; \
+	  echo "own check $$check, release 1.2"; \
+	  $(MAKE) --no-print-directory $$check $(call own_check_views,1v2) > $(OWN_CHECK_LOGS)/$${check}_1v2.log 2>&1; \
+	  echo $$? > $(OWN_CHECK_LOGS)/$${check}_1v2.status; \
 	done
 	@echo; echo "Verdicts (logs in $(OWN_CHECK_LOGS))"
 	@failed=0; \

@@ -85,7 +85,7 @@ module mbist_tb;
     #200 rst_n = 1'b1;
     repeat (20) @(posedge clk_core);
     spi.read(ID, value);
-    check(!$isunknown(value) && value[15:8] == 8'hB5 && value[7:4] inside {4'h1, 4'h2}, $sformatf("ID reads %h", value));
+    check(!$isunknown(value) && value[15:8] == 8'hB5 && value[7:4] inside {4'h1, 4'h2, 4'h3}, $sformatf("ID reads %h", value));
     spi.read(STATUS, value);
     check(value === 16'h0000, $sformatf("STATUS reads %h before the start", value));
     spi.read(FLAGS, value);
