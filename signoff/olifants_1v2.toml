@@ -22,19 +22,19 @@ files = ["$build/r12/src/tb/cell_probes.sv", "$build/r12/src/tb/spi_master.sv", 
 plusargs = ["+test=gates +seed=10", "+test=mbist_faults +seed=11"]
 
 # FROZEN
-# The change starts from release 1.1's final database and rewires 17 of its spare cells. Every cell keeps its
-# place and size, and the router may move neighbours of the rerouted nets on Metal1 to Metal5, so the top
-# metals and their vias, which carry the power grid alone, are held.
+# The change starts from release 1.1's final database and rewires 25 of its spare cells. Every cell keeps its
+# place and size, and the router may move neighbours of the rerouted nets on Metal1 to Metal5. It never
+# touches supply wiring, and the top metals and their vias hold nothing else, so they are held whole.
 [frozen]
 start = "$build/r11/final/olifants_openroad.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "Release 1.2 is a metal-only change: 16 spare MUX2 cells gate the range registers with the latched mask, and one spare MUX2 loads ID bit 4. No cell is added, removed, moved or resized, and the top metals stay as they are."
+reason = "Release 1.2 is a metal-only change: 16 spare MUX2 cells gate the range registers with the latched mask, 8 spare buffers carry the mask bits to them, and one spare MUX2 loads ID bit 4. No cell is added, removed, moved or resized, and the top metals stay as they are."
 
 # ECO TARGETS
 # From the ECO plan (Olifants-RBF implementation plan, section Release 1.2 range flag): no cell added,
-# removed, moved or resized; 61 nets change their pins and are routed again, and the router moves at most
-# as many neighbours again, plus a margin.
+# removed, moved or resized; 77 nets change their pins and are routed again, and the router moves about
+# half as many neighbours, plus a margin.
 [[goal]]
 figure = "cells_added"
 max = 0
