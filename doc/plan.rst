@@ -936,6 +936,138 @@ scan chains unless the fix also wires ``SCD`` and ``SCE``, because a metal fix
 cannot restitch a chain cheaply. The fix is then timed at both corners,
 checked by the router and signed off like the ECO itself.
 
+Release 1.2 range flag
+----------------------
+
+Release 1.2 changes how ``FLAGS.RANGE`` is set (Olifants-RBF interface,
+section Range events) and reads revision 3 in ``ID``. It is the first fix made
+with the spare cells of release 1.1, on its final routed database, in metal
+alone. No cell is added, removed, moved or resized.
+
+Logic
+~~~~~
+
+Each engine's ``range_error`` register in ``focal_law`` is the only per-engine
+state that the range events pass through. It holds one event for one cycle,
+and its output is ORed with the other engines' into the set term of the
+sticky ``FLAGS.RANGE``; ``irq`` is formed from ``FLAGS`` and ``IRQ_MASK``
+alone. Gating the register's input with the element's latched mask bit gives
+the new flag, and the RTL change is exactly that:
+``range_error <= event && !drop``, with ``drop`` taken from ``element_drop[e]``
+of ``firing_ctrl``. That register changes only at an accepted trigger edge and
+clears at reset, and every range event of a firing falls between that edge and
+the end of its busy time, so the mask seen by the gate is always the firing's
+own. The event's cycle and the flag's are those of release 1.1.
+
+In the netlist, the event is the net on the register's ``D`` pin, and the
+register is its only load. A spare ``sg13g2_mux2_1`` takes it on ``A0``, keeps
+``A1`` on its tie-low net, takes the mask bit on ``S``, and its output drives
+``D`` alone. That is ``event AND NOT drop`` in one cell, so each of the 16
+engines needs one MUX2. The mask register also drives the first adder level
+beside it, whose paths have little slack, so the mask bit reaches the two MUX2
+cells of its element through the spare buffer nearest to the register
+(``sg13g2_buf_2``), and the register sees only the short wire to that buffer.
+
+``ID`` bit 4 is the only bit that differs between revisions 2 and 3. The
+read-back shift register ``miso_shift`` loads ``read_value`` at the eighth
+``spi_sclk`` edge of a read, so bit 4 must now load 1 in the cycle that loads a
+read of address 0. The netlist of release 1.1 already holds a net that is 1 in
+exactly that cycle (``u_spi_regs._0846_``, part of the decode of bit 5, which
+is 1 in both revisions). A spare MUX2 selects its tie-high input with that
+net, and passes the old ``D`` of ``miso_shift[4]`` otherwise. The net is found
+by its function, not its name: ``flow/metal_eco.py`` simulates every net of
+``spi_regs`` on all 2^17 values of the 17 registers behind the SPI frame, with
+random values on every other register, over three seeds, and keeps the one
+net that equals the load of address 0. It stops unless exactly one remains. It
+then simulates the rewired cones on random values and checks each changed
+``D`` against its planned function. The equivalence check of sign-off proves
+the rewired netlist against the synthesized release 1.2 RTL.
+
+Cells and wires
+~~~~~~~~~~~~~~~
+
+Each register takes the nearest free MUX2 and each mask register the nearest
+free buffer. The slice groups hold two MUX2 each, four for each slice.
+
+============== =========================== =================== =================
+function       spare cells                 distance (um)       routed wire,
+                                                               before and after
+                                                               (um)
+============== =========================== =================== =================
+range gate, 16 ``mux2`` of groups slice0b,  26 to 179 from the  event nets 470 to
+engines        slice1a, slice1b, slice2b,  register            1,363, new gate
+               slice3a, slice4b, slice5a,                      outputs 1,627
+               slice6a, slice7a
+mask bits, 8   ``buf`` of groups slice2a,   170 to 220 from the mask nets 971 to
+               controla, slice5a, slice5b,  mask register      2,408, new buffer
+               slice6a                                         outputs 2,760
+``ID`` bit 4   ``mux2`` of group controlc   70 from             63 to 248
+                                           ``miso_shift[4]``
+============== =========================== =================== =================
+
+Of 480 spare logic cells, 25 are used and 455 are left, among them 31 MUX2.
+The 25 tie nets that lose an input keep their other loads. The changed wiring
+adds 6.8 mm to the 8.0 mm that the rerouted nets had, most of it in the mask
+bits, which run from the first adder level at y = 950 to 990 um down to the
+slice groups at y = 790 to 830 um and along the slice band.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The 77 nets whose pins change (25 new, 16 event nets, the 8 mask bits, the
+``ID`` select and ``D`` nets, 25 tie-low nets and one tie-high net) are routed
+again, as the ECO of release 1.1 was, and the router may move neighbours on
+Metal1 to Metal5. It never touches supply wiring. The grid uses Metal5 and
+both top metals, and TopVia1, TopMetal1, TopVia2 and TopMetal2 hold nothing
+but the grid and the pads, so those four layers stay as they are, and so does
+every supply shape on the lower ones. Metal1 to Metal5 and Via1 to Via4
+change, and the fill is redrawn on the five metals, while the fill of the
+device layers and the top metals is copied from release 1.1.
+
+We tried to hold more:
+
+- Every other net's wire kept as fixed special wiring and the changed nets
+  routed on Metal1 to Metal3 left 11 to 16 router violations at the pins of
+  the rewired cells, 12 on Metal1 to Metal4, and 7 to 10 with NOR2 and
+  inverter spares in place of the MUX2. From Metal2 up, the router found no
+  access to some of their pins.
+- Freeing the nets within 1 um of those pins as well raised the count to 33,
+  and within 2 um to 85 and more.
+- With Metal4 and Metal5 open to every net, keeping the old wire of the 27
+  nets that only gain a pin changed nothing: the router routes a net whose pins
+  change again in whole. 12 of the 77 changed nets ran partly on Metal4 in
+  release 1.1, 8 of them (six mask bits, one event net and the ``ID`` select)
+  also on Metal5, so Metal4, Metal5, Via3 and Via4 change in any routed
+  version.
+
+Holding Metal4 and up would need the old wires cut at the moved pins by our
+own script and only short branches routed, which we have not done.
+
+Timing
+~~~~~~
+
+The new paths are the event through the MUX2 into ``range_error``, the mask
+bit through its buffer to the MUX2 select, and the ``ID`` select into
+``miso_shift[4]``. All are single-cycle paths in ``clk_core``. A first route
+with the mask bits taken straight from the mask registers missed setup by
+0.45 ns at slow, at ``element_drop[0]`` to the first adder level, where 1.1 mm
+of new wire had slowed the register's output by 0.9 ns; the buffers took that
+away. The sign-off slack and the slack with the grounded fill in the
+extraction, at every corner, are in record r28.
+
+Frozen table and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration of release 1.2 starts from release 1.1's final database and
+keeps ports, pins, pin order, outline, placement, base layers and the clock
+tree, and holds the layers TopVia1, TopMetal1, TopVia2 and TopMetal2. No entry
+needs an exception: no register joins a clock tree, and the used spares keep
+their places. ``make r12-frozen-check`` fails if the ECO's own comparison of
+the two DEFs finds a change on a held layer or in any supply wiring. The goals
+are 0 cells added, removed, moved and resized, and at most 150 nets rerouted:
+the 77 changed nets and the neighbours that the router moved (35 in the
+routed version, 112 nets in all), with a margin.
+
 Sign-off
 --------
 
