@@ -489,6 +489,156 @@ both.
      - The fill is drawn again on the GDS of release 1.1.
      - DRC of s6 on release 1.1, with the density windows.
 
+Findings on release 1.2
+-----------------------
+
+The change to ``FLAGS.RANGE`` (Olifants-RBF interface, section Range events)
+and the ECO plan (Olifants-RBF implementation plan, section Release 1.2 range
+flag), as they stood after the first trial route, were read against the
+requirements and the specification alone, and each case below was worked
+through them. Run s7 is ``make signoff`` on a clean checkout, which runs the
+three releases' configurations and every own check on each; record r28
+describes the ECO run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E13
+     - serious
+     - The plan held the top metals on the ground that they carry the grid
+       alone, but the grid also has straps on Metal5, rails on Metal1 and via
+       stacks between them, all on layers that the ECO opens. A route or fill
+       change there would move the static drop and the current density
+       unseen by the goals.
+     - The router never rewires supply nets, and ``make r12-frozen-check``
+       now fails on any difference in the DEF's supply wiring between the
+       releases. Fill keeps out of every drawn shape as before. The drop and
+       electromigration checks run again on release 1.2's views.
+     - ``make r12-frozen-check`` (supply wiring unchanged), s7's ir check and
+       own electromigration and power integrity checks on release 1.2.
+   * - E14
+     - minor
+     - Opening Metal1 to Metal5 was only partly justified: no trial kept
+       Metal5 with neighbours free, and the nets on Metal5 were not counted.
+     - The plan counts them (12 of the 77 changed nets on Metal4, 8 of them on
+       Metal5) and gives the trials: held wiring on Metal1 to Metal3 or Metal4
+       leaves router violations at the rewired pins, and the router routes a
+       changed net again in whole, so its Metal4 and Metal5 segments go in any
+       routed version. Holding them would need our own cut of the old wires.
+     - record r28, trials t12a to t12e; the cut is not done and stays open.
+   * - E15
+     - minor
+     - The specification said that the chip stays busy three slots after the
+       last sample's slot; the busy time gives four.
+     - Corrected to four, with the case ``FIRE_LEN`` = 0.
+     - bench run range_events, firing boundary cases (next trigger decided in
+       the first idle cycle accepted, one cycle earlier ignored).
+   * - E16
+     - minor
+     - The section on the delay recursion still said that every range event
+       sets ``RANGE``.
+     - It now refers to section Range events.
+     - specification text.
+   * - E17
+     - minor
+     - The cycles of a range event and of its flag were not fixed, so a test
+       could not check the flag's rise or a ``FLAGS`` clear in the same cycle.
+     - The specification gives each engine's preset cycle and the read cycle,
+       and ``RANGE`` from the second cycle after it; the clear row names the
+       edge at which both meet.
+     - bench run range_events checks each rise inside its slot and sweeps the
+       clear from 2 edges before to 2 after the measured set; the exact cycle
+       of every rise is not asserted.
+   * - E18
+     - minor
+     - The plan could be read as ``irq`` taking the range OR past ``FLAGS``
+       and ``IRQ_MASK``.
+     - The plan says that ``irq`` is formed from ``FLAGS`` and ``IRQ_MASK``
+       alone.
+     - bench run range_events (``RANGE`` with ``IRQ_MASK`` bit 1 at 0 leaves
+       ``irq`` low); no assertion in every cycle.
+   * - E19
+     - minor
+     - If the event net also fed the engine's clamp or limit logic, a MUX2 in
+       front of all its loads would change the engine of a dropped element.
+     - The MUX2 output drives the register's ``D`` alone and the event net
+       keeps its other loads; the event net of each engine has the register as
+       its only load. Both RTL changes are in the release 1.2 patch, and the
+       rewired netlist is proved against it.
+     - s7's equiv and rtl checks on release 1.2.
+   * - E20
+     - minor
+     - No timing was given for the new paths, and a metal-only change cannot
+       resize a cell.
+     - The first route missed setup by 0.45 ns at slow on the mask register's
+       own adder paths, which the 1.1 mm of new wire had slowed. The mask bits
+       now reach the MUX2 cells through a spare buffer beside each register.
+     - record r28: sign-off slack of the ECO's trial runs, and the slack at
+       slow, typical and fast with the grounded fill; s7's slack check.
+   * - E21
+     - note
+     - Long mask nets that stay constant through a firing are noise victims,
+       and a long wire on a MUX2 select can break an antenna rule that no diode
+       can mend.
+     - The buffers shorten the nets on the MUX2 inputs to the slice groups'
+       wiring. Antennas are checked; crosstalk is not analysed.
+     - s7's antenna check; crosstalk stays a listed weakness.
+   * - E22
+     - note
+     - The ``ID`` change corrupts another read-back if the chosen net is 1 in
+       any other cycle.
+     - The net is chosen by its function over all values of the 17 registers
+       behind the frame, with every other register random, and the rewired
+       netlist is proved against the RTL.
+     - s7's equiv check; bench runs registers and range_events read every
+       register and ``ID``.
+   * - E23
+     - note
+     - The capture response of the 17 gated registers changes, and the tied
+       ``A1`` inputs of the range MUX2 cells add untestable faults.
+     - Scan shift, the four-state reset check and MBIST run again on the
+       release 1.2 netlist. No capture pattern is kept by the project.
+     - s7's own checks on release 1.2.
+   * - E24
+     - minor
+     - The router may move clock wires as neighbours, which the clock tree
+       entry of the frozen table does not cover.
+     - No clock net is among the 112 rerouted nets (``layers.rpt``); one
+       branch of the scan enable is. The clock tree check runs on release 1.2.
+     - record r28 (rerouted nets), s7's clocks check and own clock tree check.
+   * - E25
+     - minor
+     - "``trig`` held low" gave firmware no window.
+     - The specification gives one: from the start of the mask write's frame
+       until 100 ns after its 24th ``spi_sclk`` edge.
+     - specification text; no bench case sweeps a trigger through that
+       window.
+   * - E26
+     - note
+     - Two rows of Requests that meet described a reset in mid-firing.
+     - Merged into one.
+     - specification text.
+
+Tests whose outcome release 1.2 changes
+---------------------------------------
+
+Every run of releases 1.0 and 1.1 stays in the release 1.2 bench and passes
+there. Only checks of ``ID`` change their expected value, from 0xB520 + TAPS to
+0xB530 + TAPS: the read at power-up in every run, the reset values (runs
+registers and testmode), the read-only, long-frame and burst reads (run
+registers), the read after reset (run resets), the read with ``scan_en`` high
+(run testmode), the register reads of the probe run gates, and the read in the
+first cycle of run mask_resets. No existing bench check had a dropped element
+make a range event. The model's self-test that a dropped engine still sets
+``RANGE`` now names revision 2, whose outcome it states; release 1.2's outcome
+is tested beside it. The own MBIST check accepts revision 3.
+
 Questions from the release 1.1 tests
 ------------------------------------
 

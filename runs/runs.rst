@@ -409,6 +409,114 @@ progress" ran on scripts between the two commits named.
      - 0 (KLayout)
      - 40,808
      - 615,689
+   * - t12a
+     - flow in progress, ce38d9e to 440e511
+     - release 1.2 trial: rewiring of e4, every other wire held, route on
+       Metal1 to Metal3, stopped
+     - 
+     - 
+     - 
+     - 
+     - 13 to 16 (router)
+     - 40,808
+     - 615,689
+   * - t12b
+     - flow in progress, ce38d9e to 440e511
+     - the same on Metal2 to Metal3: no access point for 27 pins, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 40,808
+     - 615,689
+   * - t12c
+     - flow in progress, ce38d9e to 440e511
+     - the same on Metal1 to Metal4
+     - 
+     - 
+     - 
+     - 
+     - 15 (router)
+     - 40,808
+     - 615,689
+   * - t12d
+     - flow in progress, ce38d9e to 440e511
+     - t12a with the nets within 1 um and 2 um of the pins freed, stopped
+     - 
+     - 
+     - 
+     - 
+     - 33 (1 um), 85 (2 um)
+     - 40,808
+     - 615,689
+   * - t12e
+     - flow in progress, ce38d9e to 440e511
+     - t12a with NOR2 and inverter spares, on Metal1 to Metal3 and to Metal5,
+       stopped
+     - 
+     - 
+     - 
+     - 
+     - 7 to 10, 12 (router)
+     - 40,808
+     - 615,689
+   * - t12f
+     - flow in progress, ce38d9e to 440e511
+     - incremental route of e4 with every net limited to Metal1 to Metal3,
+       stopped
+     - 
+     - 
+     - 
+     - 
+     - over 100,000 (router)
+     - 40,808
+     - 615,689
+   * - t12g
+     - flow in progress, ce38d9e to 440e511
+     - e4 with the wires of the nets that only gain a pin kept: the same 102
+       rerouted nets
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 40,808
+     - 615,689
+   * - e4
+     - flow in progress, ce38d9e to 440e511
+     - release 1.2: metal-only ECO, 17 spares, 61 changed nets, 102 rerouted;
+       sign-off slack and equiv only
+     - -0.453 func slow (``element_drop[0]`` to ``pair[0][16]``)
+     - -0.90
+     - +0.065
+     - 0
+     - 0 (router)
+     - 40,808
+     - 615,689
+   * - e5
+     - 440e511
+     - release 1.2: mask bits through spare buffers, 25 spares, 77 changed
+       nets, 112 rerouted; sign-off frozen, equiv, slack, electrical and
+       antenna only, all passed
+     - +0.156 func fast
+     - 0
+     - +0.065
+     - 0
+     - 0 (router)
+     - 40,808
+     - 615,689
+   * - t3
+     - b0c0e71 (build of e5)
+     - releases 1.1 and 1.2 timed with their grounded fill at slow, typical
+       and fast, both modes (``make fill-timing``)
+     - +0.038 func slow, both
+     - 0
+     - +0.015 (1.1), +0.016 (1.2), shift slow
+     - 0
+     - 
+     - 40,808
+     - 615,689
 
 Records of the runs that decided something:
 
@@ -429,3 +537,5 @@ Records of the runs that decided something:
 - ``r27_spare_cells.rst``: the spare cells of release 1.1.
 - ``s6_release_1v1.rst``: run s6, both releases from a clean checkout, and the
   release run v2 of release 1.1.
+- ``r28_metal_eco.rst``: the range flag of release 1.2 as a metal-only ECO
+  (t12a to t12g, e4, e5, t3).
