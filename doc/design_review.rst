@@ -647,7 +647,9 @@ questions. None is a fault found in the design, and none has a test yet.
 
 - Whether a dropped element's engines still set ``RANGE``. The specification
   says that a dropped element's engines, windows and law words run as usual,
-  which implies that they do; the bench does not check it.
+  which implies that they do; the bench does not check it. Release 1.2
+  decides it the other way (section Range events of the interface), and its
+  bench run range_events tests it.
 - The mask latched for a firing clears at reset together with
   ``ELEMENT_MASK``, and the two cannot be told apart at the pins: the bench
   sees only that the next firing sums every element.
@@ -659,3 +661,19 @@ questions. None is a fault found in the design, and none has a test yet.
 - Where the ``trig`` synchronizer sits; the specification gives its window at
   the pins, and the lockstep check times its zone in both releases, but no
   test reads its place.
+
+Questions from the release 1.2 tests
+------------------------------------
+
+Writing release 1.2's tests from the specification alone raised these.
+
+- The bench checks each ``RANGE`` rise inside the slot where the
+  specification puts the event, and the set-wins and reset sweeps count from
+  the measured cycle. The specification now gives the exact cycle, which the
+  bench does not assert.
+- A range event in the cycle in which ``rst_n`` falls can only be seen as
+  ``irq`` staying low, because the reset clears ``FLAGS`` anyway.
+- On a release 1.1 part the bench's ``ID`` check fails first and the bench
+  then does not learn TAPS, so later failures there are partly side effects;
+  the release 1.1 RTL was also run with the old ``ID`` base to read the range
+  checks alone (123 failures, every one a dropped element's event).

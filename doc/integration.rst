@@ -189,7 +189,12 @@ Set ``LINE_PAIR`` and ``FIRE_LEN`` (and in release 1.1 ``ELEMENT_MASK``, to
 drop failed elements) and raise ``trig`` in all four chips. These registers
 are latched at the accepted edge, so a write during a firing applies to the
 next one. Read ``ID`` first: 0xB510 + TAPS is a release 1.0 part, which has no
-``ELEMENT_MASK`` and sums every element, and 0xB520 + TAPS is release 1.1. The chip is busy until the last sum
+``ELEMENT_MASK`` and sums every element, 0xB520 + TAPS is release 1.1, and
+0xB530 + TAPS is release 1.2. On release 1.1 a dropped element's engines still
+set ``RANGE`` and ``irq`` when its law words are out of range, so firmware
+must keep those words in range or mask ``RANGE`` from ``irq``. Release 1.2
+flags the range events of kept elements only, judged by the mask of their own
+firing (the Olifants-RBF interface, section Range events). The chip is busy until the last sum
 has left, so the next trigger should follow no sooner than ``FIRE_LEN`` + 9
 sample times (40 ns each) after the previous one, or it is ignored and sets
 ``TRIG_IGNORED``.
