@@ -96,6 +96,27 @@ def pass_through_pads(text, top, held_inputs):
     return text[:start] + "".join(pieces) + text[end:], count
 
 
+# The first difference, and the checker's diagnosis with the golden's register cells named by their outputs.
+# The checker's own trace holds an incomplete witness, so none is asked for.
+def report_difference(work, job):
+    report_file = work / "report.json"
+    if not report_file.is_file():
+        return
+    differences = json.loads(report_file.read_text()).get("comparison", {}).get("differences") or []
+    if not differences:
+        return
+    first = differences[0]
+    print(f"counterexample: {first['golden']} differs in frame {first['frames']}")
+    reference = (work / "reference_rtl.v").read_text()
+    outputs = dict(re.findall(r"\)\s+(_\d+_)\s*\((?:[^;]*?)\.Q\(\s*\\?(\S+)\s*\)", reference))
+    log_file = work / (job.get("log_file") or "eqcheck.log")
+    for line in log_file.read_text().splitlines() if log_file.is_file() else []:
+        if "diagnosis: " in line:
+            text = line.split("diagnosis: ", 1)[1]
+            text = re.sub(r"\b(_\d+_)(?=\[|:|,|$)", lambda match: outputs.get(match.group(1), match.group(1)), text)
+            print(f"  {text}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
@@ -103,6 +124,8 @@ def main():
     parser.add_argument("--hints", type=Path, help="stage files written by synthesis")
     parser.add_argument("--scan-output", action="append", default=[], metavar="PORT")
     parser.add_argument("--wall", type=int, default=1200, metavar="SECONDS")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json", help="design.json of the reference's sources")
+    parser.add_argument("--work", type=Path, help="work folder, in place of build/eqcheck/check/NAME")
     args = parser.parse_args()
     started = time.monotonic()
     for tool in ["tclsh", "gatesyn", "eqcheck"]:
@@ -110,7 +133,7 @@ def main():
             fail(f"{tool} is not installed")
 
     # DESIGN
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(args.design.read_text())
     top = design["top"]
     sources = [str(ROOT / name) for name in design["files"]]
     clocks = [clock["port"] for clock in design["clocks"]]
@@ -123,6 +146,8 @@ def main():
     # WORK FOLDER
     # The checker refuses paths through links, and build/ is one
     work = (ROOT / "build").resolve() / "eqcheck" / "check" / (args.name or netlist.parent.name)
+    if args.work:
+        work = args.work.resolve()
     for given in [netlist] + ([args.hints.resolve()] if args.hints else []):
         if given.is_relative_to(work):
             fail(f"{given} lies inside the work folder {work}")
@@ -227,10 +252,15 @@ def main():
 
     print(verdict or f"no verdict, see {work / 'eqcheck.out'}")
     print(f"check {elapsed:.0f} s, total {time.monotonic() - started:.0f} s, results in {work}")
+    outcome = {0: "proved", 1: "failed", 2: "undecided"}.get(code, "not run")
+    print(f"outcome: {outcome}")
+    if code == 1:
+        report_difference(work, yaml.safe_load(job_text))
     if code != 0:
         meaning = {1: "not equivalent", 2: "no answer", 3: "candidate refused", 4: "job refused"}
         fail(f"FAIL, exit {code} ({meaning.get(code, 'tool error')})", code if code > 0 else 1)
-    print(f"equivalence PASS: {args.netlist} against the RTL of {top}")
+    sources_from = "" if args.design.resolve() == (ROOT / "design.json").resolve() else f" in {args.design}"
+    print(f"equivalence PASS: {args.netlist} against the RTL of {top}{sources_from}")
 
 
 if __name__ == "__main__":
