@@ -174,3 +174,4 @@ include verify.mk
 include views.mk
 include eco.mk
 include eco_1v2.mk
+include tools/release_compare.mk
