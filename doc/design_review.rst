@@ -420,8 +420,21 @@ both.
        design, and the equivalence check compares the final netlist with the
        synthesized patched RTL instead.
      - bench and gate-level simulation of s6 on release 1.1 (the runs of
-       release 1.0 among them); equiv and rtl of s6. Not covered: a proof
-       that release 1.1 with the mask at 0 equals release 1.0.
+       release 1.0 among them); equiv and rtl of s6. Release 1.2 adds the
+       formal comparisons ``make compare-1v1-1v0`` and ``make compare-1v2-1v1``
+       (tools README, section Release comparisons), with the mask register
+       held at 0 and ``ID`` set apart by giving the newer RTL the older
+       release's value. Release 1.1's RTL against release 1.0's synthesized
+       netlist: proved. Release 1.2's RTL against release 1.1's synthesized
+       netlist, whose mask and latched mask are tied to 0: proved. Both are
+       one-way (each behaviour of the older netlist is one of the newer RTL),
+       compare synthesized netlists, not the routed ones, and take holding
+       the mask at 0 to stand for no non-zero write after a reset. The reverse
+       direction and runs with a reset named ended undecided (182 to 663 s)
+       and are not claimed. ``make compare-1v1-1v0-fault`` shows both
+       comparisons catching a difference: the mask tied to 1 fails at
+       ``out_data[0]``, and release 1.1's own ``ID`` fails at ``spi_miso``
+       (``miso_shift[5:4]``).
    * - E5
      - serious
      - The fan-in cones in the routed database also hold scan, repair and hold
