@@ -96,13 +96,30 @@ r12-views: r12-gds $(R12)/final/$(TOP).spef
 # FROZEN TABLE
 # The [frozen] table of release 1.2 holds the layers that the ECO must leave as they are; this fails when
 # the ECO changed any of them or any supply wiring.
+LAYERS_REPORT ?= $(R12)/final/layers.rpt
 r12-frozen-check: $(R12)/final/$(TOP).odb
 	@held=$$(sed -n 's/^layers = \[\(.*\)\]/\1/p' signoff/olifants_1v2.toml | tr -d '",'); \
-	  changed=$$(sed -n 's/^changed layers: //p' $(R12)/final/layers.rpt); \
+	  changed=$$(sed -n 's/^changed layers: //p' $(LAYERS_REPORT)); \
 	  test -n "$$held" -a -n "$$changed" || { echo "FAIL frozen layers: no held or no changed layers read"; exit 1; }; \
 	  for layer in $$held; do case " $$changed " in *" $$layer "*) echo "FAIL frozen layers: $$layer changed"; exit 1;; esac; done; \
-	  grep -qx 'supply wiring: unchanged' $(R12)/final/layers.rpt || { echo "FAIL frozen layers: supply wiring changed"; exit 1; }; \
+	  grep -qx 'supply wiring: unchanged' $(LAYERS_REPORT) || { echo "FAIL frozen layers: supply wiring changed"; exit 1; }; \
 	  echo "PASS frozen layers: held $$held and the supply wiring; changed $$changed"
+
+# Two faults that the check must catch: a supply segment moved by one unit, and a routed Metal5 segment of
+# a signal net drawn on TopMetal1.
+.PHONY: r12-frozen-check-fault
+r12-frozen-check-fault: $(R12)/final/$(TOP).odb
+	@mkdir -p $(R12)/fault
+	awk '/^SPECIALNETS /{special = 1} special && !done && /ROUTED Metal5 /{sub(/\) \(/, "1 ) ("); done = 1} {print}' \
+	  $(R12)/final/$(TOP).def > $(R12)/fault/supply.def
+	awk '/^NETS /{nets = 1} nets && !done && /NEW Metal5 /{sub(/NEW Metal5 /, "NEW TopMetal1 "); done = 1} {print}' \
+	  $(R12)/final/$(TOP).def > $(R12)/fault/layer.def
+	@for fault in supply layer; do \
+	  python3 flow/layer_diff.py --before $(R11)/final/$(TOP).def --after $(R12)/fault/$$fault.def \
+	    --report $(R12)/fault/$$fault.rpt > /dev/null || exit 1; \
+	  if $(MAKE) --no-print-directory r12-frozen-check LAYERS_REPORT=$(R12)/fault/$$fault.rpt; then \
+	    echo "FAIL frozen check fault: the $$fault fault passed"; exit 1; fi; \
+	done; echo "PASS frozen check fault: both faults caught"
 
 # PICTURE
 # The release 1.2 layout with the used spares in red, the others in green and the rerouted wires in blue
