@@ -31,3 +31,19 @@ olifants_1v1,setup_slack_ns,0.156492
 olifants_1v1,synth_cells,33029
 olifants_1v1,timed_endpoints,31285
 olifants_1v1,wire_length_um,3.32224e+06
+olifants_1v2,bench_cycles_per_sum,4
+olifants_1v2,bench_workload_end_ns,324355
+olifants_1v2,bench_workload_start_ns,278315
+olifants_1v2,cell_area_um2,615689
+olifants_1v2,core_area_um2,3.39917e+06
+olifants_1v2,die_area_um2,7.1645e+06
+olifants_1v2,excepted_endpoints,286
+olifants_1v2,exceptions,11
+olifants_1v2,hold_slack_ns,0.065312
+olifants_1v2,max_delays_ns,27
+olifants_1v2,period_ns,10
+olifants_1v2,power_mw,75.006
+olifants_1v2,setup_slack_ns,0.15649
+olifants_1v2,synth_cells,33307
+olifants_1v2,timed_endpoints,31285
+olifants_1v2,wire_length_um,3.32909e+06
