@@ -9,17 +9,21 @@ Ports, registers and their timing are specified in the Olifants-RBF interface,
 the pads and their bond pad centres are in the Olifants-RBF pad list, and the
 derivations are in the Olifants-RBF plan.
 
-These notes cover release 1.0 and release 1.1, which adds ``ELEMENT_MASK``
+These notes cover release 1.0, release 1.1, which adds ``ELEMENT_MASK``
 (the Olifants-RBF interface, section Registers) as an ECO on release 1.0's
-layout; where the two differ, both are given. Figures marked run s4 come from
+layout, and release 1.2, which changes how range events of dropped elements are
+flagged, in metal alone on release 1.1's layout; where they differ, each is
+given. Figures marked run s4 come from
 the full sign-off run s4 of release 1.0 and the project's checks on its
 layout. Run s5 rebuilt that layout from a clean checkout, and its final DEF and
 synthesized netlist were byte for byte those of s4, so the s4 figures stand for
 release 1.0; s5's own figures, recorded in ``runs/signoff.csv``, are the same.
 Run s6 rebuilt release 1.0 once more from a clean checkout, and its sign-off
 figures of release 1.0 lie within the record check's 2% of s5's. Figures of
-release 1.1 come from run s6, the ``make signoff`` run that builds and signs
-off both releases.
+release 1.1 come from run s6, the ``make signoff`` run that built and signed
+off the first two releases. Figures of release 1.2 come from run s7, which
+rebuilt all three from a clean checkout with the same figures for releases
+1.0 and 1.1.
 
 Supplies
 --------
@@ -36,6 +40,8 @@ VDD and VSS    40.2          33.5          41.9 mA            run s4 (1.0)
 IOVDD, IOVSS   34.7          10.5          13.1 mA            run s4 (1.0)
 VDD and VSS    40.3          33.6          42.0 mA            run s6 (1.1)
 IOVDD, IOVSS   34.7          10.5          13.1 mA            run s6 (1.1)
+VDD and VSS    40.3          33.6          42.0 mA            run s7 (1.2)
+IOVDD, IOVSS   34.7          10.5          13.1 mA            run s7 (1.2)
 ============== ============= ============= ================== ======
 
 Both figures are estimates. The SRAM share of the core power (12.2 mW) rests
@@ -99,7 +105,7 @@ one, with the stage's setup and hold (recovery and removal for ``rst_n``).
 For ``adc_clk`` the change is the FIFO's Gray write pointer, which moves on
 the rising edge and crosses from its register in the ADC domain to the core's
 synchronizer. The zones come from ``make lockstep-windows`` on the final
-layouts of both releases in run s6, which ``make signoff`` runs. It times each corner in a session of its own
+layouts of releases 1.0 and 1.1 in run s6 and of release 1.2 in run s7, which ``make signoff`` runs. It times each corner in a session of its own
 on the extracted parasitics, with 5% derates and without clock uncertainty,
 and it fails when a zone reaches into its board window. It must pass again
 after any layout change.
@@ -113,6 +119,9 @@ input            release slow (ns)    typical (ns) fast (ns)    widest (ns)  boa
 ``rst_n`` rising 1.1     0.88 to 1.36 0.55 to 0.85 0.37 to 0.57 0.37 to 1.36 changes 3 to 9    1.37        run s6
 ``trig`` rising  1.1     1.60 to 2.05 1.04 to 1.32 0.74 to 0.92 0.74 to 2.05 changes 3 to 9    0.95        run s6
 ``adc_clk`` rise 1.1     6.22 to 8.34 7.89 to 9.08 8.83 to 9.51 6.22 to 9.51 rises 1 to 5      1.22        run s6
+``rst_n`` rising 1.2     0.88 to 1.36 0.55 to 0.86 0.37 to 0.57 0.37 to 1.36 changes 3 to 9    1.37        run s7
+``trig`` rising  1.2     1.60 to 2.05 1.04 to 1.32 0.74 to 0.92 0.74 to 2.05 changes 3 to 9    0.95        run s7
+``adc_clk`` rise 1.2     6.22 to 8.34 7.89 to 9.08 8.83 to 9.50 6.22 to 9.50 rises 1 to 5      1.22        run s7
 ================ ======= ============ ============ ============ ============ ================= =========== ======
 
 The margin is the gap between the widest zone and the nearest edge of its
@@ -121,8 +130,8 @@ window, repeated every core period. In release 1.0 the ``rst_n`` zone ends
 closes. The ``trig`` zone ends 0.99 ns before its window opens, and the
 ``adc_clk`` zone starts 1.21 ns after its window closes and ends 1.50 ns before
 the next one opens. Release 1.1 moves them by at most 0.04 ns (its ``trig``
-zone ends 0.95 ns before the window), and a board for both releases takes the
-smaller margins.
+zone ends 0.95 ns before the window), release 1.2 keeps the zones of release
+1.1, and a board for all releases takes the smaller margins.
 These gaps are what the board skew may take. The Gray pointer crossing takes
 1.39 to 2.65 ns at slow, 0.83 to 1.51 ns at typical and 0.53 to 0.90 ns at
 fast in release 1.0 (1.39 to 2.68, 0.83 to 1.52 and 0.54 to 0.90 ns in 1.1), and it moves the ``adc_clk`` zone that much earlier than the insertion
@@ -166,6 +175,9 @@ fast      1.0     0.220             1.577             4.22 before, 3.08 after   
 slow      1.1     0.939             0.235             4.94 before, 1.74 after          run s6
 typical   1.1     0.423             1.081             4.42 before, 2.58 after          run s6
 fast      1.1     0.156             1.645             4.16 before, 3.15 after          run s6
+slow      1.2     0.939             0.235             as release 1.1                   run s7
+typical   1.2     0.423             1.081             as release 1.1                   run s7
+fast      1.2     0.156             1.645             as release 1.1                   run s7
 ========= ======= ================= ================= ================================ ======
 
 At slow the 30 mA pad's delay grows by about 0.1 ns per pF near 8 pF (the

@@ -1051,9 +1051,12 @@ bit through its buffer to the MUX2 select, and the ``ID`` select into
 ``miso_shift[4]``. All are single-cycle paths in ``clk_core``. A first route
 with the mask bits taken straight from the mask registers missed setup by
 0.45 ns at slow, at ``element_drop[0]`` to the first adder level, where 1.1 mm
-of new wire had slowed the register's output by 0.9 ns; the buffers took that
-away. The sign-off slack and the slack with the grounded fill in the
-extraction, at every corner, are in record r28.
+of new wire had slowed the register's output by 0.9 ns; the buffers took most
+of that away. The branch to the buffer still costs those adder paths 0.19 ns,
+so func at slow has +0.161 ns at ``element_drop[1]`` against +0.349 ns in
+release 1.1, and every other view is unchanged (run s7). The sign-off slack and
+the slack with the grounded fill in the extraction, at every corner, are in
+record r28.
 
 Frozen table and goals
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -9,10 +9,11 @@ grid segment, via and clock trunk net. The figures below are from the full
 sign-off run s4 (layout of commit 9ba6c92, RTL 00f8233) and the project's
 checks on its views, for release 1.0. Run s5 rebuilt that layout from a clean
 checkout with its DEF and netlist byte for byte those of s4, so these figures
-stand for release 1.0. Release 1.1's are in the last section, from run s6.
+stand for release 1.0. Release 1.1's are in the last section, from run s6,
+with release 1.2's from run s7 beside them.
 ``make signoff`` rebuilds them: the sign-off runs' power and IR reports, and
-the logs ``power-integrity_1v0.log``, ``power-integrity_1v1.log``,
-``electromigration_1v0.log`` and ``electromigration_1v1.log`` of the project's
+the logs ``power-integrity_1v0.log`` to ``power-integrity_1v2.log`` and
+``electromigration_1v0.log`` to ``electromigration_1v2.log`` of the project's
 checks in ``build/signoff/ownchecks``.
 
 Peak workload and power
@@ -98,15 +99,20 @@ from run s6 (``make signoff`` on a clean checkout, configuration
 ``olifants_1v1``) and the project's checks on its views. The grid is that of
 release 1.0: the ECO keeps its cells in the free rows and adds no strap.
 
-=================================================== ============== ==============
-figure                                              release 1.0    release 1.1
-=================================================== ============== ==============
-core power at the peak, typical (mW)                40.18          40.30
-output pad power (mW)                               34.70          34.70
-VDD static drop at peak, at 1.25 x peak (%)         0.502, 0.627   0.503, 0.629
-VSS static drop at peak, at 1.25 x peak (%)         0.249, 0.311   0.250, 0.312
-worst grid electromigration ratio (TopVia1)         0.751          0.754
-worst clock trunk ratio (one Via1 cut)              0.887          0.887
-=================================================== ============== ==============
+=================================================== ============== ============== ==============
+figure                                              release 1.0    release 1.1    release 1.2
+=================================================== ============== ============== ==============
+core power at the peak, typical (mW)                40.18          40.30          40.31
+output pad power (mW)                               34.70          34.70          34.70
+VDD static drop at peak, at 1.25 x peak (%)         0.502, 0.627   0.503, 0.629   0.503, 0.629
+VSS static drop at peak, at 1.25 x peak (%)         0.249, 0.311   0.250, 0.312   0.250, 0.312
+worst grid electromigration ratio (TopVia1)         0.751          0.754          0.754
+worst clock trunk ratio (one Via1 cut)              0.887          0.887          0.890
+=================================================== ============== ============== ==============
 
 The worst points of drop and current sit where they were in release 1.0.
+
+Release 1.2 rewires 25 spare cells in metal and adds no cell, and its router
+changes no supply wire, so its grid is that of release 1.1 (record r28). Its
+nets that were routed again add capacitance to the ADC test clock trunk, whose
+single via cut carries 7.71 uA against 7.69 in release 1.1.

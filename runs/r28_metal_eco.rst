@@ -8,7 +8,8 @@ section Range events). It is made with release 1.1's spare cells on release
 the rewiring, ``flow/metal_eco.tcl`` applies and routes it). The plan is in the
 Olifants-RBF implementation plan, section Release 1.2 range flag. The figures
 are those of the stage as built in the session's build folder, runs e4, e5 and
-t3; run s7 rebuilt them from a clean checkout.
+t3; run s7 rebuilt the stage from a clean checkout with the same DEF, and its
+sign-off figures are given where they are newer.
 
 Rewiring
 --------
@@ -71,14 +72,24 @@ GDS.
 Slack
 -----
 
-Sign-off's slack check without fill (runs e5 and s6, 5% derates):
+Sign-off's slack check without fill (run s7, 5% derates), worst of each view:
 
-========================== ================== ==================
-view                       release 1.1 (s6)   release 1.2 (e5)
-========================== ================== ==================
-worst setup                +0.156 ns func fast +0.156 ns func fast
-worst hold                 +0.065 ns           +0.065 ns
-========================== ================== ==================
+====== ======= =============== =============== =============== ===============
+mode   corner  setup 1.1 (ns)  setup 1.2 (ns)  hold 1.1 (ns)   hold 1.2 (ns)
+====== ======= =============== =============== =============== ===============
+func   slow    +0.349          +0.161          +0.196          +0.196
+func   typical +0.423          +0.423          +0.124          +0.124
+func   fast    +0.156          +0.156          +0.065          +0.065
+shift  slow    +1.265          +1.265          +0.196          +0.196
+shift  typical +4.280          +4.280          +0.124          +0.124
+shift  fast    +5.250          +5.250          +0.065          +0.065
+====== ======= =============== =============== =============== ===============
+
+The one view that moves is func at slow: its worst path is now
+``element_drop[1]`` to ``u_adder_tree.pair[0][16]`` (+0.161 ns), where the
+buffer's 200 um branch adds load to the mask register; in release 1.1 the worst
+path there ran from an apodizer of slice 7 (+0.349 ns). The gated range
+registers and ``miso_shift[4]`` are not among the worst paths of any view.
 
 With the grounded fill of each release's own GDS in the extraction, timed by
 ``make fill-timing`` at every corner in sign-off's capacitance unit (run t3):
@@ -94,8 +105,9 @@ shift  typical +4.258          +4.258          +0.038          +0.039
 shift  fast    +5.245          +5.245          +0.063          +0.063
 ====== ======= =============== =============== =============== ===============
 
-The new paths are not the worst of any view. The typical corner of release 1.1
-with fill, which record r25 left out, has +0.038 ns of hold at least (shift).
+With the grounded fill the worst paths of both releases are the same, and
+every margin stays positive. The typical corner of release 1.1 with fill,
+which record r25 left out, has +0.038 ns of hold at least (shift).
 
 What went wrong on the way
 --------------------------
@@ -137,6 +149,9 @@ t12g   no held wiring, Metal1 to Metal5, the 27 nets  the same 102 rerouted nets
        that only gain a pin keep their wire           as e4: the router routes
                                                       them again in whole
 ====== ============================================== =========================
+
+``make r12-frozen-check-fault`` shows the layer check failing on a supply
+segment moved by one unit and on a Metal5 signal segment drawn on TopMetal1.
 
 Not checked
 -----------

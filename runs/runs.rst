@@ -517,6 +517,38 @@ progress" ran on scripts between the two commits named.
      - 
      - 40,808
      - 615,689
+   * - s7
+     - 265b21c
+     - make signoff on a clean checkout, recorded: release 1.0, configuration
+       ``olifants``
+     - +0.220 func fast
+     - 0
+     - +0.052 shift typ
+     - 0
+     - 0 (KLayout)
+     - 39,818
+     - 604,041
+   * - s7
+     - 265b21c
+     - the same run: release 1.1, configuration ``olifants_1v1``
+     - +0.156 func fast
+     - 0
+     - +0.065 fast
+     - 0
+     - 0 (KLayout)
+     - 40,808
+     - 615,689
+   * - s7
+     - 265b21c
+     - the same run: release 1.2, configuration ``olifants_1v2``; FAIL on the
+       ``top_layer`` item alone, whose pending row came after 265b21c
+     - +0.156 func fast
+     - 0
+     - +0.065 fast
+     - 0
+     - 0 (KLayout)
+     - 40,808
+     - 615,689
 
 Records of the runs that decided something:
 
@@ -539,3 +571,5 @@ Records of the runs that decided something:
   release run v2 of release 1.1.
 - ``r28_metal_eco.rst``: the range flag of release 1.2 as a metal-only ECO
   (t12a to t12g, e4, e5, t3).
+- ``s7_release_1v2.rst``: run s7, the three releases from a clean checkout,
+  and run s8, release 1.2's sign-off with its pending row.
