@@ -549,6 +549,17 @@ progress" ran on scripts between the two commits named.
      - 0 (KLayout)
      - 40,808
      - 615,689
+   * - s8
+     - 325f55b (build of s7)
+     - release 1.2 signed off again with its pending row: SIGNOFF OPEN, the
+       ``top_layer`` item alone, record 18 of 18
+     - +0.156 func fast
+     - 0
+     - +0.065 fast
+     - 0
+     - 0 (KLayout)
+     - 40,808
+     - 615,689
 
 Records of the runs that decided something:
 

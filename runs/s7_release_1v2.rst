@@ -1,5 +1,5 @@
-s7: three releases from a clean checkout
-========================================
+s7 and s8: three releases from a clean checkout
+===============================================
 
 Run s7 was ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
 commit 265b21c, cloned inside the workspace so that the lock check had the lock
@@ -86,6 +86,21 @@ LVS 27 of 27, antennas, IR (0.503% at peak) and slack (setup +0.156 ns, hold
 The own checks on release 1.2's views all passed. The electromigration
 ratio rose from 0.887 to 0.890 on the single via cut of the ADC test clock
 trunk (7.69 to 7.71 uA); the grid's worst stays 0.754 (TopVia1).
+
+Run s8
+------
+
+Run s8 was ``signoff run signoff/olifants_1v2.toml -j 14`` on s7's checkout
+and build, pulled to commit 325f55b, which adds the pending row and changes no
+file that the run reads besides it. It took 57 minutes and printed::
+
+    OPEN  routing      5 of 6 items passed, 512 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN olifants_1v2 (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
+
+Every figure lies within 2% of those that s7 recorded, and every other check
+passed again, DRC and LVS among them. The own checks were not run again, since
+they read s7's views of the same build.
 
 CI
 --
