@@ -174,4 +174,5 @@ include verify.mk
 include views.mk
 include eco.mk
 include eco_1v2.mk
+include derivative.mk
 include tools/release_compare.mk
