@@ -14,6 +14,12 @@ only in two registers: it has no ``ELEMENT_MASK`` (address 0x12 reads 0 and
 ignores writes, and every element is summed), and its ``ID`` reads
 0xB510 + TAPS.
 
+Olifants-RBF-512 is a derivative of release 1.2 whose law memories hold 512
+lines in place of 256. Its pads, clocks, schedule, latency, element mask and
+range flag are those of release 1.2. Where it differs, the difference is
+stated in place, under the name Olifants-RBF-512: the law memories and their
+addresses, ``LINE_PAIR``, ``LAW_ADDR``, ``MBIST_RESULT``, ``ID`` and MBIST.
+
 Ports
 -----
 
@@ -228,6 +234,34 @@ element e (0 to 7, equal to the ADC channel) and each line l (0 to 255). The
 west memory holds elements 0 to 3, the east memory elements 4 to 7, each at
 address {l[7:0], e[1:0]}.
 
+Olifants-RBF-512 has four such memories for lines 0 to 511. Line bit 8 and
+the side choose the memory, and the address inside it is {l[7:0], e[1:0]} as
+before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - elements
+     - lines
+     - ``MBIST_RESULT`` bit
+   * - west low
+     - 0 to 3
+     - 0 to 255
+     - 8
+   * - east low
+     - 4 to 7
+     - 0 to 255
+     - 9
+   * - west high
+     - 0 to 3
+     - 256 to 511
+     - 10
+   * - east high
+     - 4 to 7
+     - 256 to 511
+     - 11
+
 .. list-table::
    :header-rows: 1
 
@@ -247,8 +281,14 @@ address {l[7:0], e[1:0]}.
      - ``W``
      - unsigned, 1 integer and 10 fraction bits, apodization weight
 
-A firing covers lines 2k and 2k+1, where k is the ``LINE_PAIR`` register.
-Line 0 of the firing is line 2k, line 1 is line 2k+1.
+A firing covers lines 2k and 2k+1, where k is the ``LINE_PAIR`` register
+(0 to 127, and 0 to 255 on Olifants-RBF-512). Line 0 of the firing is line
+2k, line 1 is line 2k+1. Both lines of a pair share line bit 8, which is bit 7
+of k, so on Olifants-RBF-512 a firing reads the west and east memories of one
+half: the low pair for k up to 127, the high pair from k = 128 on.
+An SPI law access on Olifants-RBF-512 goes to the memory of its element and of
+``LAW_ADDR`` bit 11. The two memories that no access addresses are not
+enabled.
 
 Delay recursion
 ---------------
@@ -412,8 +452,9 @@ accepted edge, and a write that takes effect at the rising edge that ends that
 cycle applies to the next firing. The law load
 takes the four slots after the next slot boundary (slot L is the first slot
 that begins after the accepted edge, and the load runs in slots L to L+3). It
-reads eight words of each law memory, presets the eight engines of that
-memory's half of the chip, and clears the tap windows. Slot L+4 is output sample 0, whose
+reads eight words of each law memory (on Olifants-RBF-512, of the west and
+east memories of the pair that bit 7 of the latched ``LINE_PAIR`` chooses),
+presets the eight engines of that memory's half of the chip, and clears the tap windows. Slot L+4 is output sample 0, whose
 sample is sample 0 of the firing, the word that the FIFO delivers in that slot.
 Output samples 0 to ``FIRE_LEN``-1 follow in consecutive slots. The chip is
 busy from the accepted edge to the end of slot L + 4 + ``FIRE_LEN`` + 3, so
@@ -468,7 +509,8 @@ returns 0.
      - RO
      - 0xB530 + TAPS
      - [15:8] 0xB5, [7:4] revision (1 in release 1.0, 2 in release 1.1,
-       3 in release 1.2), [3:0] TAPS
+       3 in release 1.2), [3:0] TAPS; Olifants-RBF-512 reads 0xB630 + TAPS,
+       [15:8] 0xB6 and revision 3
    * - 0x01
      - ``CTRL``
      - RW
@@ -508,17 +550,21 @@ returns 0.
      - ``LINE_PAIR``
      - RW
      - 0x0000
-     - [6:0] k, the firing covers lines 2k and 2k+1
+     - [6:0] k, the firing covers lines 2k and 2k+1; [7:0] on
+       Olifants-RBF-512
    * - 0x08
      - ``MBIST_RESULT``
      - RO
      - 0x0000
-     - [7:0] channel buffers 0 to 7 failed, [8] west law memory, [9] east law memory
+     - [7:0] channel buffers 0 to 7 failed, [8] west law memory, [9] east law
+       memory; on Olifants-RBF-512 [8] west low, [9] east low, [10] west high,
+       [11] east high
    * - 0x09
      - ``LAW_ADDR``
      - RW
      - 0x0000
-     - [10:8] element, [7:0] line
+     - [10:8] element, [7:0] line; on Olifants-RBF-512 also [11] line bit 8,
+       so that lines 0 to 255 keep their addresses
    * - 0x0A to 0x0D
      - ``LAW_DATA0`` to ``LAW_DATA3``
      - RW
@@ -577,6 +623,15 @@ Requests that meet
    * - ``LAW_WRITE`` or ``LAW_READ`` during a firing after its law load's last
        read (slots L+2 on)
      - done at once; it affects later firings only
+   * - Olifants-RBF-512: ``LAW_WRITE`` or ``LAW_READ`` to any of the four law
+       memories, in any cycle of a law load of either pair, including a memory
+       that the load does not read
+     - as in the two rows above: the access waits until the first cycle after
+       the load's last read, whichever memory it addresses
+   * - Olifants-RBF-512: ``LINE_PAIR`` 127, then 128
+     - the firing of k = 127 reads lines 254 and 255 from the low pair, that
+       of k = 128 lines 256 and 257 from the high pair; no pair spans two
+       memories
    * - ``rst_n`` falling soon after a ``LAW_WRITE``
      - the word is written whole if ``rst_n`` falls 6 or more core cycles after
        the 24th ``spi_sclk`` edge, and the old word stays whole if it falls
@@ -595,6 +650,11 @@ Requests that meet
        at the rising edge that ends the cycle of an accepted trigger edge
      - the firing uses the old value, and the new one applies to the next
        firing; a write that takes effect one edge earlier is used by the firing
+   * - ``rst_n`` during MBIST (on Olifants-RBF-512, in either pass)
+     - the run ends without ``MBIST_DONE``; ``MBIST_RESULT`` and ``FLAGS``
+       clear to 0, the memories return to their functional ports, and they
+       hold what the run had written, so the laws must be loaded again; a
+       later ``MBIST_START`` runs the whole test from its first pass
    * - ``ELEMENT_MASK`` written during MBIST
      - written at once, MBIST unaffected; applies to the next firing
    * - trigger during a firing, a law load, MBIST or a reset
@@ -610,8 +670,9 @@ Requests that meet
      - never in one cycle (phases 1 and 0, 2); a read in phase 0 or 2 of
        slot n never addresses sample n or n-1 of a firing
    * - MBIST against functional access
-     - MBIST owns all ten memories through their BIST ports; the FIFO is
-       emptied every slot and its words are dropped
+     - MBIST owns all ten memories (twelve on Olifants-RBF-512, in both
+       passes) through their BIST ports; the FIFO is emptied every slot and
+       its words are dropped
    * - ``ELEMENT_MASK`` write that sets or clears bit e during a firing in
        which an engine of element e makes a range event, before or after the
        write
@@ -659,6 +720,19 @@ the enables of both sets of ports are low for one cycle on each side of the
 law memories, and ``MBIST_DONE`` and ``irq`` rise 10,257 cycles after the
 cycle of the 24th ``spi_sclk`` edge of the starting write (give or take the
 SPI synchronizer's cycle).
+
+Olifants-RBF-512 runs the same March C- in two passes, so that no more than
+ten memories are accessed at once: the eight channel buffers with the low law
+pair, then the high law pair. All twelve memories are switched to their BIST
+ports before the first pass and back after the second, with the same
+switch-over, and a memory that is not under test in a pass is not enabled.
+The second pass begins in the cycle after the last operation of the first. The
+run takes 20,490 core cycles from the cycle after the request, and
+``MBIST_DONE`` and ``irq`` rise 20,497 cycles after the cycle of the 24th
+``spi_sclk`` edge of the starting write (give or take the SPI synchronizer's
+cycle). Through both passes a law access is refused and a trigger is ignored,
+as during release 1.2's run.
+
 At the end ``MBIST_RESULT`` holds one fail bit per memory, and ``MBIST_DONE``
 and, for any failure, ``MBIST_FAIL`` are set. Every memory then holds zeros, so
 the laws must be loaded again before the next firing.
