@@ -72,6 +72,88 @@ class Law:
         return (self.tau0 << 51) | ((self.pd & mask) << 31) | ((self.pk & mask) << 11) | self.weight
 
 
+# LAW MEMORIES
+# Release 1.2 holds 256 lines in a west and an east memory; Olifants-RBF-512 holds 512 lines in four,
+# chosen by the side and line bit 8. Inside a memory the address is {line[7:0], element[1:0]}.
+MEMORY_LINES = 256
+MARCH_OPERATIONS = 10                 # March C- operations per word
+SWITCH_CYCLES = 5                     # each side of the BIST switch-over
+
+
+class LawMemories:
+
+    def __init__(self, lines=256):
+        if lines not in (256, 512):
+            raise ValueError(f"{lines} lines is neither 256 nor 512")
+        self.lines = lines
+        self.words = {}
+
+    @property
+    def memories(self):
+        return 2 * self.lines // MEMORY_LINES
+
+    @property
+    def line_pair_bits(self):
+        return (self.lines // 2 - 1).bit_length()
+
+    def check(self, element, line):
+        if not 0 <= element < CHANNELS or not 0 <= line < self.lines:
+            raise ValueError(f"element {element}, line {line} is outside {self.lines} lines")
+
+    def memory(self, element, line):
+        """Side and half of the memory that holds the word, as ("west" or "east", "low" or "high")."""
+        self.check(element, line)
+        return ("west" if element < 4 else "east", "low" if line < MEMORY_LINES else "high")
+
+    def address(self, element, line):
+        self.check(element, line)
+        return (line % MEMORY_LINES) << 2 | element & 3
+
+    def result_bit(self, side, half):
+        """MBIST_RESULT bit of a law memory."""
+        order = [("west", "low"), ("east", "low"), ("west", "high"), ("east", "high")]
+        return 8 + order[: self.memories].index((side, half))
+
+    def law_addr(self, element, line):
+        """LAW_ADDR value that reaches the word: element [10:8], line [7:0], line bit 8 at [11]."""
+        self.check(element, line)
+        return (line >> 8) << 11 | element << 8 | line & 0xFF
+
+    def decode_law_addr(self, value):
+        """Element and line that a LAW_ADDR value reaches; bit 11 counts only with 512 lines."""
+        line = value & 0xFF
+        if self.lines == 512:
+            line |= (value >> 11 & 1) << 8
+        return value >> 8 & 7, line
+
+    def write(self, law_addr, word):
+        self.words[self.decode_law_addr(law_addr)] = word
+
+    def read(self, law_addr):
+        return self.words.get(self.decode_law_addr(law_addr), 0)
+
+    def line_pair(self, value):
+        """LINE_PAIR as the register keeps a written value."""
+        return value & ((1 << self.line_pair_bits) - 1)
+
+    def firing_laws(self, line_pair):
+        """laws[line][element] of the firing of a line pair, for beamform."""
+        k = self.line_pair(line_pair)
+        return [[self.words.get((element, 2 * k + line), 0) for element in range(CHANNELS)]
+                for line in range(LINES)]
+
+    def firing_memories(self, line_pair):
+        """The two memories that the law load of a line pair reads."""
+        k = self.line_pair(line_pair)
+        return sorted({self.memory(element, 2 * k + line) for element in range(CHANNELS) for line in range(LINES)})
+
+    def mbist_cycles(self):
+        """MBIST run from the cycle after the request: one March pass per law memory pair."""
+        words = 1 << 10
+        passes = self.memories // 2
+        return 2 * SWITCH_CYCLES + passes * MARCH_OPERATIONS * words
+
+
 class Sample(NamedTuple):
     tau: int          # tau_n, sixteenths
     d: int            # after the step

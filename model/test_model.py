@@ -5,8 +5,8 @@ from pathlib import Path
 
 import coefficients
 import make_cases
-from olifants_model import (Engine, Law, add_tree, apodize, beamform, interpolate,
-                            tau_max)
+from olifants_model import (Engine, Law, LawMemories, add_tree, apodize, beamform,
+                            interpolate, tau_max)
 
 TAPS = 4
 TAU_MAX = 8143
@@ -315,6 +315,84 @@ class ElementMaskTest(unittest.TestCase):
         for bad in (-1, 0x100):
             with self.assertRaises(ValueError):
                 self.masked(bad)
+
+
+class LawMemoryTest(unittest.TestCase):
+
+    def each_size(self):
+        for lines in (256, 512):
+            with self.subTest(lines=lines):
+                yield LawMemories(lines)
+
+    def test_every_word_has_its_own_place(self):
+        for memories in self.each_size():
+            places = {(memories.memory(element, line), memories.address(element, line))
+                      for element in range(8) for line in range(memories.lines)}
+            self.assertEqual(len(places), 8 * memories.lines)
+            self.assertEqual(len({place[0] for place in places}), memories.memories)
+            self.assertTrue(all(0 <= place[1] < 1024 for place in places))
+
+    def test_law_addr_round_trip(self):
+        for memories in self.each_size():
+            for element in range(8):
+                for line in range(memories.lines):
+                    self.assertEqual(memories.decode_law_addr(memories.law_addr(element, line)), (element, line))
+
+    def test_low_lines_keep_release_1v2_addresses(self):
+        small, large = LawMemories(256), LawMemories(512)
+        for element in range(8):
+            for line in range(256):
+                self.assertEqual(large.law_addr(element, line), small.law_addr(element, line))
+                self.assertEqual(large.memory(element, line)[1], "low")
+        self.assertEqual(large.decode_law_addr(0x0105), (1, 5))
+        self.assertEqual(large.decode_law_addr(0x0905), (1, 261))
+        self.assertEqual(small.decode_law_addr(0x0905), (1, 5))
+
+    def test_line_pair_width(self):
+        small, large = LawMemories(256), LawMemories(512)
+        self.assertEqual(small.line_pair(128), 0)
+        self.assertEqual(large.line_pair(128), 128)
+        self.assertEqual(large.line_pair(256), 0)
+
+    def test_line_pairs_127_and_128(self):
+        large = LawMemories(512)
+        self.assertEqual(large.firing_memories(127), [("east", "low"), ("west", "low")])
+        self.assertEqual(large.firing_memories(128), [("east", "high"), ("west", "high")])
+        for memories in self.each_size():
+            for k in range(memories.lines // 2):
+                self.assertEqual(len({half for _, half in memories.firing_memories(k)}), 1)
+
+    def test_firing_reads_its_lines(self):
+        for memories in self.each_size():
+            for line in (0, 255, memories.lines - 2, memories.lines - 1):
+                for element in range(8):
+                    memories.write(memories.law_addr(element, line), word(32 + line % 64, weight=element + 1 + line))
+            for k in (0, 127, memories.lines // 2 - 1):
+                laws = memories.firing_laws(k)
+                for line in range(2):
+                    for element in range(8):
+                        self.assertEqual(laws[line][element], memories.read(memories.law_addr(element, 2 * k + line)))
+            streams = [[100 * (channel + 1)] * 40 for channel in range(8)]
+            top = memories.lines // 2 - 1
+            direct = beamform(TAPS, [[memories.read(memories.law_addr(element, 2 * top + line)) for element in range(8)]
+                                     for line in range(2)], 8, streams)
+            self.assertEqual(beamform(TAPS, memories.firing_laws(top), 8, streams).sums, direct.sums)
+
+    def test_mbist_results_and_cycles(self):
+        small, large = LawMemories(256), LawMemories(512)
+        self.assertEqual([small.result_bit(*place) for place in (("west", "low"), ("east", "low"))], [8, 9])
+        self.assertEqual([large.result_bit(side, half) for half in ("low", "high") for side in ("west", "east")],
+                         [8, 9, 10, 11])
+        with self.assertRaises(ValueError):
+            small.result_bit("west", "high")
+        self.assertEqual(small.mbist_cycles(), 10250)
+        self.assertEqual(large.mbist_cycles(), 20490)
+
+    def test_bad_sizes(self):
+        with self.assertRaises(ValueError):
+            LawMemories(1024)
+        with self.assertRaises(ValueError):
+            LawMemories(256).memory(0, 256)
 
 
 class CaseFileTest(unittest.TestCase):
