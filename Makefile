@@ -5,10 +5,15 @@ BUILD := build
 FLOW_DIR := $(CURDIR)/flow
 FUNC_SDC := $(CURDIR)/constraints/func.sdc
 SHIFT_SDC := $(CURDIR)/constraints/shift.sdc
-SETTINGS := flow/settings.tcl
 PYTHON_EXE ?= python3
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# A derivative builds from its own design.json and adds its own settings file, which settings.tcl sources.
+DESIGN_JSON ?= design.json
+FLOW_VARIANT ?=
+SETTINGS := flow/settings.tcl $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
+export FLOW_VARIANT
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 ifeq ($(RTL_FILES),)
 RTL_FILES := rtl/olifants_pkg.sv $(filter-out rtl/olifants_pkg.sv,$(wildcard rtl/*.sv))
 endif
@@ -17,10 +22,11 @@ endif
 FLOW_THREADS := $(shell sed -n 's/^set thread_count \([0-9]*\).*/\1/p' $(SETTINGS))
 PLACE_THREADS := $(shell sed -n 's/^set place_threads \([0-9]*\).*/\1/p' $(SETTINGS))
 ROUTE_THREADS := $(shell sed -n 's/^set route_threads \([0-9]*\).*/\1/p' $(SETTINGS))
+PLACE_START := $(shell sed -n 's/^set place_start \([a-z]*\).*/\1/p' $(SETTINGS) | tail -1)
 
 export FLOW_DIR FUNC_SDC SHIFT_SDC TOP
 
-.PHONY: all synth floorplan scan pdn global place cts route eco finish gds timing picture check-floorplan check-floorplan-fault check-flow flow-ci clean-flow
+.PHONY: all synth floorplan scan pdn global spares place cts route eco finish gds timing picture check-floorplan check-floorplan-fault check-flow flow-ci clean-flow
 all: place picture
 
 .DELETE_ON_ERROR:
@@ -39,7 +45,7 @@ endef
 FORCE:
 
 # SYNTHESIS
-$(eval $(call stamp,synth,$(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl flow/unit_cells.py $(SETTINGS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl flow/unit_cells.py $(SETTINGS)))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(BUILD)/synth/files.txt
@@ -70,7 +76,8 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(FLOW_THREADS),$(BUILD)
 $(eval $(call layout_stage,scan,flow/scan_swap.tcl,$(FLOW_THREADS),$(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(FLOW_THREADS),$(BUILD)/scan/$(TOP).odb))
 $(eval $(call layout_stage,global,flow/global_place.tcl,$(PLACE_THREADS),$(BUILD)/pdn/$(TOP).odb flow/scan_stitch.tcl constraints/shift.sdc))
-$(eval $(call layout_stage,place,flow/place.tcl,$(PLACE_THREADS),$(BUILD)/global/$(TOP).odb))
+$(eval $(call layout_stage,spares,flow/spares.tcl,$(FLOW_THREADS),$(BUILD)/global/$(TOP).odb flow/spare_cells.tcl))
+$(eval $(call layout_stage,place,flow/place.tcl,$(PLACE_THREADS),$(BUILD)/$(PLACE_START)/$(TOP).odb))
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACE_THREADS),$(BUILD)/place/$(TOP).odb flow/reports.tcl flow/scenes.tcl constraints/shift.sdc tools/tools.mk))
 $(eval $(call layout_stage,route,flow/route.tcl,$(ROUTE_THREADS),$(BUILD)/cts/$(TOP).odb flow/reports.tcl flow/scenes.tcl constraints/shift.sdc))
 $(eval $(call layout_stage,eco,flow/eco.tcl,$(ROUTE_THREADS),$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).spef flow/reports.tcl flow/scenes.tcl constraints/shift.sdc))

@@ -108,16 +108,25 @@ foreach pair [lsort -integer -index 0 $channels] {
   set previous [$box xMax]
   set strip_y [$box yMin]
 }
-foreach inst $laws {
-  set box [$inst getBBox]
-  set west [regexp $law_west_pattern [plain_name $inst]]
-  set corner_x [expr {$west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
-  if {[microns $corner_x] > 5.0 || [microns [expr {[$core yMax] - [$box yMax]}]] > 5.0} {
-    lappend problems "[plain_name $inst] is not at the [expr {$west ? "north-west" : "north-east"}] corner"
+# Law SRAMs west to east in the settings' order along the north edge, the first and last at the corners
+set laws [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $laws]
+if {[llength $channels] != 8 || [llength $laws] != [llength $law_order]} {
+  lappend problems "[llength $channels] channel and [llength $laws] law SRAMs, not 8 and [llength $law_order]"
+} else {
+  foreach inst $laws pattern $law_order {
+    if {![regexp $pattern [plain_name $inst]]} {
+      lappend problems "[plain_name $inst] stands where $pattern belongs"
+    }
+    if {[microns [expr {[$core yMax] - [[$inst getBBox] yMax]}]] > 5.0} {
+      lappend problems "[plain_name $inst] is not on the north edge of the core"
+    }
   }
-}
-if {[llength $channels] != 8 || [llength $laws] != 2} {
-  lappend problems "[llength $channels] channel and [llength $laws] law SRAMs"
+  if {[microns [expr {[[lindex $laws 0] getBBox] xMin] - [$core xMin]}]] > 5.0} {
+    lappend problems "[plain_name [lindex $laws 0]] is not at the north-west corner"
+  }
+  if {[microns [expr {[$core xMax] - [[[lindex $laws end] getBBox] xMax]}]] > 5.0} {
+    lappend problems "[plain_name [lindex $laws end]] is not at the north-east corner"
+  }
 }
 verdict "SRAM strip, corners and orientation" $problems
 
@@ -342,6 +351,35 @@ foreach {side count} $pad_counts {
   }
 }
 verdict "pad ring in the plan's order" $problems
+
+# NORTH PADS OVER THE LAW GAP
+# Metal1 to Metal4 are blocked over the law SRAMs and Metal5 carries straps there, so the listed north pads
+# must stand over the gap between the west and east halves of the law strip.
+if {[llength $north_gap_orders] && [llength $laws] == [llength $law_order]} {
+  set west_laws [expr {[llength $laws] / 2}]
+  set gap_x1 [[[lindex $laws [expr {$west_laws - 1}]] getBBox] xMax]
+  set gap_x2 [[[lindex $laws $west_laws] getBBox] xMin]
+  set problems {}
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isPad] || ![regexp $pad_pattern [plain_name $inst] -> side order]} {
+      continue
+    }
+    if {$side ne "n" || [lsearch $north_gap_orders [scan $order %d]] < 0} {
+      continue
+    }
+    incr found
+    set box [$inst getBBox]
+    if {[$box xMin] < $gap_x1 || [$box xMax] > $gap_x2} {
+      lappend problems [format "%s spans %.1f to %.1f um, outside the gap from %.1f to %.1f um" [plain_name $inst] \
+        [microns [$box xMin]] [microns [$box xMax]] [microns $gap_x1] [microns $gap_x2]]
+    }
+  }
+  if {$found != [llength $north_gap_orders]} {
+    lappend problems "$found of the [llength $north_gap_orders] gap pads found"
+  }
+  verdict [format "north pads %s over the law gap of %.1f um" [join $north_gap_orders ","] [microns [expr {$gap_x2 - $gap_x1}]]] $problems
+}
 
 # SCAN CHAINS
 proc loads_of {net} {

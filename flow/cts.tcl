@@ -102,7 +102,7 @@ foreach iterm [$core_net getITerms] {
     set branch_y(adc_test) [microns $y]
     continue
   }
-  if {[regexp {^u_core\.u_(law_west|law_east)\.} $name -> law]} {
+  if {[regexp $law_branch_pattern $name -> law]} {
     lappend sinks($law) $pin
     continue
   }

@@ -92,8 +92,9 @@ if {$mode eq "func"} {
       }
     }
   }
-  if {[llength $macros] != 10} {
-    lappend problems "[llength $macros] macros, not 10"
+  set expected_macros [expr {8 + [llength $law_order]}]
+  if {[llength $macros] != $expected_macros} {
+    lappend problems "[llength $macros] macros, not $expected_macros"
   }
   verdict "macros are legal" $problems
 

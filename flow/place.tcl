@@ -6,7 +6,7 @@ set_thread_count $place_threads
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/global/olifants.odb
+read_db $::env(BUILD_DIR)/$place_start/olifants.odb
 read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -19,8 +19,8 @@ foreach {layer adjustment} $layer_adjustments {
 # The stitched chains and the lockup latches join the placement from where the first pass left the flops.
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
-# The slice fences have placed the slices above their SRAMs. They are taken off so that repair and clock
-# buffers can stand among the slice cells.
+# The slice, law and control fences have placed the slices and the law_mem units beside their SRAMs and
+# the control units under the clock pad. They are taken off so that repair and clock buffers can stand among their cells.
 proc remove_regions {pattern} {
   foreach region [[ord::get_db_block] getRegions] {
     if {[string match $pattern [$region getName]]} {
@@ -32,6 +32,8 @@ proc remove_regions {pattern} {
   }
 }
 remove_regions slice_*
+remove_regions control
+remove_regions law_*
 
 # DESIGN RULES
 estimate_parasitics -placement

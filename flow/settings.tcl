@@ -48,6 +48,15 @@ set macro_halo 40.0
 set adc_halo 7.56                   ;# two rows, so that the ADC band under the SRAMs stays usable
 set channel_gap 40.0
 set east_open 200.0                 ;# clock tree root and the way down to the output pads
+set outline_method band_stack       ;# height from the bands, width from the area
+set channel_placement packed        ;# from the west core edge at the channel gap
+set law_order {{u_law_west\.} {u_law_east\.}}   ;# west to east, the first half from the west corner
+set law_pair_gap 6.72
+set north_gap_orders {}             ;# north pads placed over the gap between the law SRAMs
+set north_gap_pitch 80.0
+set control_pattern {}              ;# units fenced into that gap
+set law_logic_band 0.0              ;# band under the law halo fenced for the law_mem logic
+set link_region_width {}            ;# east end held for the output link, empty for all of it
 
 set adc_band 70.0
 set macro_well_gap 2.6              ;# NBL.d 2.2 um plus the cells' 0.39 um of NWell beyond their outline
@@ -63,7 +72,6 @@ set pad_counts {s 36 w 8 n 14 e 8}
 set slice_pattern {^u_core\.g_slice\[[0-7]\]\.}
 set slice_member_pattern {^u_core\.g_slice\[%d\]\.}
 set channel_sram_pattern {g_slice\[([0-7])\]}
-set law_west_pattern {law_west}
 set out_link_pattern {^u_core\.u_out_link\.}
 set link_first_port out_frame
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
@@ -115,6 +123,7 @@ set place_threads 8
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_margin 0.0
 set route_estimate 1
+set place_start global              ;# stage whose database timing-driven placement starts from
 
 # CLOCK TREE
 set fast_libs [list \
@@ -128,6 +137,7 @@ set trunk_segment 300.0              ;# longest trunk net, one cut at 60% of the
 set clock_branch_cell sg13g2_buf_8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8            ;# the kit's fanout limit binds clock nets too
+set law_branch_pattern {^u_core\.u_(law_west|law_east)\.}
 set hold_margin 0.1                 ;# the SRAMs' address hold tables leave no slack at 0
 set link_output_pattern {^(out_data\[[0-7]\]|out_frame)$}
 set link_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
@@ -147,3 +157,9 @@ set antenna_cell sg13g2_antennanp
 set eco_rule_margin 20               ;# percent below the slew and capacitance limits in the routed ECO
 set eco_hold_target 0.02             ;# hold slack that the routed ECO pads to, for sign-off's own extraction
 set antenna_margin 10               ;# percent below the LEF ratios
+
+# VARIANT
+# A derivative keeps only its differences in a file of its own.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file join [file dirname [info script]] settings_$::env(FLOW_VARIANT).tcl]
+}
