@@ -19,3 +19,45 @@ $(D512_SRC)/design.json: $(D512)/src/inputs.sha256
 	python3 eco/design_json.py $(D512_SRC)/design.json $(D512_SRC)
 
 d512-src: $(D512_SRC)/design.json
+
+# LAYOUT
+# The release's own flow and scripts, run by a second make in the derivative's build folder with its
+# design.json and its settings file, so that release 1.0's stages and stamps stay as they are.
+D512_MAKE = $(MAKE) --no-print-directory BUILD=$(D512) FLOW_VARIANT=512 DESIGN_JSON=$(D512_SRC)/design.json
+D512_STAGES := synth floorplan scan pdn global spares place cts route eco final
+
+.PHONY: $(addprefix d512-,$(D512_STAGES)) d512-gds d512-timing d512-fill-timing d512-picture d512-check-floorplan \
+  d512-flow-ci d512-equivalence d512-early
+
+$(addprefix d512-,$(D512_STAGES)): d512-%: d512-src
+	$(D512_MAKE) $*
+
+d512-gds: d512-src
+	$(D512_MAKE) gds
+
+d512-timing: d512-src
+	$(D512_MAKE) timing TIMING_STAGE=final
+
+d512-fill-timing: d512-gds
+	$(D512_MAKE) fill-timing
+
+# CHECKS
+d512-check-floorplan: d512-src
+	$(D512_MAKE) check-floorplan CHECK_STAGE=global
+	$(D512_MAKE) check-floorplan CHECK_STAGE=final
+
+d512-flow-ci: d512-src
+	$(D512_MAKE) flow-ci
+
+d512-equivalence: d512-global
+	$(call EQUIV_RUN,$(D512)/global/$(TOP).v --design $(D512_SRC)/design.json --work $(D512)/eqcheck)
+
+d512-early: d512-global
+	signoff run signoff/olifants_512.toml --early $(D512)/global/$(TOP).def --out $(BUILD)/signoff/early_512
+
+# PICTURE
+runs/routed_512.png: $(D512)/final/$(TOP).def flow/picture.py
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PYTHON_EXE) flow/picture.py
+
+d512-picture: d512-final
+	$(MAKE) --no-print-directory runs/routed_512.png
