@@ -3,9 +3,23 @@
 module mbist_tb;
 
   localparam real CORE_HALF_NS = 5.0;
-  localparam int  RUN_CYCLES = 10257;   // start write to MBIST_DONE
   localparam int  RUN_TOLERANCE = 1;    // the SPI synchronizer's cycle
   localparam real TIMEOUT_NS = 300000.0;
+
+  // PRODUCT
+  // The derivative's netlist is named by the make target, and its ID must agree.
+`ifdef OLIFANTS_512
+  localparam int  RUN_CYCLES = 20497;   // start write to MBIST_DONE, two passes
+  localparam logic [7:0] PRODUCT = 8'hB6;
+  localparam int  MEMORIES = 12;
+  localparam int  MOST_AT_ONCE = 10;
+  localparam string MEMORY_TEXT = "twelve memories in two passes";
+`else
+  localparam int  RUN_CYCLES = 10257;   // start write to MBIST_DONE
+  localparam logic [7:0] PRODUCT = 8'hB5;
+  localparam int  MEMORIES = 10;
+  localparam string MEMORY_TEXT = "ten memories";
+`endif
 
   // REGISTERS
   localparam logic [6:0] ID = 7'h00;
@@ -65,6 +79,51 @@ module mbist_tb;
     end
   end
 
+`ifdef OLIFANTS_512
+  // MEMORIES UNDER TEST
+  // Each cycle counts the memories whose BIST port is enabled, so that a run with more than ten at once
+  // fails even if every word reads back right. The law pairs are also timed, since the high pair must start
+  // after the low pair's last access.
+  wire [MEMORIES-1:0] enabled = {
+    dut.\u_core.u_law_east_high.u_sram.u_macro .A_BIST_MEN,
+    dut.\u_core.u_law_west_high.u_sram.u_macro .A_BIST_MEN,
+    dut.\u_core.u_law_east_low.u_sram.u_macro .A_BIST_MEN,
+    dut.\u_core.u_law_west_low.u_sram.u_macro .A_BIST_MEN,
+    dut.\u_core.g_slice[7].u_slice.u_buffer.u_macro .A_BIST_MEN | dut.\u_core.g_slice[7].u_slice.u_buffer.u_macro .B_BIST_MEN,
+    dut.\u_core.g_slice[6].u_slice.u_buffer.u_macro .A_BIST_MEN | dut.\u_core.g_slice[6].u_slice.u_buffer.u_macro .B_BIST_MEN,
+    dut.\u_core.g_slice[5].u_slice.u_buffer.u_macro .A_BIST_MEN | dut.\u_core.g_slice[5].u_slice.u_buffer.u_macro .B_BIST_MEN,
+    dut.\u_core.g_slice[4].u_slice.u_buffer.u_macro .A_BIST_MEN | dut.\u_core.g_slice[4].u_slice.u_buffer.u_macro .B_BIST_MEN,
+    dut.\u_core.g_slice[3].u_slice.u_buffer.u_macro .A_BIST_MEN | dut.\u_core.g_slice[3].u_slice.u_buffer.u_macro .B_BIST_MEN,
+    dut.\u_core.g_slice[2].u_slice.u_buffer.u_macro .A_BIST_MEN | dut.\u_core.g_slice[2].u_slice.u_buffer.u_macro .B_BIST_MEN,
+    dut.\u_core.g_slice[1].u_slice.u_buffer.u_macro .A_BIST_MEN | dut.\u_core.g_slice[1].u_slice.u_buffer.u_macro .B_BIST_MEN,
+    dut.\u_core.g_slice[0].u_slice.u_buffer.u_macro .A_BIST_MEN | dut.\u_core.g_slice[0].u_slice.u_buffer.u_macro .B_BIST_MEN
+  };
+  localparam logic [MEMORIES-1:0] LOW_PAIR = 12'h300;
+  localparam logic [MEMORIES-1:0] HIGH_PAIR = 12'hC00;
+
+  int cycle = 0;
+  int most_at_once = 0;
+  int low_last = -1;
+  int high_first = -1;
+  int high_last = -1;
+  logic [MEMORIES-1:0] most_enabled = '0;
+
+  always @(negedge clk_core) begin
+    cycle++;
+    if (rst_n === 1'b1 && !$isunknown(enabled)) begin
+      if ($countones(enabled) > most_at_once) begin
+        most_at_once = $countones(enabled);
+        most_enabled = enabled;
+      end
+      if ((enabled & LOW_PAIR) != '0) low_last = cycle;
+      if ((enabled & HIGH_PAIR) != '0) begin
+        if (high_first < 0) high_first = cycle;
+        high_last = cycle;
+      end
+    end
+  end
+`endif
+
   // RUN
   int errors = 0;
   logic [15:0] value;
@@ -85,7 +144,7 @@ module mbist_tb;
     #200 rst_n = 1'b1;
     repeat (20) @(posedge clk_core);
     spi.read(ID, value);
-    check(!$isunknown(value) && value[15:8] == 8'hB5 && value[7:4] inside {4'h1, 4'h2, 4'h3}, $sformatf("ID reads %h", value));
+    check(!$isunknown(value) && value[15:8] == PRODUCT && value[7:4] inside {4'h1, 4'h2, 4'h3}, $sformatf("ID reads %h", value));
     spi.read(STATUS, value);
     check(value === 16'h0000, $sformatf("STATUS reads %h before the start", value));
     spi.read(FLAGS, value);
@@ -114,11 +173,20 @@ module mbist_tb;
     check(run_cycles >= RUN_CYCLES - RUN_TOLERANCE && run_cycles <= RUN_CYCLES + RUN_TOLERANCE,
           $sformatf("irq %0d core cycles after the start write, %0d expected", run_cycles, RUN_CYCLES));
     check(spi.unknown_bits == 0, $sformatf("%0d unknown bits on spi_miso", spi.unknown_bits));
+`ifdef OLIFANTS_512
+    check(most_at_once == MOST_AT_ONCE, $sformatf("%0d memories enabled at once, %0d expected", most_at_once, MOST_AT_ONCE));
+    check(high_first > low_last && low_last > 0, $sformatf("high law pair first enabled in cycle %0d, low pair last in %0d",
+                                                          high_first, low_last));
+`endif
 
     $display("MBIST: irq %0d core cycles after the 24th edge of the start write", run_cycles);
     $display("MBIST: FLAGS %h, MBIST_RESULT %h, STATUS %h", flags, result, value);
+`ifdef OLIFANTS_512
+    $display("MBIST: at most %0d memories enabled at once (%b), low law pair until cycle %0d, high pair cycles %0d to %0d",
+             most_at_once, most_enabled, low_last, high_first, high_last);
+`endif
     if (errors == 0)
-      $display("PASS MBIST: ten memories, MBIST_RESULT 0000");
+      $display("PASS MBIST: %s, MBIST_RESULT 0000", MEMORY_TEXT);
     else
       $display("FAIL MBIST: %0d errors, MBIST_RESULT %h, MBIST_FAIL %b", errors, result, flags[MBIST_FAIL]);
     $finish;
