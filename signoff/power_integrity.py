@@ -1,10 +1,15 @@
 import argparse
 import json
+import os
+import re
 import sys
+from pathlib import Path
 
 SCALE = 1.25                            # 1.25 times the peak workload
 SUPPLY_V = 1.2
 DROP_LIMIT_PCT = 2.0                    # per rail at 1.25 times peak
+CLOCK_MHZ = 100.0
+SRAM_CORNER = "typ_1p20V_25C"           # the corner of sign-off's power check
 
 
 def figure(report, check, name):
@@ -14,10 +19,86 @@ def figure(report, check, name):
     return value["value"]
 
 
+# MBIST
+def bist_energies(liberty):
+    """Energy in pJ of one BIST write and one BIST read, from the internal power of the BIST clock pins."""
+    text = Path(liberty).read_text()
+    energies = {"write": [], "read": []}
+    for start in re.finditer(r"pin\(([AB])_BIST_CLK\)\s*\{", text):
+        port = start.group(1)
+        depth = 0
+        for end in range(start.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        for group in re.split(r"internal_power\s*\(\s*\)", text[start.end():end])[1:]:
+            when = re.search(r'when\s*:\s*"([^"]*)"', group)
+            values = [float(value) for value in re.findall(r"_power\s*\(\s*\"?\w*\"?\s*\)\s*\{\s*values\s*\(\s*\"?([-0-9.eE+]+)", group)]
+            if not when or not values:
+                continue
+            terms = set(when.group(1).replace(" ", "").split("&"))
+            enabled = f"{port}_BIST_MEN" in terms
+            writing = f"{port}_BIST_WEN" in terms
+            reading = f"{port}_BIST_REN" in terms
+            if enabled and writing and f"!{port}_BIST_REN" in terms:
+                energies["write"].append(sum(values))
+            elif enabled and reading and f"!{port}_BIST_WEN" in terms:
+                energies["read"].append(sum(values))
+    if not energies["write"] or not energies["read"]:
+        raise ValueError(f"{liberty} gives no BIST write or read energy")
+    return max(energies["write"]), max(energies["read"])
+
+
+def mbist_passes(specs, library_dir):
+    """Each pass as a list of (macro, count, write pJ, read pJ)."""
+    passes = []
+    energies = {}
+    for spec in specs:
+        members = []
+        for item in spec.split(","):
+            macro, _, count = item.partition("=")
+            if macro not in energies:
+                energies[macro] = bist_energies(Path(library_dir) / f"{macro}_{SRAM_CORNER}.lib")
+            members.append((macro, int(count), *energies[macro]))
+        passes.append(members)
+    return passes
+
+
+def mbist_check(passes, core_mw):
+    """SRAM current of every pass against 1.25 times the peak's core current; the number of passes over it."""
+    limit_ma = SCALE * core_mw / SUPPLY_V
+    print()
+    print(f"MBIST: SRAM power at the typical corner, one BIST access a cycle on every memory of a pass, from")
+    print(f"the internal power of the macros' BIST clock pins at {CLOCK_MHZ:.0f} MHz")
+    print(f"{'memory':<34} {'write pJ':>9} {'read pJ':>8}")
+    for macro, _, write, read in {member[0]: member for members in passes for member in members}.values():
+        print(f"{macro:<34} {write:>9.2f} {read:>8.2f}")
+    print()
+    print("The March C- writes every word in its first element, so a pass draws most while all its memories write.")
+    print(f"{'pass':<5} {'memories':>8} {'writing mW':>11} {'march mW':>9} {'writing mA':>11} {'limit mA':>9}")
+    failed = 0
+    worst = 0.0
+    for number, members in enumerate(passes, 1):
+        memories = sum(count for _, count, _, _ in members)
+        writing = sum(count * write for _, count, write, _ in members) * CLOCK_MHZ * 1e-3
+        march = sum(count * (write + read) / 2 for _, count, write, read in members) * CLOCK_MHZ * 1e-3
+        current = writing / SUPPLY_V
+        worst = max(worst, current)
+        print(f"{number:<5} {memories:>8} {writing:>11.2f} {march:>9.2f} {current:>11.2f} {limit_ma:>9.2f}")
+        failed += current > limit_ma
+    print(f"limit: 1.25 times the peak's core current, {SCALE:.2f} x {core_mw / SUPPLY_V:.2f} mA")
+    print(f"FIGURE mbist_sram_ma {worst:.2f}")
+    return failed, worst, limit_ma
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="report.json of a sign-off run with its power and ir checks")
     parser.add_argument("--run", default="", help="name of the run, for the report")
+    parser.add_argument("--mbist-pass", action="append", default=[], metavar="MACRO=COUNT,...",
+                        help="memories under test together in one MBIST pass, once for each pass")
+    parser.add_argument("--sram-lib-dir", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                                                                "ihp-sg13g2/libs.ref/sg13g2_sram/lib"))
     arguments = parser.parse_args()
 
     try:
@@ -32,6 +113,7 @@ def main():
         for item in drop["items"]:
             if item["name"].startswith("drop/"):
                 drops[item["name"].split("/", 1)[1]] = float(item["text"].split("%")[0])
+        passes = mbist_passes(arguments.mbist_pass, arguments.sram_lib_dir)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL power integrity: {error}")
         return 1
@@ -59,10 +141,19 @@ def main():
         failed += scaled > DROP_LIMIT_PCT
     worst = max(SCALE * value for value in drops.values())
     print(f"FIGURE ir_drop_125_pct {worst:.3f}")
+    mbist_text = ""
+    mbist_failed = 0
+    if passes:
+        mbist_failed, mbist_worst, limit_ma = mbist_check(passes, core)
+        mbist_text = f", MBIST SRAMs {mbist_worst:.2f} mA against {limit_ma:.2f} mA"
     if failed:
         print(f"FAIL power integrity: {failed} rails over {DROP_LIMIT_PCT}% at 1.25 times peak")
         return 1
-    print(f"PASS power integrity: static drop {worst:.3f}% at 1.25 times peak against {DROP_LIMIT_PCT}% per rail")
+    if mbist_failed:
+        print(f"FAIL power integrity: {mbist_failed} MBIST passes over 1.25 times the peak's core current{mbist_text}")
+        return 1
+    print(f"PASS power integrity: static drop {worst:.3f}% at 1.25 times peak against {DROP_LIMIT_PCT}% per rail"
+          f"{mbist_text}")
     return 0
 
 
