@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/olifants.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 5
 
-.PHONY: model bench bench-1v1 bench-1v2 mutants coverage equivalence early ci ci-steps signoff
+.PHONY: model bench bench-1v1 bench-1v2 bench-512 mutants coverage equivalence early ci ci-steps signoff
 
 model:
 	python3 model/test_model.py
@@ -34,7 +34,11 @@ bench-1v1: r11-src
 bench-1v2: r12-src
 	signoff run $(SIGNOFF_CONFIG_1v2) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_1v2
 
-CI_STEPS := model bench bench-1v1 bench-1v2 mutants coverage flow-ci equivalence early check-floorplan-fault
+# The derivative's bench on its own RTL
+bench-512: d512-src
+	signoff run $(SIGNOFF_CONFIG_512) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_512
+
+CI_STEPS := model bench bench-1v1 bench-1v2 bench-512 mutants coverage flow-ci equivalence early check-floorplan-fault
 
 ci: $(CI_STEPS)
 
@@ -51,6 +55,7 @@ SCAN_DIR ?= $(CHECK_DIR)/scan
 RESET_DIR ?= $(CHECK_DIR)/reset
 MBIST_DIR ?= $(CHECK_DIR)/mbist
 MBIST_ARGS ?=
+MBIST_DEFINES ?=
 LATENCY_DIR ?= $(CHECK_DIR)/latency
 FAULT_DIR := $(CHECK_DIR)/fault
 
@@ -124,7 +129,7 @@ reset-check-fault: $(CHECK_NETLIST)
 # MBIST
 mbist: $(CHECK_NETLIST)
 	$(call sim_files,$(MBIST_DIR),$(BENCH_PARTS) signoff/mbist_tb.sv)
-	@$(call SIM_NETLIST,$(MBIST_DIR)/files.f,mbist_tb) $(MBIST_ARGS) > $(MBIST_DIR)/mbist.log 2>&1; status=$$?; \
+	@$(call SIM_NETLIST,$(MBIST_DIR)/files.f,mbist_tb) $(MBIST_ARGS) $(MBIST_DEFINES) > $(MBIST_DIR)/mbist.log 2>&1; status=$$?; \
 	  grep -E '^(MBIST|PASS|FAIL)' $(MBIST_DIR)/mbist.log || tail -20 $(MBIST_DIR)/mbist.log; \
 	  test $$status -eq 0 && grep -q '^PASS' $(MBIST_DIR)/mbist.log
 
@@ -222,30 +227,60 @@ electromigration-fault:
 	@grep -E '^(Metal1 |Via1 |FIGURE|FAIL)' $(EM_DIR)/fault/electromigration.log
 
 # POWER INTEGRITY
-# Sign-off's static drop at the peak workload, scaled to 1.25 times peak, against 2% per rail
-.PHONY: power-integrity
+# Sign-off's static drop at the peak workload, scaled to 1.25 times peak, against 2% per rail. Where the
+# MBIST passes are given, each pass's SRAM current is held to 1.25 times the peak's core current too.
+MBIST_PASSES ?=
+
+.PHONY: power-integrity power-integrity-fault
 power-integrity:
-	python3 signoff/power_integrity.py $(SIGNOFF_VIEWS)/report.json
+	python3 signoff/power_integrity.py $(SIGNOFF_VIEWS)/report.json $(addprefix --mbist-pass ,$(MBIST_PASSES))
+
+# All twelve memories of the derivative in one pass must fail.
+power-integrity-fault:
+	@mkdir -p $(CHECK_DIR)
+	@! $(MAKE) --no-print-directory power-integrity MBIST_PASSES="$(CHANNEL_SRAM)=8,$(LAW_SRAM)=4" \
+	  > $(CHECK_DIR)/power_integrity_fault.log 2>&1
+	@grep -E '^(1 |FAIL)' $(CHECK_DIR)/power_integrity_fault.log
 
 # SIGN-OFF
-# The three releases are brought up to date through their GDS, and sign-off runs on each with its own
-# configuration, side by side. Every own check then runs on the views of each run whatever its verdict,
+# The three releases and the derivative are brought up to date through their GDS, and sign-off runs on each
+# with its own configuration. Every own check then runs on the views of each run whatever its verdict,
 # with one verdict line each. A FAIL or ERROR verdict or any failed own check fails the target.
 # SIGNOFF_ARGS passes options such as --record to every run.
-RELEASES := 1v0 1v1 1v2
+RELEASES := 1v0 1v1 1v2 512
 SIGNOFF_CONFIG_1v0 := signoff/olifants.toml
 SIGNOFF_CONFIG_1v1 := signoff/olifants_1v1.toml
 SIGNOFF_CONFIG_1v2 := signoff/olifants_1v2.toml
+SIGNOFF_CONFIG_512 := signoff/olifants_512.toml
 RELEASE_DIR_1v0 := $(SIGNOFF_OUT)/release
 RELEASE_DIR_1v1 := $(SIGNOFF_OUT)/release_1v1
 RELEASE_DIR_1v2 := $(SIGNOFF_OUT)/release_1v2
+RELEASE_DIR_512 := $(SIGNOFF_OUT)/release_512
 STAGE_1v0 := final
 STAGE_1v1 := r11/final
 STAGE_1v2 := r12/final
+STAGE_512 := d512/final
 CHAINS_1v0 := $(BUILD)/global/scan_chains.txt
 CHAINS_1v1 := $(BUILD)/r11/eco/scan_chains.txt
 CHAINS_1v2 := $(BUILD)/r11/eco/scan_chains.txt
+CHAINS_512 := $(BUILD)/d512/global/scan_chains.txt
+RELEASE_NAME_1v0 := release 1.0
+RELEASE_NAME_1v1 := release 1.1
+RELEASE_NAME_1v2 := release 1.2
+RELEASE_NAME_512 := Olifants-RBF-512
 RELEASE_DIR := $(RELEASE_DIR_1v0)
+
+# The derivative's views are read with its own flow settings. Its MBIST bench expects twelve memories in
+# two passes, and those passes are held to the grid's current, and its floorplan check is the flow's own.
+CHANNEL_SRAM := RM_IHPSG13_2P_512x16_c2_bm_bist
+LAW_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+OWN_CHECK_VARS_512 := FLOW_VARIANT=512 MBIST_DEFINES=+define+OLIFANTS_512 \
+  MBIST_PASSES="$(CHANNEL_SRAM)=8,$(LAW_SRAM)=2 $(LAW_SRAM)=2"
+OWN_CHECK_TARGET_512_check-floorplan := d512-check-floorplan
+
+# At most two configurations are signed off at once. Three fitted side by side before, but the memory of a
+# run was never measured, and the derivative's layout is the largest of the four.
+SIGNOFF_AT_ONCE ?= 2
 OWN_CHECKS := scan-shift reset-check mbist latency clock-tree electromigration power-integrity check-floorplan \
   $(LOCKSTEP_CHECK)
 OWN_CHECK_LOGS := $(SIGNOFF_OUT)/ownchecks
@@ -256,33 +291,30 @@ CHECK_NETLIST=$(BUILD)/$(STAGE_$(1))/$(TOP).v CHECK_SPEF=$(RELEASE_DIR_$(1))/par
   SCAN_CHAIN_LIST=$(CHAINS_$(1)) CLOCK_DB=$(BUILD)/$(STAGE_$(1))/$(TOP)_openroad.odb \
   CLOCK_SPEF=$(RELEASE_DIR_$(1))/parasitics/slow_1p08V_125C.spef EM_IR_DIR=$(RELEASE_DIR_$(1))/ir \
   SIGNOFF_VIEWS=$(abspath $(RELEASE_DIR_$(1))) CHECK_STAGE=$(STAGE_$(1)) CHECK_DIR=$(BUILD)/ownchecks/$(1) \
-  CLOCK_DIR=$(BUILD)/clockem/$(1)/clock EM_DIR=$(BUILD)/clockem/$(1)/em LOCKSTEP_STAGE=$(BUILD)/$(STAGE_$(1))
+  CLOCK_DIR=$(BUILD)/clockem/$(1)/clock EM_DIR=$(BUILD)/clockem/$(1)/em LOCKSTEP_STAGE=$(BUILD)/$(STAGE_$(1)) \
+  $(OWN_CHECK_VARS_$(1))
 endef
 
+# release, check
+define own_check_run
+echo "own check $(2), $(RELEASE_NAME_$(1))"; \
+$(MAKE) --no-print-directory $(or $(OWN_CHECK_TARGET_$(1)_$(2)),$(2) $(call own_check_views,$(1))) \
+  > $(OWN_CHECK_LOGS)/$(2)_$(1).log 2>&1; \
+echo $$? > $(OWN_CHECK_LOGS)/$(2)_$(1).status;
+endef
+
+# The derivative's flow targets come from its own make include.
 signoff: gds $(BUILD)/final/$(TOP).spef r11-gds $(BUILD)/r11/final/$(TOP).spef r11-frozen-check \
-  r12-gds r12-synth $(BUILD)/r12/final/$(TOP).spef r12-frozen-check
+  r12-gds r12-synth $(BUILD)/r12/final/$(TOP).spef r12-frozen-check \
+  d512-gds $(BUILD)/d512/final/$(TOP).spef
 	@rm -rf $(OWN_CHECK_LOGS)
 	@mkdir -p $(OWN_CHECK_LOGS)
-	@for release in $(RELEASES); do \
-	  case $$release in 1v0) config=$(SIGNOFF_CONFIG_1v0); out=$(RELEASE_DIR_1v0);; \
-	    1v1) config=$(SIGNOFF_CONFIG_1v1); out=$(RELEASE_DIR_1v1);; \
-	    *) config=$(SIGNOFF_CONFIG_1v2); out=$(RELEASE_DIR_1v2);; esac; \
-	  { SIGNOFF_VIEWS=$(abspath $(SIGNOFF_OUT))/$$(basename $$out) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    --out $$out > $(OWN_CHECK_LOGS)/signoff_$$release.log 2>&1; \
-	    echo $$? > $(OWN_CHECK_LOGS)/signoff_$$release.status; } & \
-	done; wait
+	@printf '%s\n' $(foreach release,$(RELEASES),"$(release) $(SIGNOFF_CONFIG_$(release)) $(RELEASE_DIR_$(release))") \
+	  | xargs -P $(SIGNOFF_AT_ONCE) -L 1 sh -c 'SIGNOFF_VIEWS=$(abspath $(SIGNOFF_OUT))/$$(basename $$2) \
+	    signoff run $$1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $$2 > $(OWN_CHECK_LOGS)/signoff_$$0.log 2>&1; \
+	    echo $$? > $(OWN_CHECK_LOGS)/signoff_$$0.status'
 	@for release in $(RELEASES); do tail -3 $(OWN_CHECK_LOGS)/signoff_$$release.log; done
-	@for check in $(OWN_CHECKS); do \
-	  echo "own check $$check, release 1.0"; \
-	  $(MAKE) --no-print-directory $$check $(call own_check_views,1v0) > $(OWN_CHECK_LOGS)/$${check}_1v0.log 2>&1; \
-	  echo $$? > $(OWN_CHECK_LOGS)/$${check}_1v0.status; \
-	  echo "own check $$check, release 1.1"; \
-	  $(MAKE) --no-print-directory $$check $(call own_check_views,1v1) > $(OWN_CHECK_LOGS)/$${check}_1v1.log 2>&1; \
-	  echo $$? > $(OWN_CHECK_LOGS)/$${check}_1v1.status; \
-	  echo "own check $$check, release 1.2"; \
-	  $(MAKE) --no-print-directory $$check $(call own_check_views,1v2) > $(OWN_CHECK_LOGS)/$${check}_1v2.log 2>&1; \
-	  echo $$? > $(OWN_CHECK_LOGS)/$${check}_1v2.status; \
-	done
+	@$(foreach check,$(OWN_CHECKS),$(foreach release,$(RELEASES),$(call own_check_run,$(release),$(check))))
 	@echo; echo "Verdicts (logs in $(OWN_CHECK_LOGS))"
 	@failed=0; \
 	for release in $(RELEASES); do \
