@@ -121,7 +121,7 @@ if {[llength $channels] != 8 || [llength $laws] != [llength $law_order]} {
       lappend problems "[plain_name $inst] is not on the north edge of the core"
     }
   }
-  if {[microns [expr {[[lindex $laws 0] getBBox] xMin] - [$core xMin]}]] > 5.0} {
+  if {[microns [expr {[[[lindex $laws 0] getBBox] xMin] - [$core xMin]}]] > 5.0} {
     lappend problems "[plain_name [lindex $laws 0]] is not at the north-west corner"
   }
   if {[microns [expr {[$core xMax] - [[[lindex $laws end] getBBox] xMax]}]] > 5.0} {
