@@ -61,3 +61,12 @@ runs/routed_512.png: $(D512)/final/$(TOP).def flow/picture.py
 
 d512-picture: d512-final
 	$(MAKE) --no-print-directory runs/routed_512.png
+
+# The spi_sclk pad moved over the west law SRAMs must fail the check.
+.PHONY: d512-check-floorplan-fault
+d512-check-floorplan-fault: d512-global
+	@mkdir -p $(D512)/fault
+	sed -E '/- u_pad_n02_spi_sclk\.u_cell /s/\( [0-9]+ /( 900000 /' $(D512)/global/$(TOP).def > $(D512)/fault/$(TOP).def
+	@! FLOW_VARIANT=512 CHECK_DEF=$(D512)/fault/$(TOP).def openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(D512)/fault/check_floorplan.log flow/check_floorplan.tcl > /dev/null 2>&1
+	@grep -A1 '^FAIL north pads' $(D512)/fault/check_floorplan.log
