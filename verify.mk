@@ -38,7 +38,10 @@ bench-1v2: r12-src
 bench-512: d512-src
 	signoff run $(SIGNOFF_CONFIG_512) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_512
 
-CI_STEPS := model bench bench-1v1 bench-1v2 bench-512 mutants coverage flow-ci equivalence early check-floorplan-fault
+# The derivative's flow through global placement, with its floorplan check at that stage, its equivalence,
+# its early sign-off and a floorplan fault. Its floorplan check on the final layout runs with sign-off.
+CI_STEPS := model bench bench-1v1 bench-1v2 bench-512 mutants coverage flow-ci equivalence early check-floorplan-fault \
+  d512-flow-ci d512-equivalence d512-early d512-check-floorplan-fault
 
 ci: $(CI_STEPS)
 
