@@ -59,7 +59,8 @@ set root_y [microns [expr {[$core yMax] - round(20.0 * $dbu)}]]
 # BRANCHES
 # Each slice's sinks hang on a branch buffer above its SRAM, and the law memories, the output link and the
 # control area have one each. The ADC clock mux's test input has a branch of its own, so that the tree
-# builder does not balance a slice against the ADC tree behind it. Other cells join the nearest branch. The buffers outside the slice band then
+# builder does not balance a slice against the ADC tree behind it. Other cells join the nearest branch, or
+# the nearest of free_sink_branches where the settings list them. The buffers outside the slice band then
 # move to the middle of their sinks.
 array set branch_x {}
 array set branch_y {}
@@ -112,7 +113,7 @@ foreach iterm [$core_net getITerms] {
   set nearest ""
   set best 1e12
   foreach branch [array names branch_x] {
-    if {$branch eq "adc_test"} {
+    if {$branch eq "adc_test" || ([llength $free_sink_branches] && $branch ni $free_sink_branches)} {
       continue
     }
     set distance [expr {abs($x - $branch_x($branch)) + abs($y - $branch_y($branch))}]

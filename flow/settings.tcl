@@ -138,6 +138,7 @@ set clock_branch_cell sg13g2_buf_8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8            ;# the kit's fanout limit binds clock nets too
 set law_branch_pattern {^u_core\.u_(law_west|law_east)\.}
+set free_sink_branches {}           ;# branches open to cells of no slice, law memory or link, empty for all
 set hold_margin 0.1                 ;# the SRAMs' address hold tables leave no slack at 0
 set link_output_pattern {^(out_data\[[0-7]\]|out_frame)$}
 set link_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
