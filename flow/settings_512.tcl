@@ -12,3 +12,6 @@ set place_start spares
 
 # CLOCK TREE
 set law_branch_pattern {^u_core\.u_(law_west|law_east)_(?:low|high)\.}
+# The FIFO read side and the control units lie among the middle slices here, and on the nearest slice
+# branch they stretched its tree by a third and its latest sink by 0.2 ns.
+set free_sink_branches {control east law_west law_east}
