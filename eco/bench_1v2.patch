@@ -11,6 +11,55 @@ diff -ruN a/design.json b/design.json
      ]
    },
    "spec": "doc/interface.rst",
+diff -ruN a/tb/cell_probes.sv b/tb/cell_probes.sv
+--- a/tb/cell_probes.sv
++++ b/tb/cell_probes.sv
+@@ -57,6 +57,38 @@
+ 
+ endmodule
+ 
++// IRQ AGAINST THE FLAG REGISTER
++// irq must equal the OR of the flags that IRQ_MASK enables in every cycle. A scan shift leaves
++// the registers unknown until the next reset.
++module irq_probe (
++  input wire       clk,
++  input wire       rst_n,
++  input wire [7:0] flags,
++  input wire [7:0] irq_mask,
++  input wire       irq
++);
++
++  bit shifted = 0;
++
++  always @(negedge clk) begin
++    if (olifants_tb.test_mode && olifants_tb.scan_en) begin
++      shifted = 1;
++    end else if (!rst_n) begin
++      shifted = 0;
++    end else if (!shifted) begin
++      olifants_tb.irq_probe_cycles++;
++      if (irq !== |(flags & irq_mask)) begin
++        olifants_tb.irq_probe_errors++;
++        if (olifants_tb.irq_probe_errors <= 10) begin
++          $display("[%0.1f ns] ERROR: irq is %b in cycle %0d with FLAGS %02h and IRQ_MASK %02h", $realtime, irq,
++                   olifants_tb.cycle, flags, irq_mask);
++        end
++      end
++    end
++  end
++
++endmodule
++
+ // Kit cells and macros keep their instance names through synthesis and layout, so these binds
+ // find the same 23 clock gates and ten memories in the RTL and in both netlists run with the
+ // kit's cell models. A netlist whose cells are replaced by their Liberty functions, as the
+@@ -65,3 +97,6 @@
+ bind sg13g2_slgcp_1 gate_probe u_gate_probe (.GCLK(GCLK));
+ bind RM_IHPSG13_2P_512x16_c2_bm_bist buffer_fault u_fault ();
+ bind RM_IHPSG13_1P_1024x64_c2_bm_bist law_fault u_fault ();
++
++// The register file is no kit cell, so this bind finds it in the RTL alone.
++bind spi_regs irq_probe u_irq_probe (.clk(clk), .rst_n(rst_n), .flags(flags), .irq_mask(irq_mask), .irq(irq));
 diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 --- a/tb/olifants_tb.sv
 +++ b/tb/olifants_tb.sv
@@ -23,7 +72,192 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
  
    localparam logic [15:0] MBIST_START = 16'h0001;
    localparam logic [15:0] LAW_WRITE   = 16'h0002;
-@@ -2138,6 +2138,696 @@
+@@ -164,6 +164,8 @@
+   int unsigned gate_edges [string];     // rising gated clock edges, by clock gate instance
+   int          fault_memory = -1;       // memory whose read data has a stuck bit, -1 for none
+   int          fault_probes = 0;
++  int          irq_probe_cycles = 0;    // cycles in which the probe held irq to the flag register
++  int          irq_probe_errors = 0;
+ 
+   // WATCHDOG
+   initial begin
+@@ -268,6 +270,175 @@
+     foreach (law_data_shadow[i]) law_data_shadow[i] = 16'h0000;
+   endtask
+ 
++  // IRQ AGAINST FLAGS AND IRQ_MASK
++  // The frames are decoded at the pins. Flags are set only by events and cleared only by a write
++  // or a reset, so a FLAGS read bounds them from below in every later cycle, and from above in
++  // every earlier cycle back to the last clear. irq is held to those bounds in every cycle, and it
++  // may fall only at an edge at which a FLAGS or IRQ_MASK write can take effect, or in reset.
++  localparam int IRQ_HISTORY = 32768;
++
++  logic        irq_history [IRQ_HISTORY];
++  logic [7:0]  mask_any_history [IRQ_HISTORY];   // OR of the IRQ_MASK values the cycle can have
++  logic [7:0]  mask_all_history [IRQ_HISTORY];   // AND of them
++  bit          fall_allowed [longint];
++  logic [7:0]  mask_old = 8'hFF;
++  logic [7:0]  mask_new = 8'hFF;
++  longint      mask_first = 0;                    // edges at which the last IRQ_MASK write can take effect
++  longint      mask_last = 0;
++  logic [7:0]  flags_floor = 8'h00;               // flags known to be set
++  longint      bound_start = 0;                   // first cycle after the last clear or reset
++  bit          irq_tracking = 0;
++  logic        irq_before = 1'b0;
++  int          irq_check_errors = 0;
++  int          frame_bits = 0;
++  logic [23:0] frame_word = '0;
++  logic [15:0] frame_read = '0;
++  bit          frame_taken = 0;
++  bit          slave_armed = 0;
++  int          release_edges = 0;
++  longint      read_first = 0;                    // cycles in which a FLAGS read can sample
++  longint      read_last = 0;
++
++  task automatic irq_fail(string message);
++    irq_check_errors++;
++    if (irq_check_errors <= 10) fail(message);
++    else errors++;
++  endtask
++
++  function automatic logic [7:0] mask_any(longint at);
++    if (at >= mask_last) return mask_new;
++    if (at >= mask_first) return mask_old | mask_new;
++    return mask_old;
++  endfunction
++
++  function automatic logic [7:0] mask_all(longint at);
++    if (at >= mask_last) return mask_new;
++    if (at >= mask_first) return mask_old & mask_new;
++    return mask_old;
++  endfunction
++
++  // The slave takes a frame whose spi_cs_n falls once it has seen spi_cs_n high at the fourth
++  // edge after the release or later
++  always @(posedge clk_core or negedge rst_n) begin
++    if (!rst_n) begin
++      slave_armed <= 0;
++      release_edges <= 0;
++    end else begin
++      release_edges <= release_edges + 1;
++      if (release_edges >= 3 && spi_cs_n) slave_armed <= 1;
++    end
++  end
++
++  always @(negedge spi_cs_n) begin
++    frame_bits = 0;
++    frame_taken = slave_armed && rst_n;
++  end
++
++  always @(negedge rst_n) frame_taken = 0;
++
++  always @(posedge spi_sclk) begin
++    if (!spi_cs_n && frame_bits < 24) begin
++      frame_word[23 - frame_bits] = spi_mosi;
++      if (frame_bits >= 8) frame_read[23 - frame_bits] = spi_miso;
++      frame_bits++;
++      if (frame_bits == 8) begin
++        read_first = cycle;
++        read_last = cycle + 4;
++      end
++      if (frame_bits == 24 && frame_taken && irq_tracking) frame_done();
++    end
++  end
++
++  // A write takes effect at the fourth edge after the 24th spi_sclk edge, or at a neighbour
++  // where that spi_sclk edge lies within 1 ns of a clk_core edge
++  task automatic frame_done();
++    logic [6:0]  address;
++    logic [15:0] data;
++    longint      first;
++    longint      last;
++    real         since;
++    address = frame_word[22:16];
++    data = frame_word[15:0];
++    since = $realtime - edge_ns[cycle % 8192];
++    first = cycle + 4;
++    last = cycle + 4;
++    if (since < 1.0) first = cycle + 3;
++    if (period_ns - since < 1.0) last = cycle + 5;
++    if (!frame_word[23] && address == IRQ_MASK) begin
++      mask_old = mask_new;
++      mask_new = data[7:0];
++      mask_first = first;
++      mask_last = last;
++      for (longint c = first; c <= last; c++) fall_allowed[c] = 1;
++    end
++    if (!frame_word[23] && address == FLAGS && data[7:0] != 8'h00) begin
++      flags_floor &= ~data[7:0];
++      bound_start = last;
++      for (longint c = first; c <= last; c++) fall_allowed[c] = 1;
++    end
++    if (frame_word[23] && address == FLAGS) flags_read(frame_read[7:0]);
++  endtask
++
++  task automatic flags_read(logic [7:0] value);
++    longint start;
++    start = bound_start;
++    if (start < read_first - IRQ_HISTORY + 64) start = read_first - IRQ_HISTORY + 64;
++    for (longint c = start; c < read_first; c++) begin
++      if (irq_history[c % IRQ_HISTORY] === 1'b1 && (value & mask_any_history[c % IRQ_HISTORY]) == 8'h00) begin
++        irq_fail($sformatf("irq high in cycle %0d, before a FLAGS read of %02h with no clear between, IRQ_MASK %02h",
++                           c, value, mask_any_history[c % IRQ_HISTORY]));
++        break;
++      end
++    end
++    for (longint c = read_last + 1; c < cycle; c++) begin
++      if (irq_history[c % IRQ_HISTORY] === 1'b0 && (value & mask_all_history[c % IRQ_HISTORY]) != 8'h00) begin
++        irq_fail($sformatf("irq low in cycle %0d, after a FLAGS read of %02h, IRQ_MASK %02h",
++                           c, value, mask_all_history[c % IRQ_HISTORY]));
++        break;
++      end
++    end
++    flags_floor |= value;
++  endtask
++
++  // Checked in the middle of every cycle; a scan shift leaves the registers unknown until a reset
++  always @(negedge clk_core) begin
++    longint     now;
++    logic [7:0] any;
++    logic [7:0] all;
++    now = cycle;
++    if (test_mode && scan_en) begin
++      irq_tracking = 0;
++    end else if (rst_n !== 1'b1) begin
++      if (irq !== 1'b0 && now > 2) irq_fail($sformatf("irq is %b in cycle %0d with rst_n low", irq, now));
++      mask_old = 8'hFF;
++      mask_new = 8'hFF;
++      mask_first = 0;
++      mask_last = 0;
++      flags_floor = 8'h00;
++      bound_start = now + 1;
++      fall_allowed.delete();
++      irq_tracking = 1;
++      irq_before = 1'b0;
++    end else if (irq_tracking) begin
++      any = mask_any(now);
++      all = mask_all(now);
++      if (irq !== 1'b0 && irq !== 1'b1) begin
++        irq_fail($sformatf("irq is %b in cycle %0d", irq, now));
++      end else if (irq == 1'b0 && (flags_floor & all) != 8'h00) begin
++        irq_fail($sformatf("irq low in cycle %0d with FLAGS holding %02h and IRQ_MASK %02h", now, flags_floor, all));
++      end else if (irq == 1'b1 && any == 8'h00) begin
++        irq_fail($sformatf("irq high in cycle %0d with IRQ_MASK 00", now));
++      end else if (irq == 1'b0 && irq_before == 1'b1 && !fall_allowed.exists(now)) begin
++        irq_fail($sformatf("irq fell in cycle %0d, whose edge takes no FLAGS clear or IRQ_MASK write", now));
++      end
++      if (fall_allowed.exists(now - 8)) fall_allowed.delete(now - 8);
++      irq_history[now % IRQ_HISTORY] = irq;
++      mask_any_history[now % IRQ_HISTORY] = any;
++      mask_all_history[now % IRQ_HISTORY] = all;
++      irq_before = irq;
++    end
++  end
++
+   // LAWS
+ 
+   task automatic law_write(int element, int line, logic [63:0] word);
+@@ -2138,6 +2309,762 @@
      reg_write(ELEMENT_MASK, 16'h0000);
    endtask
  
@@ -89,17 +323,25 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    end
 +  endtask
 +
-+  // Cycles in which a kept element's event raises irq: the flag follows a clamp in slots L to L+3
-+  // and a step in the slot of the last sample by one cycle
-+  task automatic event_window(range_kind_t kind, longint slot_l, int fire_len, output longint first, output longint last);
-+    if (kind == STEP_AT_LIMIT) begin
-+      first = slot_l + 4 * (fire_len + 3) + 1;
-+      last = slot_l + 4 * (fire_len + 4);
-+    end else begin
-+      first = slot_l + 1;
-+      last = slot_l + 16;
++  // Cycle from which FLAGS.RANGE reads 1, and irq is high, for a kept engine's event: the second
++  // cycle after its preset in the law load, or after the read cycle of the last output sample
++  function automatic longint range_rise(range_kind_t kind, longint slot_l, int element, int line, int fire_len);
++    if (kind == STEP_AT_LIMIT) return slot_l + 4 * (4 + fire_len - 1) + 2 * line + 2;
++    return slot_l + 2 + 4 * line + element % 4 + 2;
++  endfunction
++
++  // First rise for an element of the clamped pair, whose both engines are out of range
++  function automatic longint clamped_rise(int element, longint slot_l, int fire_len);
++    longint rise;
++    longint earliest;
++    earliest = -1;
++    for (int line = 0; line < 2; line++) begin
++      if (clamped_kind(element, line) == STEP_AT_LIMIT && fire_len == 0) continue;
++      rise = range_rise(clamped_kind(element, line), slot_l, element, line, fire_len);
++      if (earliest < 0 || rise < earliest) earliest = rise;
 +    end
-+  endtask
++    return earliest;
++  endfunction
 +
 +  function automatic real edge_time(longint target);
 +    return edge_ns[cycle % 8192] + real'(target - cycle) * period_ns;
@@ -218,8 +460,8 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    clear_range();
 +    range_firing(fire_len, RANGE_PAIR, label, got, slot_l);
 +    check_range_sums(got, line_on(0, kept, element, line), line_on(1, kept, element, line), label);
-+    event_window(kind, slot_l, fire_len, first, last);
-+    expect_range(1, 8'h00, first, last, 8'hFF, label);
++    first = range_rise(kind, slot_l, element, line, fire_len);
++    expect_range(1, 8'h00, first, first, 8'hFF, label);
 +
 +    law_write(element, 2 * RANGE_PAIR + line, quiet_law(element, line));
 +  endtask
@@ -234,6 +476,7 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    longint     slot_l;
 +    logic [7:0] used;
 +    string      label;
++    longint     rise;
 +    label = $sformatf("ELEMENT_MASK %02h to %02h taking effect %0d edges after the accepted edge's cycle began", old_mask, new_mask, offset);
 +    used = (offset <= 0) ? new_mask : old_mask;
 +    reg_write(ELEMENT_MASK, 16'(old_mask));
@@ -248,13 +491,15 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    write_taking_effect(ELEMENT_MASK, 16'(new_mask), first_edge + 1 + offset);
 +    collect_firing(first_edge, expected, fire_len, label, got, first_group);
 +    check_range_sums(got, !used[0], !used[5], label);
-+    expect_range(!used[1], 8'h00, slot_l + 1, slot_l + 16, 8'hFF, label);
++    rise = range_rise(CLAMP_LOW, slot_l, 1, 0, fire_len);
++    expect_range(!used[1], 8'h00, rise, rise, 8'hFF, label);
 +
 +    // NEXT FIRING
 +    clear_range();
 +    range_firing(fire_len, RANGE_PAIR, {label, ", next firing"}, got, slot_l);
 +    check_range_sums(got, !new_mask[0], !new_mask[5], {label, ", next firing"});
-+    expect_range(!new_mask[1], 8'h00, slot_l + 1, slot_l + 16, 8'hFF, {label, ", next firing"});
++    rise = range_rise(CLAMP_LOW, slot_l, 1, 0, fire_len);
++    expect_range(!new_mask[1], 8'h00, rise, rise, 8'hFF, {label, ", next firing"});
 +  endtask
 +
 +  // DROPPED AND KEPT ELEMENTS
@@ -273,6 +518,10 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    int          count;
 +    int          fire_len;
 +    int          offsets [4] = '{-1, 0, 1, 2};
++    logic [7:0]  irq_masks [5] = '{8'hFD, 8'h02, 8'h00, 8'hFF, 8'h02};
++    logic [7:0]  previous_mask;
++    longint      effect;
++    string       label;
 +
 +    fire_len = 8;
 +    power_up(8.75, 0.3);
@@ -331,6 +580,7 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    note($sformatf("%0d range events, each dropped and kept", count));
 +
 +    // RANGE STAYS SET
++    previous_mask = RANGE;
 +    law_write(2, 2 * RANGE_PAIR + 1, event_law(CLAMP_HIGH, 2, fire_len));
 +    reg_write(ELEMENT_MASK, 16'h0000);
 +    clear_range();
@@ -340,6 +590,27 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    range_firing(fire_len, RANGE_PAIR, "dropped element's clamp with RANGE set", got, slot_l);
 +    expect_flags(RANGE, 8'hFF, "dropped element's clamp with RANGE set");
 +    if (irq_rises.size() != 0 || irq_falls.size() != 0) fail("irq moved in a firing with RANGE set");
++
++    // IRQ_MASK WRITTEN WITH RANGE SET
++    // irq follows the new mask from the edge at which the write takes effect.
++    foreach (irq_masks[i]) begin
++      irq_rises.delete();
++      irq_falls.delete();
++      effect = cycle + 240;
++      write_taking_effect(IRQ_MASK, 16'(irq_masks[i]), effect);
++      shadow_write(IRQ_MASK, 16'(irq_masks[i]));
++      wait_for_cycle(effect + 8);
++      label = $sformatf("IRQ_MASK %02h after %02h with RANGE set, taking effect at cycle %0d", irq_masks[i], previous_mask, effect);
++      if (irq_masks[i][1] == previous_mask[1] && (irq_rises.size() != 0 || irq_falls.size() != 0)) fail($sformatf("%s: irq moved", label));
++      if (irq_masks[i][1] && !previous_mask[1] && (irq_rises.size() != 1 || irq_rises[0] != effect || irq_falls.size() != 0)) begin
++        fail($sformatf("%s: irq rose %0d times, first at cycle %0d", label, irq_rises.size(), (irq_rises.size() > 0) ? irq_rises[0] : -1));
++      end
++      if (!irq_masks[i][1] && previous_mask[1] && (irq_falls.size() != 1 || irq_falls[0] != effect || irq_rises.size() != 0)) begin
++        fail($sformatf("%s: irq fell %0d times, first at cycle %0d", label, irq_falls.size(), (irq_falls.size() > 0) ? irq_falls[0] : -1));
++      end
++      previous_mask = irq_masks[i];
++    end
++    expect_flags(RANGE, 8'hFF, "IRQ_MASK written with RANGE set");
 +
 +    // RANGE OFF IRQ
 +    reg_write(IRQ_MASK, 16'h00FD);
@@ -366,9 +637,8 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +      reg_write(ELEMENT_MASK, 16'(~8'(1 << element)));
 +      clear_range();
 +      range_firing(fire_len, CLAMPED_PAIR, $sformatf("every engine out of range, element %0d kept", element), got, slot_l);
-+      kind = (clamped_kind(element, 0) != STEP_AT_LIMIT || clamped_kind(element, 1) != STEP_AT_LIMIT) ? CLAMP_LOW : STEP_AT_LIMIT;
-+      event_window(kind, slot_l, fire_len, first, last);
-+      expect_range(1, 8'h00, first, last, 8'hFF, $sformatf("every engine out of range, element %0d kept", element));
++      first = clamped_rise(element, slot_l, fire_len);
++      expect_range(1, 8'h00, first, first, 8'hFF, $sformatf("every engine out of range, element %0d kept", element));
 +    end
 +
 +    // FIRE_LEN 0
@@ -383,7 +653,8 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    reg_write(ELEMENT_MASK, 16'h00FE);
 +    clear_range();
 +    range_firing(0, CLAMPED_PAIR, "FIRE_LEN 0, element 0 kept", got, slot_l);
-+    expect_range(1, 8'h00, slot_l + 1, slot_l + 16, 8'hFF, "FIRE_LEN 0, element 0 kept");
++    first = clamped_rise(0, slot_l, 0);
++    expect_range(1, 8'h00, first, first, 8'hFF, "FIRE_LEN 0, element 0 kept");
 +
 +    // ELEMENT_MASK WRITTEN AT THE ACCEPTED EDGE
 +    // Element 1 clamps on line 0. Mask 23 drops it with both weighted elements.
@@ -459,7 +730,8 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    check_range_sums(got_second, line_on(0, used[1], element, line), line_on(1, used[1], element, line), {label, ", second firing"});
 +
 +    // FIRST FIRING'S EVENT
-+    event_window(STEP_AT_LIMIT, slot_l[0], fire_len, first, last);
++    first = range_rise(STEP_AT_LIMIT, slot_l[0], element, line, fire_len);
++    last = first;
 +    early_rises = 0;
 +    in_window = 0;
 +    foreach (irq_rises[i]) begin
@@ -476,7 +748,8 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    end
 +
 +    // SECOND FIRING'S EVENT
-+    event_window(STEP_AT_LIMIT, slot_l[1], fire_len, first, last);
++    first = range_rise(STEP_AT_LIMIT, slot_l[1], element, line, fire_len);
++    last = first;
 +    in_window = 0;
 +    foreach (irq_rises[i]) begin
 +      if (irq_rises[i] >= first && irq_rises[i] <= last) in_window++;
@@ -493,7 +766,8 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    if (used[1] != second_mask) begin
 +      clear_range();
 +      range_firing(fire_len, RANGE_PAIR, {label, ", third firing"}, got_first, slot_l[0]);
-+      event_window(STEP_AT_LIMIT, slot_l[0], fire_len, first, last);
++      first = range_rise(STEP_AT_LIMIT, slot_l[0], element, line, fire_len);
++      last = first;
 +      expect_range(!second_mask[element], 8'h00, first, last, 8'hFF, {label, ", third firing"});
 +    end
 +    law_write(element, 2 * RANGE_PAIR + line, quiet_law(element, line));
@@ -522,6 +796,37 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    irq_falls.delete();
 +  endtask
 +
++  // FLAGS clear that takes effect offset edges after the one at which a kept engine's event sets
++  // RANGE: up to offset 0 the set wins, and from offset 1 on the flag is clear
++  task automatic clear_at_set(range_kind_t kind, int element, int line, int fire_len, int offset);
++    group_t got [$];
++    longint first_edge;
++    longint first_group;
++    longint slot_l;
++    longint rise;
++    string  label;
++    label = $sformatf("element %0d line %0d, %s, FLAGS clear %0d cycles from the set of RANGE", element, line, kind_name(kind), offset);
++    set_fire(fire_len, RANGE_PAIR);
++    clear_range();
++    first_edge = trigger_edge(260);
++    slot_l = boundary_from(first_edge + 2);
++    rise = range_rise(kind, slot_l, element, line, fire_len);
++    fork
++      pulse_trig(first_edge, 0.7, 60.0);
++    join_none
++    write_taking_effect(FLAGS, 16'h00FF, rise + offset);
++    collect_firing(first_edge, slot_l + 28, fire_len, label, got, first_group);
++    if (irq_rises.size() != 1 || irq_rises[0] != rise) begin
++      fail($sformatf("%s: irq rose %0d times, first at cycle %0d, expected once at cycle %0d", label, irq_rises.size(),
++                     (irq_rises.size() > 0) ? irq_rises[0] : -1, rise));
++    end
++    if (offset <= 0 && irq_falls.size() != 0) fail($sformatf("%s: irq fell at cycle %0d", label, irq_falls[0]));
++    if (offset > 0 && (irq_falls.size() != 1 || irq_falls[0] != rise + offset)) begin
++      fail($sformatf("%s: irq fell %0d times, expected once at cycle %0d", label, irq_falls.size(), rise + offset));
++    end
++    expect_flags((offset <= 0) ? RANGE : 8'h00, 8'hFF, label);
++  endtask
++
 +  // FIRING BOUNDARY, IGNORED TRIGGER, CLEAR AND RESET AROUND A RANGE EVENT
 +  task automatic test_range_boundary();
 +    group_t      got [$];
@@ -532,6 +837,7 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    longint      first_group;
 +    longint      fall_cycle;
 +    longint      rise_offset;
++    range_kind_t kind;
 +    logic [7:0]  dropping;
 +    logic [7:0]  keeping;
 +    logic [7:0]  first_mask;
@@ -599,51 +905,45 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +      join
 +      wait_cycles(60);
 +      expect_no_groups(label);
-+      event_window(STEP_AT_LIMIT, slot_l, fire_len, first, last);
++      first = range_rise(STEP_AT_LIMIT, slot_l, element, line, fire_len);
++      last = first;
 +      expect_range(!first_mask[element], TRIG_IGNORED, first, last, 8'hFF, label);
 +      clear_range();
 +      range_firing(fire_len, RANGE_PAIR, {label, ", next firing"}, got, slot_l);
-+      event_window(STEP_AT_LIMIT, slot_l, fire_len, first, last);
++      first = range_rise(STEP_AT_LIMIT, slot_l, element, line, fire_len);
++      last = first;
 +      expect_range(!second_mask[element], 8'h00, first, last, 8'hFF, {label, ", next firing"});
 +      law_write(element, 2 * RANGE_PAIR + line, quiet_law(element, line));
 +    end
 +
 +    // RANGE SET IN THE CYCLE OF ITS CLEAR
-+    // The reference firing gives the cycle in which the flag rises. A clear that takes effect at
-+    // that edge or before leaves RANGE set, and one an edge later clears it.
++    // The set wins at its own edge, so a clear at that edge and one an edge later fix the cycle
++    // in which the flag rises. Steps on both lines and a clamp in each cycle of the presets.
 +    fire_len = 16;
 +    element = 4;
 +    line = 1;
-+    law_write(element, 2 * RANGE_PAIR + line, event_law(STEP_AT_LIMIT, element, fire_len));
 +    reg_write(ELEMENT_MASK, 16'h0081);
-+    clear_range();
-+    range_firing(fire_len, RANGE_PAIR, "clear reference", got, slot_l);
-+    event_window(STEP_AT_LIMIT, slot_l, fire_len, first, last);
-+    expect_range(1, 8'h00, first, last, 8'hFF, "clear reference");
-+    rise_offset = (irq_rises.size() > 0) ? irq_rises[0] - slot_l : first - slot_l;
-+    note($sformatf("RANGE of a line 1 step in sample %0d rises %0d cycles after slot L begins", fire_len - 1, rise_offset));
-+    for (int offset = -2; offset <= 2; offset++) begin
-+      label = $sformatf("FLAGS clear %0d cycles from the set of RANGE", offset);
-+      clear_range();
-+      first_edge = trigger_edge(260);
-+      slot_l = boundary_from(first_edge + 2);
-+      fork
-+        pulse_trig(first_edge, 0.7, 60.0);
-+      join_none
-+      write_taking_effect(FLAGS, 16'h00FF, slot_l + rise_offset + offset);
-+      collect_firing(first_edge, slot_l + 28, fire_len, label, got, first_group);
-+      if (irq_rises.size() != 1 || irq_rises[0] != slot_l + rise_offset) fail($sformatf("%s: irq rose %0d times, not at cycle %0d", label, irq_rises.size(), slot_l + rise_offset));
-+      if (offset <= 0 && irq_falls.size() != 0) fail($sformatf("%s: irq fell at cycle %0d", label, irq_falls[0]));
-+      if (offset > 0 && (irq_falls.size() != 1 || irq_falls[0] != slot_l + rise_offset + offset)) begin
-+        fail($sformatf("%s: irq fell %0d times, expected once at cycle %0d", label, irq_falls.size(), slot_l + rise_offset + offset));
++    law_write(element, 2 * RANGE_PAIR + line, event_law(STEP_AT_LIMIT, element, fire_len));
++    for (int offset = -2; offset <= 2; offset++) clear_at_set(STEP_AT_LIMIT, element, line, fire_len, offset);
++    law_write(element, 2 * RANGE_PAIR + line, quiet_law(element, line));
++    law_write(3, 2 * RANGE_PAIR, event_law(STEP_AT_LIMIT, 3, fire_len));
++    for (int offset = 0; offset <= 1; offset++) clear_at_set(STEP_AT_LIMIT, 3, 0, fire_len, offset);
++    law_write(3, 2 * RANGE_PAIR, quiet_law(3, 0));
++    fire_len = 4;
++    for (int line_index = 0; line_index < 2; line_index++) begin
++      for (int preset = 0; preset < 4; preset++) begin
++        element = preset + 4 * ((line_index + preset) % 2);
++        kind = ((line_index + preset) % 2 == 1) ? CLAMP_HIGH : CLAMP_LOW;
++        reg_write(ELEMENT_MASK, 16'(8'h81 & ~8'(1 << element)));
++        law_write(element, 2 * RANGE_PAIR + line_index, event_law(kind, element, fire_len));
++        for (int offset = 0; offset <= 1; offset++) clear_at_set(kind, element, line_index, fire_len, offset);
++        law_write(element, 2 * RANGE_PAIR + line_index, quiet_law(element, line_index));
 +      end
-+      expect_flags((offset <= 0) ? RANGE : 8'h00, 8'hFF, label);
 +    end
 +
 +    // CORE RESET BEFORE A DROPPED ELEMENT'S EVENT
 +    // The next firing latches the cleared mask and keeps the element.
 +    fire_len = 80;
-+    law_write(element, 2 * RANGE_PAIR + line, quiet_law(element, line));
 +    element = 2;
 +    line = 0;
 +    law_write(element, 2 * RANGE_PAIR + line, event_law(STEP_AT_LIMIT, element, fire_len));
@@ -659,7 +959,8 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    range_reset(fall_cycle, "core reset before a dropped element's event");
 +    clear_range();
 +    range_firing(fire_len, RANGE_PAIR, "firing after a reset before a dropped element's event", got, slot_l);
-+    event_window(STEP_AT_LIMIT, slot_l, fire_len, first, last);
++    first = range_rise(STEP_AT_LIMIT, slot_l, element, line, fire_len);
++    last = first;
 +    expect_range(1, 8'h00, first, last, ~UNDERFLOW, "firing after a reset before a dropped element's event");
 +
 +    // CORE RESET AFTER A KEPT ELEMENT'S CLAMP
@@ -694,10 +995,9 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    reg_write(ELEMENT_MASK, 16'h0042);
 +    clear_range();
 +    range_firing(fire_len, RANGE_PAIR, "reset reference", got, slot_l);
-+    event_window(STEP_AT_LIMIT, slot_l, fire_len, first, last);
-+    expect_range(1, 8'h00, first, last, ~UNDERFLOW, "reset reference");
-+    rise_offset = (irq_rises.size() > 0) ? irq_rises[0] - slot_l : first - slot_l;
-+    note($sformatf("RANGE of a line 1 step in sample %0d rises %0d cycles after slot L begins", fire_len - 1, rise_offset));
++    first = range_rise(STEP_AT_LIMIT, slot_l, element, line, fire_len);
++    expect_range(1, 8'h00, first, first, ~UNDERFLOW, "reset reference");
++    rise_offset = first - slot_l;
 +    for (int offset = -3; offset <= 2; offset++) begin
 +      label = $sformatf("rst_n falling %0d cycles from the set of RANGE", offset);
 +      reg_write(ELEMENT_MASK, 16'h0042);
@@ -720,7 +1020,17 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
    // TEST MODE
    task automatic test_testmode();
      string cases [$];
-@@ -2513,7 +3203,7 @@
+@@ -2498,7 +3425,8 @@
+   task automatic finish_test();
+     wait_cycles(20);
+     expect_no_groups("end of test");
+-    errors += spi.errors + monitor.errors;
++    if (irq_probe_cycles > 0) note($sformatf("irq held to the flag register in %0d cycles", irq_probe_cycles));
++    errors += spi.errors + monitor.errors + irq_probe_errors;
+     note($sformatf("%0d errors", errors));
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL");
+@@ -2513,7 +3441,7 @@
      note($sformatf("test %s, seed %0d, clk_core %0.2f ns", test_name, seed, period_ns));
      case (test_name)
        "workload", "registers", "ranges", "collide", "phases", "offset", "resets", "mbist", "testmode", "gates",
@@ -729,7 +1039,7 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_test();
-@@ -2613,6 +3303,25 @@
+@@ -2613,6 +3541,25 @@
        finish_test();
      end
    end
