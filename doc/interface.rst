@@ -599,8 +599,12 @@ range.
 ``STATUS`` bits 0 and 1 rise in the cycle after an accepted trigger edge. Bit 1
 falls at the end of slot L+3 and bit 0 at the end of the busy time. Bit 4 is 1
 while a law access waits. A flag is set in the cycle after its event, and
-``irq`` follows the flags in the same cycle. ``MBIST_RESULT`` reads 0 while
-MBIST runs and holds its value until the next start.
+``irq`` follows the flags in the same cycle. A write of ``IRQ_MASK`` reaches
+``irq`` one cycle after it takes effect, because ``irq`` is registered from
+the flags' next value and the mask as it stands. In every cycle ``irq`` is
+therefore 1 exactly when some bit of ``FLAGS`` is 1 and the same bit of
+``IRQ_MASK`` was 1 in the cycle before. ``MBIST_RESULT`` reads 0 while MBIST
+runs and holds its value until the next start.
 
 An SPI write takes effect at the fourth rising ``clk_core`` edge after the
 24th rising ``spi_sclk`` edge at the pin. A read returns the register as it was
