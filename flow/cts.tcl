@@ -368,6 +368,38 @@ set_dont_touch $trunk_nets
 set trunk_line [format "trunk: %d buffers, %d levels from the root to every branch buffer (%s before padding)" \
   [llength $trunk_cells] $deepest [join $natural_levels ", "]]
 
+# CLOCK GATES AT THEIR SINKS
+# Where the settings ask for it, each clock gate moves to the middle of the cells that it clocks, so that its
+# output, of drive 1, reaches the root of its own tree over a short wire.
+set moved_gates 0
+if {$clock_gates_to_sinks} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+      incr moved_gates
+    }
+  }
+  detailed_placement
+}
+
 # LEAF TREES
 # The trunk cells are dont_touch, so the tree builder keeps them and builds and balances the trees below
 # the branch buffers, behind the clock gates too. Options that only this router's tree builder takes come
@@ -491,7 +523,7 @@ if {[llength $level_buffers]} {
   set_dont_touch $level_buffers
 }
 detailed_placement
-set balance_lines [list "leaf trees: $deepest_tree levels below every branch buffer, $padded buffers added to the shallower ones"]
+set balance_lines [list "leaf trees: $deepest_tree levels below every branch buffer, $padded buffers added to the shallower ones, $moved_gates clock gates moved to their sinks"]
 
 set ::clock_tree_built 1
 read_modes

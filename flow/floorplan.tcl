@@ -504,8 +504,8 @@ foreach inst [$block getInsts] {
 }
 set adc_lines {}
 foreach {key index} {write 0 0 1 1 2 2 3 3 4 4 5 5 6 6 7 7 8} {
-  set x1 [lindex $bounds $index]
-  set x2 [lindex $bounds [expr {$index + 1}]]
+  set x1 [expr {[lindex $bounds $index] + $adc_region_inset}]
+  set x2 [expr {[lindex $bounds [expr {$index + 1}]] - $adc_region_inset}]
   set region [odb::dbRegion_create $block adc_$key]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($core_lly * $dbu)}] \

@@ -60,6 +60,7 @@ set link_region_width {}            ;# east end held for the output link, empty 
 
 set adc_band 70.0
 set macro_well_gap 2.6              ;# NBL.d 2.2 um plus the cells' 0.39 um of NWell beyond their outline
+set adc_region_inset 0.0            ;# ADC fences drawn this far inside the midpoints between channels' pads
 set adc_frame_port adc_frame
 set adc_data_port {adc_data[%d]}
 set adc_rx_pattern {^u_core\.g_adc\[([0-7])\]\.u_adc_rx\.}
@@ -139,6 +140,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8            ;# the kit's fanout limit binds clock nets too
 set law_branch_pattern {^u_core\.u_(law_west|law_east)\.}
 set free_sink_branches {}           ;# branches open to cells of no slice, law memory or link, empty for all
+set clock_gates_to_sinks 0          ;# move each clock gate to the middle of its sinks before the leaf trees
 set hold_margin 0.1                 ;# the SRAMs' address hold tables leave no slack at 0
 set link_output_pattern {^(out_data\[[0-7]\]|out_frame)$}
 set link_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
