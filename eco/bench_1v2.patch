@@ -14,13 +14,13 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/cell_probes.sv b/tb/cell_probes.sv
 --- a/tb/cell_probes.sv
 +++ b/tb/cell_probes.sv
-@@ -57,6 +57,38 @@
+@@ -57,6 +57,40 @@
  
  endmodule
  
 +// IRQ AGAINST THE FLAG REGISTER
-+// irq must equal the OR of the flags that IRQ_MASK enables in every cycle. A scan shift leaves
-+// the registers unknown until the next reset.
++// In every cycle irq must be 1 exactly when a flag is set whose IRQ_MASK bit was 1 in the cycle
++// before. A scan shift leaves the registers unknown until the next reset.
 +module irq_probe (
 +  input wire       clk,
 +  input wire       rst_n,
@@ -29,7 +29,8 @@ diff -ruN a/tb/cell_probes.sv b/tb/cell_probes.sv
 +  input wire       irq
 +);
 +
-+  bit shifted = 0;
++  bit         shifted = 0;
++  logic [7:0] mask_before = 8'hFF;
 +
 +  always @(negedge clk) begin
 +    if (olifants_tb.test_mode && olifants_tb.scan_en) begin
@@ -38,14 +39,15 @@ diff -ruN a/tb/cell_probes.sv b/tb/cell_probes.sv
 +      shifted = 0;
 +    end else if (!shifted) begin
 +      olifants_tb.irq_probe_cycles++;
-+      if (irq !== |(flags & irq_mask)) begin
++      if (irq !== |(flags & mask_before)) begin
 +        olifants_tb.irq_probe_errors++;
 +        if (olifants_tb.irq_probe_errors <= 10) begin
-+          $display("[%0.1f ns] ERROR: irq is %b in cycle %0d with FLAGS %02h and IRQ_MASK %02h", $realtime, irq,
-+                   olifants_tb.cycle, flags, irq_mask);
++          $display("[%0.1f ns] ERROR: irq is %b in cycle %0d with FLAGS %02h and IRQ_MASK %02h in the cycle before", $realtime,
++                   irq, olifants_tb.cycle, flags, mask_before);
 +        end
 +      end
 +    end
++    mask_before = irq_mask;
 +  end
 +
 +endmodule
@@ -53,7 +55,7 @@ diff -ruN a/tb/cell_probes.sv b/tb/cell_probes.sv
  // Kit cells and macros keep their instance names through synthesis and layout, so these binds
  // find the same 23 clock gates and ten memories in the RTL and in both netlists run with the
  // kit's cell models. A netlist whose cells are replaced by their Liberty functions, as the
-@@ -65,3 +97,6 @@
+@@ -65,3 +99,6 @@
  bind sg13g2_slgcp_1 gate_probe u_gate_probe (.GCLK(GCLK));
  bind RM_IHPSG13_2P_512x16_c2_bm_bist buffer_fault u_fault ();
  bind RM_IHPSG13_1P_1024x64_c2_bm_bist law_fault u_fault ();
@@ -81,24 +83,25 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
  
    // WATCHDOG
    initial begin
-@@ -268,6 +270,175 @@
+@@ -268,6 +270,176 @@
      foreach (law_data_shadow[i]) law_data_shadow[i] = 16'h0000;
    endtask
  
 +  // IRQ AGAINST FLAGS AND IRQ_MASK
 +  // The frames are decoded at the pins. Flags are set only by events and cleared only by a write
 +  // or a reset, so a FLAGS read bounds them from below in every later cycle, and from above in
-+  // every earlier cycle back to the last clear. irq is held to those bounds in every cycle, and it
-+  // may fall only at an edge at which a FLAGS or IRQ_MASK write can take effect, or in reset.
++  // every earlier cycle back to the last clear. irq is held to those bounds and to the IRQ_MASK
++  // of the cycle before in every cycle, and it may fall only at an edge at which a FLAGS clear
++  // takes effect, one edge after an IRQ_MASK write takes effect, or in reset.
 +  localparam int IRQ_HISTORY = 32768;
 +
 +  logic        irq_history [IRQ_HISTORY];
-+  logic [7:0]  mask_any_history [IRQ_HISTORY];   // OR of the IRQ_MASK values the cycle can have
++  logic [7:0]  mask_any_history [IRQ_HISTORY];   // OR of the IRQ_MASK values the cycle before can have
 +  logic [7:0]  mask_all_history [IRQ_HISTORY];   // AND of them
 +  bit          fall_allowed [longint];
 +  logic [7:0]  mask_old = 8'hFF;
 +  logic [7:0]  mask_new = 8'hFF;
-+  longint      mask_first = 0;                    // edges at which the last IRQ_MASK write can take effect
++  longint      mask_first = 0;                    // edges at which the last IRQ_MASK write can reach irq
 +  longint      mask_last = 0;
 +  logic [7:0]  flags_floor = 8'h00;               // flags known to be set
 +  longint      bound_start = 0;                   // first cycle after the last clear or reset
@@ -165,7 +168,7 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +  end
 +
 +  // A write takes effect at the fourth edge after the 24th spi_sclk edge, or at a neighbour
-+  // where that spi_sclk edge lies within 1 ns of a clk_core edge
++  // where that spi_sclk edge lies within 1 ns of a clk_core edge. IRQ_MASK reaches irq an edge later.
 +  task automatic frame_done();
 +    logic [6:0]  address;
 +    logic [15:0] data;
@@ -182,9 +185,9 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    if (!frame_word[23] && address == IRQ_MASK) begin
 +      mask_old = mask_new;
 +      mask_new = data[7:0];
-+      mask_first = first;
-+      mask_last = last;
-+      for (longint c = first; c <= last; c++) fall_allowed[c] = 1;
++      mask_first = first + 1;
++      mask_last = last + 1;
++      for (longint c = first + 1; c <= last + 1; c++) fall_allowed[c] = 1;
 +    end
 +    if (!frame_word[23] && address == FLAGS && data[7:0] != 8'h00) begin
 +      flags_floor &= ~data[7:0];
@@ -257,7 +260,7 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
    // LAWS
  
    task automatic law_write(int element, int line, logic [63:0] word);
-@@ -2138,6 +2309,762 @@
+@@ -2138,6 +2310,762 @@
      reg_write(ELEMENT_MASK, 16'h0000);
    endtask
  
@@ -592,7 +595,7 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +    if (irq_rises.size() != 0 || irq_falls.size() != 0) fail("irq moved in a firing with RANGE set");
 +
 +    // IRQ_MASK WRITTEN WITH RANGE SET
-+    // irq follows the new mask from the edge at which the write takes effect.
++    // irq follows the new mask from the edge after the one at which the write takes effect.
 +    foreach (irq_masks[i]) begin
 +      irq_rises.delete();
 +      irq_falls.delete();
@@ -602,10 +605,10 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 +      wait_for_cycle(effect + 8);
 +      label = $sformatf("IRQ_MASK %02h after %02h with RANGE set, taking effect at cycle %0d", irq_masks[i], previous_mask, effect);
 +      if (irq_masks[i][1] == previous_mask[1] && (irq_rises.size() != 0 || irq_falls.size() != 0)) fail($sformatf("%s: irq moved", label));
-+      if (irq_masks[i][1] && !previous_mask[1] && (irq_rises.size() != 1 || irq_rises[0] != effect || irq_falls.size() != 0)) begin
++      if (irq_masks[i][1] && !previous_mask[1] && (irq_rises.size() != 1 || irq_rises[0] != effect + 1 || irq_falls.size() != 0)) begin
 +        fail($sformatf("%s: irq rose %0d times, first at cycle %0d", label, irq_rises.size(), (irq_rises.size() > 0) ? irq_rises[0] : -1));
 +      end
-+      if (!irq_masks[i][1] && previous_mask[1] && (irq_falls.size() != 1 || irq_falls[0] != effect || irq_rises.size() != 0)) begin
++      if (!irq_masks[i][1] && previous_mask[1] && (irq_falls.size() != 1 || irq_falls[0] != effect + 1 || irq_rises.size() != 0)) begin
 +        fail($sformatf("%s: irq fell %0d times, first at cycle %0d", label, irq_falls.size(), (irq_falls.size() > 0) ? irq_falls[0] : -1));
 +      end
 +      previous_mask = irq_masks[i];
@@ -1020,7 +1023,7 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
    // TEST MODE
    task automatic test_testmode();
      string cases [$];
-@@ -2498,7 +3425,8 @@
+@@ -2498,7 +3426,8 @@
    task automatic finish_test();
      wait_cycles(20);
      expect_no_groups("end of test");
@@ -1030,7 +1033,7 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
      note($sformatf("%0d errors", errors));
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL");
-@@ -2513,7 +3441,7 @@
+@@ -2513,7 +3442,7 @@
      note($sformatf("test %s, seed %0d, clk_core %0.2f ns", test_name, seed, period_ns));
      case (test_name)
        "workload", "registers", "ranges", "collide", "phases", "offset", "resets", "mbist", "testmode", "gates",
@@ -1039,7 +1042,7 @@ diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_test();
-@@ -2613,6 +3541,25 @@
+@@ -2613,6 +3542,25 @@
        finish_test();
      end
    end
