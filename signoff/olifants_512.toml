@@ -18,7 +18,7 @@ gds = "$build/d512/final/olifants.gds"
 top = "olifants_tb"
 files = ["$build/d512/src/tb/cell_probes.sv", "$build/d512/src/tb/spi_master.sv", "$build/d512/src/tb/adc_link_driver.sv",
   "$build/d512/src/tb/link_monitor.sv", "$build/d512/src/tb/olifants_tb.sv"]
-plusargs = ["+test=gates +seed=10", "+test=mbist_faults +seed=11"]
+plusargs = ["+test=gates +seed=10", "+test=mbist_faults +seed=11", "+test=collide +seed=15"]
 
 # FAULTS
 # Each own check runs on a copy of the build with one fault planted in a view of the derivative that it
