@@ -55,12 +55,13 @@ diff -ruN a/tb/cell_probes.sv b/tb/cell_probes.sv
  // Kit cells and macros keep their instance names through synthesis and layout, so these binds
  // find the same 23 clock gates and ten memories in the RTL and in both netlists run with the
  // kit's cell models. A netlist whose cells are replaced by their Liberty functions, as the
-@@ -65,3 +99,6 @@
+@@ -65,3 +99,7 @@
  bind sg13g2_slgcp_1 gate_probe u_gate_probe (.GCLK(GCLK));
  bind RM_IHPSG13_2P_512x16_c2_bm_bist buffer_fault u_fault ();
  bind RM_IHPSG13_1P_1024x64_c2_bm_bist law_fault u_fault ();
 +
-+// The register file is no kit cell, so this bind finds it in the RTL alone.
++// The register file is no kit cell, so this bind finds it in the RTL as written, and nothing
++// where the RTL is flattened or synthesized.
 +bind spi_regs irq_probe u_irq_probe (.clk(clk), .rst_n(rst_n), .flags(flags), .irq_mask(irq_mask), .irq(irq));
 diff -ruN a/tb/olifants_tb.sv b/tb/olifants_tb.sv
 --- a/tb/olifants_tb.sv
