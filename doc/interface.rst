@@ -628,10 +628,12 @@ Requests that meet
        read (slots L+2 on)
      - done at once; it affects later firings only
    * - Olifants-RBF-512: ``LAW_WRITE`` or ``LAW_READ`` to any of the four law
-       memories, in any cycle of a law load of either pair, including a memory
-       that the load does not read
-     - as in the two rows above: the access waits until the first cycle after
-       the load's last read, whichever memory it addresses
+       memories during a law load of either pair, including a memory that the
+       load does not read
+     - as in the two rows above, whichever memory it addresses: from the
+       cycle of the accepted edge to the load's last read it waits and is done
+       in the first cycle after that read, and from slot L+2 on it is done at
+       once
    * - Olifants-RBF-512: ``LINE_PAIR`` 127, then 128
      - the firing of k = 127 reads lines 254 and 255 from the low pair, that
        of k = 128 lines 256 and 257 from the high pair; no pair spans two
