@@ -56,6 +56,30 @@ set core_net [[$clock_pad findITerm p2c] getNet]
 set root_x [microns [expr {([[$clock_pad getBBox] xMin] + [[$clock_pad getBBox] xMax]) / 2}]]
 set root_y [microns [expr {[$core yMax] - round(20.0 * $dbu)}]]
 
+# ADC CLOCK MUX
+# Where the settings ask for it, the ADC clock mux moves to the middle of the cells that it clocks, so that the
+# ADC tree starts in the middle of the band and the edge from the core clock root to its test input stays short.
+if {$adc_mux_to_sinks} {
+  foreach inst [$block getInsts] {
+    if {![regexp $adc_clock_mux_pattern [plain_name $inst]]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  }
+  detailed_placement
+}
+
 # BRANCHES
 # Each slice's sinks hang on a branch buffer above its SRAM, and the law memories, the output link and the
 # control area have one each. The ADC clock mux's test input has a branch of its own, so that the tree
@@ -184,14 +208,20 @@ foreach node [array names children] {
 # longest one, the extra ones on its last edge, so that all branches see the same number of levels. The
 # ADC clock mux's test input serves shift mode only and keeps its own count.
 # Edges run along the band on Metal5 and north or south on Metal4. The one to the ADC clock mux goes down to
-# the band, west along it and through the first channel between the SRAMs into the ADC band.
+# the band, along it and through the channel between the SRAMs nearest to the mux into the ADC band.
 proc edge_points {child} {
   global node_x node_y parent channel_boxes
   set node $parent($child)
   set start [list $node_x($node) $node_y($node)]
   set end [list $node_x($child) $node_y($child)]
   if {$child eq "adc_test"} {
-    set channel_x [expr {([[lindex $channel_boxes 0 1] xMax] + [[lindex $channel_boxes 1 1] xMin]) / 2.0 / $::dbu}]
+    set channel_x ""
+    for {set index 1} {$index < [llength $channel_boxes]} {incr index} {
+      set x [expr {([[lindex $channel_boxes [expr {$index - 1}] 1] xMax] + [[lindex $channel_boxes $index 1] xMin]) / 2.0 / $::dbu}]
+      if {$channel_x eq "" || abs($x - $node_x($child)) < abs($channel_x - $node_x($child))} {
+        set channel_x $x
+      }
+    }
     return [list $start [list $node_x($node) $::trunk_y] [list $channel_x $::trunk_y] [list $channel_x $node_y($child)] $end]
   }
   if {$node eq "root"} {

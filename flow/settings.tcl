@@ -141,6 +141,7 @@ set clock_cluster_size 8            ;# the kit's fanout limit binds clock nets t
 set law_branch_pattern {^u_core\.u_(law_west|law_east)\.}
 set free_sink_branches {}           ;# branches open to cells of no slice, law memory or link, empty for all
 set clock_gates_to_sinks 0          ;# move each clock gate to the middle of its sinks before the leaf trees
+set adc_mux_to_sinks 0              ;# move the ADC clock mux to the middle of the ADC flops before the trunk
 set hold_margin 0.1                 ;# the SRAMs' address hold tables leave no slack at 0
 set link_output_pattern {^(out_data\[[0-7]\]|out_frame)$}
 set link_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
