@@ -21,6 +21,9 @@ set free_sink_branches {control east law_west law_east}
 # The enables drew the gates of slices 4 and 5 toward the control units, up to 280 um from their sinks, and
 # slice 5's gate drove 190 um to its tree, which made its sinks the latest at 3.51 ns.
 set clock_gates_to_sinks 1
+# The ADC clock mux stood by its pad at the west end, so the ADC tree ran 2 mm east before turning back, and
+# in shift mode its flops came 2.26 ns after the mean of the scan clock's port registers against 1.5 ns.
+set adc_mux_to_sinks 1
 # The output link's branch read 0.14 ns early with equal levels, and its port registers 0.36 ns before the
 # clock's mean, so a smaller deficit than release 1.0's already gets a trim cell.
 set trim_tolerance 0.1
