@@ -565,9 +565,10 @@ describes the ECO run.
      - The specification gives each engine's preset cycle and the read cycle,
        and ``RANGE`` from the second cycle after it; the clear row names the
        edge at which both meet.
-     - bench run range_events checks each rise inside its slot and sweeps the
-       clear from 2 edges before to 2 after the measured set; the exact cycle
-       of every rise is not asserted.
+     - bench run range_events checks the ``irq`` rise of every event at the
+       exact cycle of section Range events, and a ``FLAGS`` clear at the set
+       edge and one edge later for steps on both lines and a clamp in each
+       preset cycle.
    * - E18
      - minor
      - The plan could be read as ``irq`` taking the range OR past ``FLAGS``
@@ -575,7 +576,8 @@ describes the ECO run.
      - The plan says that ``irq`` is formed from ``FLAGS`` and ``IRQ_MASK``
        alone.
      - bench run range_events (``RANGE`` with ``IRQ_MASK`` bit 1 at 0 leaves
-       ``irq`` low); no assertion in every cycle.
+       ``irq`` low); every run holds ``irq`` in every cycle to the flags and
+       mask seen at the pins, and the probe bench to the flag register.
    * - E19
      - minor
      - If the event net also fed the engine's clamp or limit logic, a MUX2 in
@@ -680,13 +682,114 @@ Questions from the release 1.2 tests
 
 Writing release 1.2's tests from the specification alone raised these.
 
-- The bench checks each ``RANGE`` rise inside the slot where the
-  specification puts the event, and the set-wins and reset sweeps count from
-  the measured cycle. The specification now gives the exact cycle, which the
-  bench does not assert.
+- The bench first checked each ``RANGE`` rise inside the slot where the
+  specification puts the event. It now asserts the exact cycle (E17).
 - A range event in the cycle in which ``rst_n`` falls can only be seen as
   ``irq`` staying low, because the reset clears ``FLAGS`` anyway.
 - On a release 1.1 part the bench's ``ID`` check fails first and the bench
   then does not learn TAPS, so later failures there are partly side effects;
   the release 1.1 RTL was also run with the old ``ID`` base to read the range
   checks alone (123 failures, every one a dropped element's event).
+
+Findings on Olifants-RBF-512
+----------------------------
+
+The derivative's section of the plan was read against the requirements alone,
+across ordinary operation, limits, mode changes and budgets. No requirement was
+eased. Bench runs named here are those of the derivative's bench
+(``derivative/bench.patch``), and they pass on its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - Release 1.0's outline method (height from the band stack, width from
+       the area) gives a core of 5.04 x 0.86 mm and a die of 5.74 x 1.56 mm,
+       3.7 to 1, with a slice band of 145 um.
+     - The die is solved for 3 to 1 at 52% starting utilization and the
+       bands are fitted into its height, the slice band taking the rest; the
+       channel strip and the law strip bound the width from below.
+     - the outline derivation in the plan, section Olifants-RBF-512; the
+       floorplan check of the derivative (utilization, bands, aspect) at
+       global placement in CI (``make d512-flow-ci``) and on the final DEF.
+   * - D2
+     - serious
+     - MBIST on twelve memories at once draws 52.6 mA from the SRAMs at
+       typical, above the 42.5 mA of 1.25 times the derivative's peak core
+       current that the grid is sized for.
+     - The law memories are tested in two passes, the low pair with the
+       buffers and then the high pair; the run grows to 20,490 cycles.
+     - bench run mbist (20,497 cycles to ``irq``, twelve result bits); probe
+       run mbist_faults (a fault in each of the twelve memories sets its own
+       bit); the MBIST check on the final netlist (at most ten memories
+       enabled in a cycle); the power integrity check with the two passes
+       (34.1 and 18.5 mA against 42.5 mA), which fails with all twelve in one
+       pass.
+   * - D3
+     - minor
+     - With the element at ``LAW_ADDR`` [11:9], release 1.2 firmware that
+       writes 0x0105 (element 1, line 5) reaches element 0, line 261.
+     - ``LAW_ADDR`` keeps element [10:8] and line [7:0], with line bit 8 in
+       bit 11.
+     - release 1.2's law-access checks pass unchanged on the derivative for
+       lines 0 to 255 (runs registers, collide, testmode); run registers
+       writes and reads back lines 0, 255, 256 and 511 of every element; the
+       model's self-test of the address map at 256 and 512 lines.
+   * - D4
+     - minor
+     - Arbitration by memory lets a ``LAW_WRITE`` to line 300 during the law
+       load of line pair 0 finish at once, where the interface says that it
+       waits.
+     - Every law access waits for a running law load whichever memory it
+       addresses; the firing's pair is chosen by bit 7 of the latched
+       ``LINE_PAIR``.
+     - run collide: law writes and reads to each of the four memories at
+       every offset from -1 to 19 cycles around a low-pair and a high-pair
+       law load, and ``LINE_PAIR`` 127 and 128 in turn; probe run collide
+       checks each waiting access in the cycle after the load's last read.
+   * - D5
+     - minor
+     - Spread evenly over a 5 mm north row, seven of the eight north signal
+       pads fall over law memories, where Metal1 to Metal4 are blocked and
+       Metal5 carries straps.
+     - The twelve north pads from ``spi_sclk`` to ``irq`` sit over the
+       control gap between the two law pairs.
+     - the floorplan check's item for the gap pads and its fault target
+       (``make d512-check-floorplan-fault``); routed DRC and the north strip's
+       congestion in record r29.
+
+Questions from the Olifants-RBF-512 tests
+-----------------------------------------
+
+Writing the derivative's tests and the new checks of release 1.2's bench
+from the specification raised these.
+
+- The first every-cycle ``irq`` check failed on release 1.2's RTL: ``irq``
+  follows a write of ``IRQ_MASK`` one cycle after the write takes effect, and
+  the specification had not fixed that cycle. The RTL of every release
+  registers ``irq`` from the flags' next value and the mask as it stands. We
+  stated that cycle in the specification (section Registers) rather than give
+  the derivative another behaviour than release 1.2, and the checks now hold
+  ``irq`` to the previous cycle's mask. A copy of the RTL whose ``irq``
+  follows the mask in the same cycle fails them.
+- The specification gives the last read of a law load as in slot L+1 but not
+  its cycle, nor the delay of an access done at once. The probe bench takes
+  the last read from the memory pins and the delay from an idle access.
+- The split of MBIST's switch-over cycles between the two passes is not
+  specified; the reset in each pass lands 4,500 cycles into it, well inside
+  either reading.
+- ``STATUS`` bit 4 has no stated rise cycle. The probe bench checks it from
+  the access's arrival to the load's last read, and only on the RTL as
+  written, since the mutant runs flatten it.
+- Two mutants survive on the derivative's RTL, and no test kills them: the
+  frame receiver's falling-edge register without its reset, which the first
+  ``adc_clk`` falling edge rewrites before any word is accepted, and the lag
+  carry held at 0, which at TAPS = 2 meets only a zero coefficient. The same
+  two survive on the RTL of releases 1.0 to 1.2 (record r05).
