@@ -85,30 +85,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 global_route -start_incremental
-
-# HOLD PADS
-# Data pins that the settings name get a delay cell of their own, for hold that the routed extraction
-# does not show, such as the metal fill's.
-set pads {}
-foreach {pattern pin cell} $eco_hold_pads {
-  set matched 0
-  foreach inst [$block getInsts] {
-    if {![regexp $pattern [string map {\\ ""} [$inst getName]]]} {
-      continue
-    }
-    set name eco_hold_pad_[llength $pads]
-    lappend pads [insert_buffer -load_pins [list "[$inst getName]/$pin"] -buffer_cell $cell -buffer_name $name -net_name $name]
-    incr matched
-  }
-  if {!$matched} {
-    error "no instance matches the hold pad pattern $pattern"
-  }
-}
-if {[llength $pads]} {
-  set_dont_touch $pads
-  lappend lines "hold pads: [llength $pads] delay cells"
-}
-
 repair_design -cap_margin $eco_rule_margin -slew_margin $eco_rule_margin
 if {[llength [changed_cells $before]] || $hold_before < $target} {
   if {$hold_before < $target} {

@@ -160,7 +160,6 @@ set route_iterations 64
 set antenna_cell sg13g2_antennanp
 set eco_rule_margin 20               ;# percent below the slew and capacitance limits in the routed ECO
 set eco_hold_target 0.02             ;# hold slack that the routed ECO pads to, for sign-off's own extraction
-set eco_hold_pads {}                ;# instance pattern, data pin and the delay cell that each such pin gets
 set antenna_margin 10               ;# percent below the LEF ratios
 
 # VARIANT
