@@ -28,10 +28,3 @@ set adc_mux_to_sinks 1
 # clock's mean, so a smaller deficit than release 1.0's already gets a trim cell.
 set trim_tolerance 0.1
 
-# ROUTING
-# In shift mode the read pointer synchronizers capture on the ADC tree, which runs from the clock pad across
-# the die and is 3.4 ns later than the core tree that launches. With the metal fill grounded their hold at
-# slow fell from +0.06 to -0.33 ns, which the routed extraction does not show, so each gets a 0.75 ns delay
-# cell. A 0.6 ns cell gained only 0.27 ns, since its slow edge takes back part of the flop's hold credit.
-# The crossing's 10 ns bound in functional mode leaves room for it.
-set eco_hold_pads {{^u_core\.u_sample_fifo\.g_read_pointer_sync\[\d+\]\.u_sync\.first_stage} D sg13g2_dlygate4sd3_1}
