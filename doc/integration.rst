@@ -211,6 +211,14 @@ has left, so the next trigger should follow no sooner than ``FIRE_LEN`` + 9
 sample times (40 ns each) after the previous one, or it is ignored and sets
 ``TRIG_IGNORED``.
 
+Olifants-RBF-512 reads 0xB630 + TAPS and holds 512 lines. ``LAW_ADDR`` bit 11
+is line bit 8, so firmware written for release 1.2 reaches lines 0 to 255 with
+the same addresses, and ``LINE_PAIR`` takes 0 to 255. The full set of 8 x 512
+words takes about 50 ms over SPI. A firing reads the low memories for line
+pairs 0 to 127 and the high ones from 128 on, and a law write waits for a
+running law load whichever memory it addresses, so laws of the idle half can be
+loaded between firings of the other with the same rule as in release 1.2.
+
 Test
 ----
 
@@ -257,7 +265,10 @@ cycles (102.5 us), and ``MBIST_DONE`` and ``irq`` rise 10,257 cycles after the
 cycle of the 24th ``spi_sclk`` edge of the starting write, give or take the SPI
 synchronizer's cycle (run s4 read 10,256). ``STATUS`` bit 2 is 1 while it runs.
 ``MBIST_RESULT`` then names each failed memory, and ``MBIST_FAIL`` is set for
-any failure. ADC words are dropped during the run, law accesses and triggers
+any failure. On Olifants-RBF-512 the run takes 20,490 core cycles
+(204.9 us) in two passes, and ``MBIST_DONE`` rises 20,497 cycles after the
+start write's 24th ``spi_sclk`` edge; ``MBIST_RESULT`` bits 8 to 11 name the
+west low, east low, west high and east high law memories. ADC words are dropped during the run, law accesses and triggers
 are refused, and every memory holds zeros afterwards, so the laws must be
 loaded again before the next firing.
 
