@@ -340,6 +340,23 @@ signoff: gds $(BUILD)/final/$(TOP).spef r11-gds $(BUILD)/r11/final/$(TOP).spef r
 	esac; \
 	test "$$failed" = 0
 
+# OWN CHECKS OF ONE RELEASE
+# Every own check on the views that the release's last sign-off run left, without bringing anything up to
+# date: make own-checks RELEASE=512
+.PHONY: own-checks
+own-checks:
+	@test -n "$(filter $(RELEASE),$(RELEASES))" || { echo "FAIL own checks: RELEASE is none of $(RELEASES)"; exit 1; }
+	@mkdir -p $(OWN_CHECK_LOGS)
+	@$(foreach check,$(OWN_CHECKS),$(call own_check_run,$(RELEASE),$(check)))
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  status=$$(cat $(OWN_CHECK_LOGS)/$${check}_$(RELEASE).status); \
+	  if [ "$$status" = 0 ]; then kind=PASS; else kind=FAIL; failed=1; fi; \
+	  line=$$(grep -E "^$$kind" $(OWN_CHECK_LOGS)/$${check}_$(RELEASE).log | tail -1); \
+	  printf '%-4s %-17s %s\n' $(RELEASE) $$check "$${line:-$$kind with no verdict line, exit status $$status}"; \
+	done; \
+	test "$$failed" = 0
+
 # A signal segment moved from Metal5 to TopMetal1 in the final layout must fail the floorplan check.
 .PHONY: check-floorplan-routing-fault
 check-floorplan-routing-fault: $(BUILD)/final/$(TOP).def
