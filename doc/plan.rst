@@ -994,15 +994,15 @@ function       spare cells                 distance (um)       routed wire,
                                                                before and after
                                                                (um)
 ============== =========================== =================== =================
-range gate, 16 ``mux2`` of groups slice0b,  26 to 179 from the  event nets 470 to
+range gate, 16 ``mux2`` of groups slice0b,  26 to 179 from the event nets 470 to
 engines        slice1a, slice1b, slice2b,  register            1,363, new gate
                slice3a, slice4b, slice5a,                      outputs 1,627
                slice6a, slice7a
-mask bits, 8   ``buf`` of groups slice2a,   170 to 220 from the mask nets 971 to
-               controla, slice5a, slice5b,  mask register      2,408, new buffer
+mask bits, 8   ``buf`` of groups slice2a,   170 to 220 from    mask nets 971 to
+               controla, slice5a, slice5b,  the mask register  2,408, new buffer
                slice6a                                         outputs 2,760
-``ID`` bit 4   ``mux2`` of group controlc   70 from             63 to 248
-                                           ``miso_shift[4]``
+``ID`` bit 4   ``mux2`` of group controlc   70 from            63 to 248
+                                            ``miso_shift[4]``
 ============== =========================== =================== =================
 
 Of 480 spare logic cells, 25 are used and 455 are left, among them 31 MUX2.
@@ -1070,6 +1070,148 @@ the two DEFs finds a change on a held layer or in any supply wiring. The goals
 are 0 cells added, removed, moved and resized, and at most 150 nets rerouted:
 the 77 changed nets and the neighbours that the router moved (35 in the
 routed version, 112 nets in all), with a margin.
+
+Olifants-RBF-512
+----------------
+
+Olifants-RBF-512 is a second tapeout with release 1.2's function and law
+memories of 512 lines (the Olifants-RBF interface, sections Focal laws,
+Registers and MBIST). It is laid out from its own RTL through the whole flow,
+with the flow scripts of release 1.0 and its own settings
+(``flow/settings_512.tcl``), in the build folder ``build/d512``. Its RTL is
+release 1.2's RTL with ``derivative/rtl.patch``, and its bench release 1.2's
+bench with ``derivative/bench.patch``, so that releases 1.0 to 1.2 build from
+exactly the sources they were built from and the derivative's change reads as
+one patch.
+
+RTL
+~~~
+
+- Four law memories, ``u_law_west_low``, ``u_law_east_low``,
+  ``u_law_west_high`` and ``u_law_east_high``, each a ``law_mem`` as before.
+  The side comes from element bit 2 and the half from line bit 8.
+- ``firing_ctrl`` gives one registered read enable per pair, chosen by bit 7
+  of the line pair latched at the accepted edge, so a law load reads eight
+  words from each of two memories in release 1.2's slots. ``law_hold`` goes to
+  all four, so an SPI access waits for a running load whichever memory it
+  addresses (review D4).
+- ``law_word_mux`` picks each side's word from its low or high memory. Its
+  select register moves at the edge that loads the memory's output register,
+  so the preset path keeps release 1.2's timing.
+- The MBIST sequencer runs the law engine twice, first on the low pair beside
+  the buffers and then on the high pair, with release 1.2's switch-over before
+  the first pass and after the second (review D2).
+
+Outline
+~~~~~~~
+
+Release 1.0's method, with the height from the band stack and the width from
+the area, would give the derivative a die of about 3.7 to 1 (review D1). Here
+the die is solved for its aspect at 52% starting utilization, and the bands are
+fitted into the height that results:
+
+- core area W x H = (A + 1.764 mm2) / 0.52, with A the synthesized cell area
+  and 1.764 mm2 the eight channel and four law macros
+- die W + 700 um = 3 (H + 700 um), the 350 um pad ring on each side
+- W at least the channel strip (3,741 um, as in release 1.0) and the law strip
+  (four 784.48 um macros, the west and east halos, and the control gap that
+  holds the twelve north pads from ``spi_sclk`` to ``irq``: 4,141 um)
+- the slice band takes the height that the ADC band (70 um), the channel SRAMs
+  (219.77 um), the law SRAMs (336.46 um) and the two 40 um halos leave
+
+The first synthesis of the derivative's RTL at TAPS = 2 (commit 3a74953)
+gives 33,728 cells and 0.494 mm2 of standard cells, and at TAPS = 3 40,112
+cells, so TAPS stays at 2, as for the chip. With A = 0.494 mm2:
+
+- core area 4.343 mm2, H = 992.2 um and W = 4,376.6 um
+- the channel strip (3,741 um) and the law strip (4,141 um, of which 990 um
+  are the north pads over the gap) both fit, so the area sets the width
+- snapped to the rows and sites: core 4,377.12 x 997.92 um, die 5,080 x
+  1,700 um (2.99 to 1), 51.7% utilization at the floorplan
+- south pad pitch 123.3 um
+
+===================== =========== =================================================================
+band                  height (um) contents
+===================== =========== =================================================================
+ADC band              70          as in release 1.0, each channel's fence between the midpoints
+                                  of its pads, drawn 15 um inside them
+channel SRAM strip    219.77      eight macros from the west end, each as near its pads as the
+                                  macro pitch (442.6 um against 369.6 um for three pads) allows,
+                                  -197 to +318 um off its middle data pad; about 870 um open at
+                                  the east end for the tree root and the way down to the output
+                                  pads
+halo                  40
+slice band            286.0       the slices over their SRAM columns in 255.7 um at 45.9% local
+                                  density, and along the north edge a 30.2 um strip in which each
+                                  ``law_mem`` is fenced under its own macro
+halo                  40
+law strip             336.46      west low, west high, the control gap, east high, east low, pins
+                                  facing south; ``spi_regs``, ``firing_ctrl`` and ``mbist`` fenced
+                                  in the gap
+===================== =========== =================================================================
+
+The control gap is 1,221.4 um wide. The twelve north pads from ``spi_sclk``
+to ``irq`` sit over it at an 80 um pitch, from 2,045 to 3,035 um, with a 5 um
+I/O filler beside each supply pad, and the two I/O supply pads at the west end
+of the north row stand over the west law memories (review D5). The other
+edges keep release 1.0's pad order.
+
+Clock tree
+~~~~~~~~~~
+
+The H-tree of release 1.0 is built for the wider core by the same script. Its
+edges are longer, so the trunk takes 52 repeaters and still reaches every branch buffer in 13 levels, with each one-cut trunk net
+kept near 300 um (about 303 um as placed, 7.6 uA at 1.25 times its average
+current against 8.7 uA). The law memories hang on the law branches, and the
+FIFO's read side and the control units, which lie among the middle slices,
+hang on the control, east and law branches rather than on a slice's. Each
+clock gate moves to the middle of its sinks before the leaf trees are built,
+which took one leaf level off and the latest arrival from 3.51 to 3.21 ns at
+the clock tree stage. The ADC clock mux moves to the middle of the ADC flops,
+because by its pad at the west end the shift-mode port registers of the scan
+clock spread 2.26 ns against the 1.5 ns port skew limit (0.92 ns after). The
+output link's branch gets its trim buffer at a tolerance of 0.1 ns.
+
+Run s9 gives an insertion delay of 3.002 ns and a skew of 0.383 ns at slow
+(``make clock-tree``), against 3.5 ns and 0.6 ns.
+
+Power grid, IR drop and MBIST current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.0's over the wider core, fed by the same six VDD and six
+VSS pads, with the four law memories under Metal5 macro grids. Peak power at
+typical is 75.3 mW in run s9, 40.6 mW of it in the core. The static drop at
+1.25 times peak is 0.840% on VDD and 0.362% on VSS, against 2%. The longer
+axis costs about a third more drop than release 1.2's 0.629%.
+
+MBIST makes one access per cycle on every memory of its pass. From the BIST
+clock pins' energies in the macros' typical Liberty (110.9 pJ a write and
+91.8 pJ a read for a law memory, 23.5 and 19.6 pJ for a channel buffer), the
+first pass (eight buffers and two law memories) draws 34.1 mA while every
+memory writes and the second pass 18.5 mA, against 42.3 mA at 1.25 times the
+peak's core current. All twelve at once would draw 52.6 mA (review D2). The
+logic's own current during MBIST is not counted.
+
+Electromigration fails in the first pass. The west VDD pad feeds the outer pad
+ring's south-west corner, whose single 3 x 3 um TopVia1 array carries 1.48 mA
+at 1.25 times peak, 1.108 of 60% of the limit (release 1.2: 0.754 on the whole
+grid). The wider south band draws about twice release 1.0's current near that
+corner. A second array beside it, from the inner ring's TopMetal1 side, is the
+fix in hand; it is not in run s9.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 3a74953 (``derivative/rtl.patch`` on
+release 1.2's RTL). The first full pass, run s9, passed the bench, gate-level
+simulation, equivalence, the RTL match, crossings and every timing view, and
+its placed timing at slow met the period with +1.004 ns on ``clk_core`` (the
+output link reads -3.86 ns with ideal clocks, as in release 1.0, and +0.80 ns
+after the tree), so no report calls for an RTL change. Its misses are in the layout. The outline that
+the freeze fixes is die_area_um2 = 8,636,000 (width 5,080 um, height
+1,700 um), with the core 4,377.12 x 997.92 um, 350 um inside each die edge.
+Every later RTL change of the derivative needs a reason from a report, a review
+or a failing test.
 
 Sign-off
 --------
