@@ -560,6 +560,94 @@ progress" ran on scripts between the two commits named.
      - 0 (KLayout)
      - 40,808
      - 615,689
+   * - d0
+     - 3a74953
+     - Olifants-RBF-512: first synthesis, TAPS 2 (40,112 cells at TAPS 3)
+     - -1.17 ``clk_core`` (estimate)
+     - not kept
+     - 
+     - 
+     - 
+     - 33,728
+     - 
+   * - d1
+     - f92fe1e to fee4c01 (flow in progress)
+     - Olifants-RBF-512: floorplan to final, the outline solved for 3 to 1 at
+       52%; placed +1.387 ``clk_core`` at slow, +0.134 after the tree
+     - -0.466 ``adc_clk`` (final, flow report)
+     - -1.5
+     - +0.194
+     - 0
+     - 0 (router)
+     - 42,507
+     - 646,952
+   * - d2
+     - 3ba13b2, c6a4715
+     - Olifants-RBF-512: control and FIFO cells on their own branches, clock
+       gates at their sinks, ADC fences 15 um inside; latest clock arrival
+       3.51 to 3.21 ns at the tree stage
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 
+     - 
+     - 
+   * - d3
+     - 3dfa26b
+     - Olifants-RBF-512: trim buffer on the output link's branch; clock spread
+       0.40 ns at slow
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 
+     - 
+     - 
+   * - d4
+     - 4dbf5cd, a8abc74
+     - Olifants-RBF-512: delay cells on the read pointer synchronizers for
+       shift hold with grounded fill (-0.33 ns before)
+     - not kept
+     - not kept
+     - +0.06 fast, with fill
+     - 0
+     - 
+     - 
+     - 
+   * - d5
+     - b26262a
+     - Olifants-RBF-512: ADC clock mux among the ADC flops; shift port skew of
+       the scan clock 2.26 to 0.92 ns
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 
+     - 
+     - 
+   * - d6
+     - ef4e9ba
+     - Olifants-RBF-512: delay cells out again; routed, filled, sealed GDS
+     - +0.154 func fast
+     - 0
+     - +0.049 fast
+     - 0
+     - 0 (router)
+     - 42,417
+     - 645,529
+   * - s9
+     - 5e5e890 (build of d6)
+     - Olifants-RBF-512: full sign-off, SIGNOFF FAIL (routing top_layer,
+       faults, record), 28 passed; own checks fail electromigration (1.108)
+       and lockstep windows (-0.52 ns)
+     - +0.154 func fast
+     - 0
+     - +0.049 fast
+     - 0
+     - 0 (KLayout)
+     - 42,417
+     - 645,529
 
 Records of the runs that decided something:
 
@@ -584,3 +672,5 @@ Records of the runs that decided something:
   (t12a to t12g, e4, e5, t3).
 - ``s7_release_1v2.rst``: run s7, the three releases from a clean checkout,
   and run s8, release 1.2's sign-off with its pending row.
+- ``r29_derivative_first_pass.rst``: the first full pass of Olifants-RBF-512,
+  runs d0 to d6 and its sign-off run s9.
