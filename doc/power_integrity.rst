@@ -116,3 +116,43 @@ Release 1.2 rewires 25 spare cells in metal and adds no cell, and its router
 changes no supply wire, so its grid is that of release 1.1 (record r28). Its
 nets that were routed again add capacitance to the ADC test clock trunk, whose
 single via cut carries 7.71 uA against 7.69 in release 1.1.
+
+Olifants-RBF-512
+----------------
+
+The derivative's first full pass, run s9 and the project's checks on its views,
+gives these figures. The grid is release 1.0's over a core 17% wider, fed by the
+same pads (the Olifants-RBF plan, section Olifants-RBF-512).
+
+=================================================== ================== ==============
+figure                                              Olifants-RBF-512   release 1.2
+=================================================== ================== ==============
+core power at the peak, typical (mW)                40.60              40.31
+output pad power (mW)                               34.70              34.70
+VDD static drop at peak, at 1.25 x peak (%)         0.672, 0.840       0.503, 0.629
+VSS static drop at peak, at 1.25 x peak (%)         0.290, 0.362       0.250, 0.312
+worst grid electromigration ratio (TopVia1)         1.108              0.754
+worst clock trunk ratio (one Via1 cut)              0.931              0.890
+=================================================== ================== ==============
+
+The static drop passes. Electromigration fails at the outer pad ring's
+south-west corner (325.3, 324.0 um): the west VDD pad feeds it, and a single
+3 x 3 um TopVia1 array between the ring's TopMetal1 side and its Metal5 side
+carries 1.48 mA at 1.25 times peak, twice what release 1.0's corner carried.
+It stays listed until a second array at that corner is in.
+
+MBIST runs in two passes on the derivative. Its SRAM current, from the BIST
+clock pins' energies in the macros' typical Liberty, is held against
+1.25 times the peak's core current, 42.3 mA (``make power-integrity`` with the
+passes of the derivative):
+
+====================================== ========== =========== ===========
+case                                   memories   all writing  limit
+====================================== ========== =========== ===========
+pass 1: buffers and low law pair       10         34.1 mA     42.3 mA
+pass 2: high law pair                  2          18.5 mA     42.3 mA
+all twelve in one pass (not built)     12         52.6 mA     42.3 mA
+====================================== ========== =========== ===========
+
+The first pass draws what release 1.2's single pass drew. The logic's current
+during MBIST is not counted.
