@@ -722,7 +722,7 @@ eased. Bench runs named here are those of the derivative's bench
    * - D2
      - serious
      - MBIST on twelve memories at once draws 52.6 mA from the SRAMs at
-       typical, above the 42.5 mA of 1.25 times the derivative's peak core
+       typical, above the 42.3 mA of 1.25 times the derivative's peak core
        current that the grid is sized for.
      - The law memories are tested in two passes, the low pair with the
        buffers and then the high pair; the run grows to 20,490 cycles.
@@ -730,7 +730,7 @@ eased. Bench runs named here are those of the derivative's bench
        run mbist_faults (a fault in each of the twelve memories sets its own
        bit); the MBIST check on the final netlist (at most ten memories
        enabled in a cycle); the power integrity check with the two passes
-       (34.1 and 18.5 mA against 42.5 mA), which fails with all twelve in one
+       (34.1 and 18.5 mA against 42.3 mA), which fails with all twelve in one
        pass.
    * - D3
      - minor
@@ -763,7 +763,8 @@ eased. Bench runs named here are those of the derivative's bench
        control gap between the two law pairs.
      - the floorplan check's item for the gap pads and its fault target
        (``make d512-check-floorplan-fault``); routed DRC and the north strip's
-       congestion in record r29.
+       congestion in record r29 (run s9: DRC clean; 28 of 322 crowded
+       gcell edges in the north strip, 6 in the control gap, overflow 0).
 
 Questions from the Olifants-RBF-512 tests
 -----------------------------------------

@@ -25,6 +25,11 @@ off the first two releases. Figures of release 1.2 come from run s7, which
 rebuilt all three from a clean checkout with the same figures for releases
 1.0 and 1.1.
 
+The derivative Olifants-RBF-512 has release 1.2's pads, pins and function with
+law memories of 512 lines. Its notes below give only where it differs. Its
+layout is a first pass that is not signed off (record r29), so its board
+figures are not given here yet.
+
 Supplies
 --------
 
