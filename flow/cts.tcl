@@ -127,6 +127,10 @@ foreach iterm [$core_net getITerms] {
     set branch_y(adc_test) [microns $y]
     continue
   }
+  if {$write_sync_pattern ne "" && [regexp $write_sync_pattern $name]} {
+    lappend sinks(write_sync) $pin
+    continue
+  }
   if {[regexp $law_branch_pattern $name -> law]} {
     lappend sinks($law) $pin
     continue
@@ -149,7 +153,11 @@ foreach iterm [$core_net getITerms] {
   lappend sinks($nearest) $pin
 }
 
-foreach branch {east control law_west law_east} {
+set placed_branches {east control law_west law_east}
+if {[info exists sinks(write_sync)]} {
+  lappend placed_branches write_sync
+}
+foreach branch $placed_branches {
   set sum_x 0.0
   set sum_y 0.0
   foreach pin $sinks($branch) {
@@ -191,6 +199,9 @@ set children(middle) {west east_half}
 set children(west) {pair_0 pair_1 law_west}
 set children(root) {middle adc_test}
 set children(east_half) {pair_2 pair_3 law_east east control}
+if {[info exists sinks(write_sync)]} {
+  lappend children(west) write_sync
+}
 set children(pair_0) {slice_0 slice_1}
 set children(pair_1) {slice_2 slice_3}
 set children(pair_2) {slice_4 slice_5}
@@ -207,14 +218,15 @@ foreach node [array names children] {
 # at 60% of the limit. Every path from the middle to a branch buffer then gets as many repeaters as the
 # longest one, the extra ones on its last edge, so that all branches see the same number of levels. The
 # ADC clock mux's test input serves shift mode only and keeps its own count.
-# Edges run along the band on Metal5 and north or south on Metal4. The one to the ADC clock mux goes down to
-# the band, along it and through the channel between the SRAMs nearest to the mux into the ADC band.
+# Edges run along the band on Metal5 and north or south on Metal4. Those to the ADC clock mux and to the
+# write pointer synchronizers go down to the band, along it and through the channel between the SRAMs
+# nearest to their branch into the ADC band.
 proc edge_points {child} {
   global node_x node_y parent channel_boxes
   set node $parent($child)
   set start [list $node_x($node) $node_y($node)]
   set end [list $node_x($child) $node_y($child)]
-  if {$child eq "adc_test"} {
+  if {$child in {adc_test write_sync}} {
     set channel_x ""
     for {set index 1} {$index < [llength $channel_boxes]} {incr index} {
       set x [expr {([[lindex $channel_boxes [expr {$index - 1}] 1] xMax] + [[lindex $channel_boxes $index 1] xMin]) / 2.0 / $::dbu}]
@@ -667,6 +679,42 @@ foreach bterm [$block getBTerms] {
       }
       $pad setDoNotTouch $pad_was_held
     }
+  }
+}
+
+# LINK CLOCK SIDE LOADS
+# The divider of the forwarded clock also drives a scan input, stitched by location, whose wire can run to
+# twice its length around an SRAM. Where the settings name a cell, that load hangs on a buffer beside the
+# divider, so that the forwarded clock's delay does not depend on the scan wire's route.
+if {$link_clock_side_buffer ne ""} {
+  foreach iterm [[[$block findBTerm $link_clock_port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set net [[[$iterm getInst] findITerm c2p] getNet]
+    }
+  }
+  set driver ""
+  while {$net ne "NULL"} {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[1-3])_} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set path_pin [[$driver getInst] findITerm A]
+    set net [$path_pin getNet]
+  }
+  set side_loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal] && $pin ne $path_pin} {
+      lappend side_loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+  }
+  if {[llength $side_loads]} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend link_delays [insert_buffer -load_pins $side_loads -buffer_cell $link_clock_side_buffer \
+      -location [list [microns $x] [microns $y]] -buffer_name link_clock_side -net_name link_clock_side]
   }
 }
 set_dont_touch $link_delays

@@ -142,9 +142,12 @@ set law_branch_pattern {^u_core\.u_(law_west|law_east)\.}
 set free_sink_branches {}           ;# branches open to cells of no slice, law memory or link, empty for all
 set clock_gates_to_sinks 0          ;# move each clock gate to the middle of its sinks before the leaf trees
 set adc_mux_to_sinks 0              ;# move the ADC clock mux to the middle of the ADC flops before the trunk
+set write_sync_pattern {}           ;# core-side write pointer synchronizers on a branch of their own, empty for none
 set hold_margin 0.1                 ;# the SRAMs' address hold tables leave no slack at 0
 set link_output_pattern {^(out_data\[[0-7]\]|out_frame)$}
 set link_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+set link_clock_port out_clk
+set link_clock_side_buffer {}       ;# buffer for the other loads of the forwarded clock's divider, empty for none
 set port_groups {adc {adc_data[*] adc_frame} link {out_data[*] out_frame}}
 set clock_level_cell sg13g2_buf_4
 set trim_tolerance 0.15             ;# branch mean below the median that gets a delay cell
