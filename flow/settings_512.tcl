@@ -7,6 +7,10 @@ set control_pattern {^u_core\.(u_spi_regs|u_firing_ctrl|u_mbist)\.}
 # After the fences come off, repair and the clock tree's legalization moved a storage flop 21 um and sized it
 # up, past the floorplan check's 10 um beside its channel's pads, so the ADC fences start 15 um inside them.
 set adc_region_inset 15.0
+# The core-side write pointer synchronizers were placed 1.9 to 3.3 mm east of the Gray pointer registers,
+# whose crossing then took 1.90 to 4.25 ns at slow, and the adc_clk zone reached 0.52 ns into its window.
+# Their fence with the FIFO's write side keeps every bit's crossing short.
+set adc_write_pattern {^u_core\.(u_adc_frame_rx\.|u_adc_reset\.|u_sample_fifo\.(write_binary|write_gray|overflow_toggle|g_read_pointer_sync|g_write_pointer_sync|u_read_ready_sync|u_write_reset))}
 set law_logic_band 30.24           ;# eight rows, the law_mem cells at about 15 %
 set link_region_width 200.0         ;# the rest of the wide east end is left to the adder tree root
 
@@ -24,7 +28,15 @@ set clock_gates_to_sinks 1
 # The ADC clock mux stood by its pad at the west end, so the ADC tree ran 2 mm east before turning back, and
 # in shift mode its flops came 2.26 ns after the mean of the scan clock's port registers against 1.5 ns.
 set adc_mux_to_sinks 1
+# With the synchronizers in the ADC band, the nearest core branch lies over 1 mm away, and its tree would
+# be stretched to them. They get a branch of their own, through the channel nearest to them.
+set write_sync_pattern {^u_core\.u_sample_fifo\.g_write_pointer_sync\[}
 # The output link's branch read 0.14 ns early with equal levels, and its port registers 0.36 ns before the
 # clock's mean, so a smaller deficit than release 1.0's already gets a trim cell.
 set trim_tolerance 0.1
-
+# In one layout the divider's scan wire to slice 7 ran 1.1 mm around its SRAM, against 0.6 mm, which slowed
+# the forwarded clock at slow and took the output link's hold with grounded fill from +0.32 to -0.06 ns.
+set link_clock_side_buffer sg13g2_buf_2
+# With that buffer the forwarded clock leaves the divider earlier, and with two delay cells before each data
+# pad the link's setup at fast fell to 0.06 ns with grounded fill while its hold at slow stood at 0.69 ns.
+set link_delay_cells {sg13g2_dlygate4sd3_1}
