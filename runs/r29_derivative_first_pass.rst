@@ -132,5 +132,39 @@ What failed
   layout of d3, with the mux by its pad and no delay cells, cleared the window
   by about 1.2 ns.
 
+After s9
+--------
+
+Run d7 (commit 88ea2b4, built outside ``build/``) cleared the lockstep miss.
+The core-side synchronizers of the Gray write pointer had been placed 1.9 to
+3.3 mm east of the pointer registers, which sit by the ADC write side at about
+0.5 mm. They are now fenced with the FIFO's write side and clocked by a branch
+of their own from the west node of the tree, so the crossing takes 0.36 to
+0.53 ns at slow:
+
+======= ============== ==============
+corner  s9 zone (ns)   d7 zone (ns)
+======= ============== ==============
+slow    4.48 to 7.52   8.38 to 9.30
+typical 6.75 to 8.64   9.12 to 9.66
+fast    8.04 to 9.26   9.56 to 9.90
+margin  -0.52          1.10
+======= ============== ==============
+
+The first try broke the output link's hold at slow with grounded fill
+(-0.056 ns), because the router took the divider's scan wire the long way
+round channel 7's SRAM. That load now hangs on a buffer beside the divider,
+and the link keeps one delay cell a pad. In d7, sign-off's slack and clocks
+checks pass (setup +0.150 ns, hold +0.063 ns, shift port skew 1.03 ns), and
+with grounded fill the worst figures are setup +0.130 ns and hold +0.070 ns
+(func fast). The ``rst_n`` zone's margin fell from 0.86 to 0.75 ns. d7 has no
+full sign-off run, DRC, LVS or electromigration run yet.
+
+Three trials on the grid followed (not committed). Carrying the west and east
+VDD pad straps past the outer ring's TopMetal1 side onto the inner ring took
+TopVia1 from 1.116 to 0.577 and the static drop at peak from 0.66% to 0.34%,
+but the west low law memory's eastmost Via4 array, 4 um from a TopVia1 of its
+TopMetal1 strap, then read 1.014, and wider SRAM straps made it 1.164.
+
 Not run in this pass: the timing views of the hand-off (``make views``) and a
 release run.

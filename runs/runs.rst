@@ -648,6 +648,19 @@ progress" ran on scripts between the two commits named.
      - 0 (KLayout)
      - 42,417
      - 645,529
+   * - d7
+     - 88ea2b4 (built in a separate folder)
+     - Olifants-RBF-512 after s9: write pointer synchronizers fenced beside the
+       FIFO's write side on a clock branch of their own, the divider's scan
+       wire on a buffer; adc_clk lockstep zone 8.38 to 9.90 ns, 1.10 ns clear
+       (own check on the flow's extraction); shift port skew 1.03 ns
+     - +0.150 func fast (sign-off slack and clocks only)
+     - 0
+     - +0.063 fast
+     - 0
+     - not run
+     - 
+     - 
 
 Records of the runs that decided something:
 
