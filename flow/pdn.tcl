@@ -72,6 +72,187 @@ add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 pdngen
 
+# PAD RING CORNERS
+# Where the outer ring ends about a micron from the pad row, the generator leaves out the corner arrays on
+# that side and trims both open ends back to their last strap. The ring is then fed around one corner only,
+# so the missing pieces and arrays are drawn here as at the other corners.
+if {![info exists close_pad_ring]} {
+  set close_pad_ring 0
+}
+set ring_corners_added 0
+if {$close_pad_ring} {
+  set ring_width_dbu [expr {round($pad_ring_width * $dbu)}]
+  set half [expr {$ring_width_dbu / 2}]
+  foreach net_name {VDD VSS} {
+    set wire [lindex [[$block findNet $net_name] getSWires] 0]
+    set rows {}
+    set columns {}
+    set corners {}
+    set corner_via NULL
+    foreach box [$wire getWires] {
+      if {[$box getWireShapeType] ne "RING"} {
+        continue
+      }
+      if {[$box isVia]} {
+        if {[[[$box getBlockVia] getBottomLayer] getName] eq "Metal5" && [$box getDX] == $ring_width_dbu} {
+          set corner_via [$box getBlockVia]
+          lappend corners [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "Metal5" && [$box getDY] == $ring_width_dbu} {
+        lappend rows $box
+      } elseif {$layer eq "TopMetal1" && [$box getDX] == $ring_width_dbu} {
+        lappend columns $box
+      }
+    }
+    if {[llength $rows] != 2 || [llength $columns] != 2 || $corner_via eq "NULL"} {
+      continue
+    }
+    set centers_x [lsort -integer [lmap box $columns {expr {[$box xMin] + $half}}]]
+    set centers_y [lsort -integer [lmap box $rows {expr {[$box yMin] + $half}}]]
+    set left [expr {[lindex $centers_x 0] - $half}]
+    set right [expr {[lindex $centers_x 1] + $half}]
+    set bottom [expr {[lindex $centers_y 0] - $half}]
+    set top [expr {[lindex $centers_y 1] + $half}]
+
+    foreach box $rows {
+      set metal5 [$box getTechLayer]
+      if {[$box xMin] > $left} {
+        odb::dbSBox_create $wire $metal5 $left [$box yMin] [$box xMin] [$box yMax] RING
+      }
+      if {[$box xMax] < $right} {
+        odb::dbSBox_create $wire $metal5 [$box xMax] [$box yMin] $right [$box yMax] RING
+      }
+    }
+    foreach box $columns {
+      set top_metal1 [$box getTechLayer]
+      if {[$box yMin] > $bottom} {
+        odb::dbSBox_create $wire $top_metal1 [$box xMin] $bottom [$box xMax] [$box yMin] RING
+      }
+      if {[$box yMax] < $top} {
+        odb::dbSBox_create $wire $top_metal1 [$box xMin] [$box yMax] [$box xMax] $top RING
+      }
+    }
+    foreach x $centers_x {
+      foreach y $centers_y {
+        if {[list $x $y] ni $corners} {
+          odb::dbSBox_create $wire $corner_via $x $y RING
+          incr ring_corners_added
+        }
+      }
+    }
+  }
+}
+
+# PAD STRAPS
+# The VDD pad straps on the west and east stop at the outer ring, whose 3 um side then takes a pad's current
+# to the corner arrays alone. They are carried on across the inner ring's side of their net and joined to it
+# there, as the VSS straps already are.
+if {![info exists pad_straps_to_core_ring]} {
+  set pad_straps_to_core_ring 0
+}
+set pad_straps_extended 0
+if {$pad_straps_to_core_ring} {
+  set cut_via NULL
+  foreach box [[lindex [[$block findNet VDD] getSWires] 0] getWires] {
+    if {[$box isVia] && [[[$box getBlockVia] getTopLayer] getName] eq "TopMetal2"} {
+      set cut_via [$box getBlockVia]
+      break
+    }
+  }
+  set params [$cut_via getViaParams]
+  set cut [$params getXCutSize]
+  set cut_space [$params getXCutSpacing]
+  set enclosure [expr {round(0.5 * $dbu)}]   ;# as in the generator's TopVia2 arrays
+  set by_x {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}}
+
+  foreach net_name {VDD VSS} {
+    set wire [lindex [[$block findNet $net_name] getSWires] 0]
+    set outer {}
+    set inner {}
+    set straps {}
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {[$box getWireShapeType] eq "RING" && $layer eq "TopMetal1"} {
+        if {[$box getDX] == round($pad_ring_width * $dbu)} {
+          lappend outer $box
+        } elseif {[$box getDX] == round($ring_width * $dbu)} {
+          lappend inner $box
+        }
+      } elseif {[$box getWireShapeType] eq "STRIPE" && $layer eq "TopMetal2"} {
+        lappend straps $box
+      }
+    }
+    if {[llength $outer] < 2 || [llength $inner] < 2} {
+      continue
+    }
+    set outer [lsort -command $by_x $outer]
+    set inner [lsort -command $by_x $inner]
+    set west [lindex $outer 0]
+    set east [lindex $outer end]
+
+    foreach strap $straps {
+      if {[$strap xMax] == [$west xMax] && [$strap xMin] < [$west xMin]} {
+        set side [lindex $inner 0]
+        set x0 [$west xMax]
+        set x1 [$side xMax]
+      } elseif {[$strap xMin] == [$east xMin] && [$strap xMax] > [$east xMax]} {
+        set side [lindex $inner end]
+        set x0 [$side xMin]
+        set x1 [$east xMin]
+      } else {
+        continue
+      }
+      set top_metal2 [$strap getTechLayer]
+      set space [$top_metal2 getSpacing]
+
+      # A core strap across or within spacing of the extension is merged with it, and its own array makes the join.
+      set y0 [$strap yMin]
+      set y1 [$strap yMax]
+      set joined 0
+      foreach core $straps {
+        if {[$core xMin] <= [$side xMin] && [$core xMax] >= [$side xMax] &&
+            [$core yMin] < $y1 + $space && [$core yMax] > $y0 - $space} {
+          set y0 [expr {min($y0, [$core yMin])}]
+          set y1 [expr {max($y1, [$core yMax])}]
+          set joined 1
+        }
+      }
+      odb::dbSBox_create $wire $top_metal2 $x0 $y0 $x1 $y1 STRIPE
+      incr pad_straps_extended
+      if {$joined} {
+        continue
+      }
+
+      set width [$side getDX]
+      set height [$strap getDY]
+      set cut_columns [expr {($width - 2 * $enclosure + $cut_space) / ($cut + $cut_space)}]
+      set cut_rows [expr {($height - 2 * $enclosure + $cut_space) / ($cut + $cut_space)}]
+      set via_name "pad_strap_via_${width}_${height}"
+      set via [$block findVia $via_name]
+      if {$via eq "NULL"} {
+        set via [odb::dbVia_create $block $via_name]
+        $via setViaGenerateRule [$cut_via getViaGenerateRule]
+        $params setNumCutCols $cut_columns
+        $params setNumCutRows $cut_rows
+        set x_enclosure [expr {($width - $cut_columns * $cut - ($cut_columns - 1) * $cut_space) / 2}]
+        set y_enclosure [expr {($height - $cut_rows * $cut - ($cut_rows - 1) * $cut_space) / 2}]
+        $params setXBottomEnclosure $x_enclosure
+        $params setXTopEnclosure $x_enclosure
+        $params setYBottomEnclosure $y_enclosure
+        $params setYTopEnclosure $y_enclosure
+        $via setViaParams $params
+      }
+      odb::dbSBox_create $wire $via [expr {([$side xMin] + [$side xMax]) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+    }
+  }
+}
+
 # CHECKS
 set lines {}
 set failed 0
@@ -106,6 +287,12 @@ foreach net {VDD VSS} {
     }
   }
   lappend lines "$net straps into the north and south pad rows: $straps"
+}
+if {$close_pad_ring} {
+  lappend lines "outer ring corners drawn after the generator: $ring_corners_added"
+}
+if {$pad_straps_to_core_ring} {
+  lappend lines "pad straps carried on to the inner ring: $pad_straps_extended"
 }
 lappend lines [format "extra TopMetal2 straps over the slice band: %d from %.1f um" $extra_count $extra_offset]
 read_sdc $::env(FUNC_SDC)

@@ -14,6 +14,17 @@ set adc_write_pattern {^u_core\.(u_adc_frame_rx\.|u_adc_reset\.|u_sample_fifo\.(
 set law_logic_band 30.24           ;# eight rows, the law_mem cells at about 15 %
 set link_region_width 200.0         ;# the rest of the wide east end is left to the adder tree root
 
+# POWER GRID
+# The core ends 30.08 um from the east pads, so the outer ring comes within 1.08 um of them and the generator
+# leaves its two east corners open.
+set close_pad_ring 1
+# The west VDD pads fed only the outer ring's 3 um side, and their current reached the core through its
+# south-west corner array. Their straps now run on to the inner ring.
+set pad_straps_to_core_ring 1
+# The law SRAMs draw their east supply pin's current about 4 um above their lowest Metal5 strap, whose Via4
+# array took nearly all of it. At a 10 um pitch a second strap lies within a micron of that point.
+set metal5_pitch 10.0
+
 # PLACEMENT
 set place_start spares
 
