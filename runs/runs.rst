@@ -661,6 +661,20 @@ progress" ran on scripts between the two commits named.
      - not run
      - 
      - 
+   * - d8
+     - 1aaa53e (built in a separate folder)
+     - Olifants-RBF-512: VDD pad straps on to the inner ring, outer ring's east
+       corners drawn, SRAM Metal5 straps at 10 um; sign-off placement, grid,
+       parasitics, slack, clocks, electrical, power and IR pass; own checks:
+       electromigration 0.992 (trunk, one cut; grid 0.879), lockstep 0.89 ns
+       clear, IR 0.398% at 1.25 times peak
+     - +0.162 func fast
+     - 0
+     - +0.051 fast
+     - 0
+     - not run
+     - 42,338
+     - 645,286
 
 Records of the runs that decided something:
 
