@@ -75,3 +75,8 @@ density = true
 [[goal]]
 figure = "bench_cycles_per_sum"
 max = 4.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 5,080 x 1,700 um, fixed at RTL freeze
+max = 8636000.0
