@@ -100,6 +100,23 @@ module mbist_tb;
   };
   localparam logic [MEMORIES-1:0] LOW_PAIR = 12'h300;
   localparam logic [MEMORIES-1:0] HIGH_PAIR = 12'hC00;
+  localparam logic [MEMORIES-1:0] BUFFERS = 12'h0FF;
+
+  // The same order, with the write enable of the BIST port
+  wire [MEMORIES-1:0] writing = {
+    dut.\u_core.u_law_east_high.u_sram.u_macro .A_BIST_MEN & dut.\u_core.u_law_east_high.u_sram.u_macro .A_BIST_WEN,
+    dut.\u_core.u_law_west_high.u_sram.u_macro .A_BIST_MEN & dut.\u_core.u_law_west_high.u_sram.u_macro .A_BIST_WEN,
+    dut.\u_core.u_law_east_low.u_sram.u_macro .A_BIST_MEN & dut.\u_core.u_law_east_low.u_sram.u_macro .A_BIST_WEN,
+    dut.\u_core.u_law_west_low.u_sram.u_macro .A_BIST_MEN & dut.\u_core.u_law_west_low.u_sram.u_macro .A_BIST_WEN,
+    dut.\u_core.g_slice[7].u_slice.u_buffer.u_macro .A_BIST_MEN & dut.\u_core.g_slice[7].u_slice.u_buffer.u_macro .A_BIST_WEN | dut.\u_core.g_slice[7].u_slice.u_buffer.u_macro .B_BIST_MEN & dut.\u_core.g_slice[7].u_slice.u_buffer.u_macro .B_BIST_WEN,
+    dut.\u_core.g_slice[6].u_slice.u_buffer.u_macro .A_BIST_MEN & dut.\u_core.g_slice[6].u_slice.u_buffer.u_macro .A_BIST_WEN | dut.\u_core.g_slice[6].u_slice.u_buffer.u_macro .B_BIST_MEN & dut.\u_core.g_slice[6].u_slice.u_buffer.u_macro .B_BIST_WEN,
+    dut.\u_core.g_slice[5].u_slice.u_buffer.u_macro .A_BIST_MEN & dut.\u_core.g_slice[5].u_slice.u_buffer.u_macro .A_BIST_WEN | dut.\u_core.g_slice[5].u_slice.u_buffer.u_macro .B_BIST_MEN & dut.\u_core.g_slice[5].u_slice.u_buffer.u_macro .B_BIST_WEN,
+    dut.\u_core.g_slice[4].u_slice.u_buffer.u_macro .A_BIST_MEN & dut.\u_core.g_slice[4].u_slice.u_buffer.u_macro .A_BIST_WEN | dut.\u_core.g_slice[4].u_slice.u_buffer.u_macro .B_BIST_MEN & dut.\u_core.g_slice[4].u_slice.u_buffer.u_macro .B_BIST_WEN,
+    dut.\u_core.g_slice[3].u_slice.u_buffer.u_macro .A_BIST_MEN & dut.\u_core.g_slice[3].u_slice.u_buffer.u_macro .A_BIST_WEN | dut.\u_core.g_slice[3].u_slice.u_buffer.u_macro .B_BIST_MEN & dut.\u_core.g_slice[3].u_slice.u_buffer.u_macro .B_BIST_WEN,
+    dut.\u_core.g_slice[2].u_slice.u_buffer.u_macro .A_BIST_MEN & dut.\u_core.g_slice[2].u_slice.u_buffer.u_macro .A_BIST_WEN | dut.\u_core.g_slice[2].u_slice.u_buffer.u_macro .B_BIST_MEN & dut.\u_core.g_slice[2].u_slice.u_buffer.u_macro .B_BIST_WEN,
+    dut.\u_core.g_slice[1].u_slice.u_buffer.u_macro .A_BIST_MEN & dut.\u_core.g_slice[1].u_slice.u_buffer.u_macro .A_BIST_WEN | dut.\u_core.g_slice[1].u_slice.u_buffer.u_macro .B_BIST_MEN & dut.\u_core.g_slice[1].u_slice.u_buffer.u_macro .B_BIST_WEN,
+    dut.\u_core.g_slice[0].u_slice.u_buffer.u_macro .A_BIST_MEN & dut.\u_core.g_slice[0].u_slice.u_buffer.u_macro .A_BIST_WEN | dut.\u_core.g_slice[0].u_slice.u_buffer.u_macro .B_BIST_MEN & dut.\u_core.g_slice[0].u_slice.u_buffer.u_macro .B_BIST_WEN
+  };
 
   int cycle = 0;
   int most_at_once = 0;
@@ -120,6 +137,48 @@ module mbist_tb;
         if (high_first < 0) high_first = cycle;
         high_last = cycle;
       end
+    end
+  end
+
+  // ACTIVITY WINDOWS
+  // +activity=FILE +activity_pass=N dumps the netlist over ACTIVITY_CYCLES cycles of pass N's first March
+  // element, while every memory of the pass writes, and ends the run there. The file must hold the window
+  // alone, since power analysis averages a dump over its whole time span.
+  localparam int ACTIVITY_SKIP = 32;    // from the first cycle with every memory writing
+  localparam int ACTIVITY_CYCLES = 256;
+
+  string activity_file = "";
+  int activity_pass = 0;
+  int activity_first = -1;
+  int activity_misses = 0;
+  logic [MEMORIES-1:0] activity_memories;
+
+  initial begin
+    if ($value$plusargs("activity=%s", activity_file)) begin
+      if (!$value$plusargs("activity_pass=%d", activity_pass) || !(activity_pass inside {1, 2})) begin
+        $display("FAIL MBIST activity: +activity_pass must be 1 or 2");
+        $finish;
+      end
+      activity_memories = activity_pass == 1 ? BUFFERS | LOW_PAIR : HIGH_PAIR;
+      @(negedge clk_core iff rst_n === 1'b1 && writing === activity_memories && enabled === activity_memories);
+      repeat (ACTIVITY_SKIP) @(negedge clk_core);
+
+      activity_first = cycle;
+      $dumpfile(activity_file);
+      $dumpvars(2, dut);
+      repeat (ACTIVITY_CYCLES) begin
+        @(negedge clk_core);
+        if (writing !== activity_memories || enabled !== activity_memories) activity_misses++;
+      end
+
+      $display("MBIST activity: pass %0d, cycles %0d to %0d of the run, memories %b writing, %0d cycles without",
+               activity_pass, activity_first, cycle, activity_memories, activity_misses);
+      if (activity_misses == 0)
+        $display("PASS MBIST activity: pass %0d, %0d cycles in %s", activity_pass, ACTIVITY_CYCLES, activity_file);
+      else
+        $display("FAIL MBIST activity: pass %0d, %0d of %0d cycles without every memory of the pass writing",
+                 activity_pass, activity_misses, ACTIVITY_CYCLES);
+      $finish;
     end
   end
 `endif
@@ -174,6 +233,7 @@ module mbist_tb;
           $sformatf("irq %0d core cycles after the start write, %0d expected", run_cycles, RUN_CYCLES));
     check(spi.unknown_bits == 0, $sformatf("%0d unknown bits on spi_miso", spi.unknown_bits));
 `ifdef OLIFANTS_512
+    check(activity_file == "", $sformatf("MBIST ended before the activity window of pass %0d", activity_pass));
     check(most_at_once == MOST_AT_ONCE, $sformatf("%0d memories enabled at once, %0d expected", most_at_once, MOST_AT_ONCE));
     check(high_first > low_last && low_last > 0, $sformatf("high law pair first enabled in cycle %0d, low pair last in %0d",
                                                           high_first, low_last));
