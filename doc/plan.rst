@@ -1216,20 +1216,88 @@ or a failing test.
 Sign-off
 --------
 
-One configuration, ``signoff/olifants.toml``, includes the locked limits. The
-sign-off command measures the testbench on RTL and netlists, coverage and
-mutants, equivalence, clock-domain crossings, setup and hold in both modes at
-slow and fast with extracted parasitics and 5% OCV, port budgets and skew at
-port registers, slew, capacitance and fanout, placement, routing, antennas,
-static IR drop against the 1.6% limit, DRC and LVS, and the bench figure
-``cycles_per_sum`` against its bound of 4.
+Each layout is signed off with a configuration of its own. All four include
+the chip's shared settings (modes, I/O libraries by corner, macros, shift-mode
+port timing, board loads, crossings and scan) and one locked limits file, and
+each runs the chip testbench and the probe bench on its own sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - signs
+     - layout
+     - sources and bench
+     - limits and goals
+   * - ``signoff/olifants.toml``
+     - release 1.0
+     - the final database of ``build/final``
+     - the frozen RTL and testbench
+     - ``signoff/olifants.limits.toml``, outline at most 7,164,500 um2
+   * - ``signoff/olifants_1v1.toml``
+     - release 1.1
+     - the mask ECO on release 1.0's final database, in ``build/r11``
+     - ``eco/rtl.patch`` and ``eco/bench.patch`` on a copy of the sources
+     - release 1.0's limits, the generated frozen table of
+       ``signoff/olifants_1v1_frozen.toml``, and the ECO goals of section
+       Release 1.1 element mask
+   * - ``signoff/olifants_1v2.toml``
+     - release 1.2
+     - the metal-only ECO on release 1.1's final database, in ``build/r12``
+     - ``eco/rtl_1v2.patch`` and ``eco/bench_1v2.patch`` on top of release
+       1.1's patches
+     - release 1.0's limits, the frozen table and goals of section Frozen
+       table and goals
+   * - ``signoff/olifants_512.toml``
+     - Olifants-RBF-512
+     - its own layout from synthesis on, in ``build/d512``
+     - ``derivative/rtl.patch`` and ``derivative/bench.patch`` on top of
+       release 1.2's patches, and the probe bench's law access run
+       (``collide``)
+     - ``signoff/olifants_512.limits.toml``, outline at most 8,636,000 um2
+
+The two limits files hold the same corners, clocks, port budgets, IR drop
+limit and routing layers, and differ only in the die-area goal that each RTL
+freeze fixed: 4,450 x 1,610 um for the chip and 5,080 x 1,700 um for the
+derivative (the two sections RTL freeze above). Both also bound the bench
+figure ``cycles_per_sum`` by 4. The ECO configurations start from the
+database before them, so their frozen check compares the kept items with that
+start. Release 1.0's and the derivative's configurations plant nine faults,
+each in a view that one own check reads, and require that check to fail on it:
+scan shift, reset, MBIST, latency, clock tree, electromigration, the floorplan
+check twice and the lockstep windows. The electromigration fault, a lengthened
+clock trunk, runs only in a release run.
+
+The sign-off command measures the testbench on RTL and netlists, coverage and
+mutants, equivalence with the synthesized RTL, clock-domain crossings, setup
+and hold in both modes at the slow, typical and fast corners with extracted
+parasitics and 5% OCV, port budgets and skew at port registers, slew,
+capacitance and fanout, placement, routing, antennas, the power at the peak
+workload and the static IR drop, DRC and LVS. The IR drop limit is 1.6% at the
+peak workload, which is the specification's 2% at 1.25 times peak.
 
 The project's own scripts measure the rest:
 
 - clock insertion delay and skew against 3.5 ns and 0.6 ns at slow
 - utilization, bands and keep-outs against this floorplan
 - electromigration of the grid and the clock trunk at 1.25 times peak
+- the static drop scaled to 1.25 times peak against 2% per rail, and on
+  Olifants-RBF-512 the SRAM current of each MBIST pass against 1.25 times the
+  peak's core current
 - the fixed latency, last byte at the pad within 13 cycles at slow
 - the scan shift through every chain
 - the four-state reset check, in which no control output is unknown after reset
-- the MBIST run on the final netlist
+- the MBIST run on the final netlist (twelve memories in two passes on
+  Olifants-RBF-512)
+- the lockstep sampling zones against the board windows
+
+``make signoff`` brings the three releases and the derivative up to date
+through their GDS and extraction, with the frozen checks of releases 1.1 and
+1.2, and then runs the four configurations, two at a time. When all four have
+ended, it runs every own check on the views of each run, whatever its verdict,
+and prints one verdict line for each run and each check. The derivative's
+checks read its views with its own flow settings. The target fails on a
+SIGNOFF FAIL or ERROR verdict or on any failed own check, and with
+``SIGNOFF_ARGS=--record`` also where a configuration has no line in the
+record of sign-off figures. Only SIGNOFF PASS in all four, with every own check passing,
+signs the design off.
