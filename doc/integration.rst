@@ -216,13 +216,85 @@ has left, so the next trigger should follow no sooner than ``FIRE_LEN`` + 9
 sample times (40 ns each) after the previous one, or it is ignored and sets
 ``TRIG_IGNORED``.
 
-Olifants-RBF-512 reads 0xB630 + TAPS and holds 512 lines. ``LAW_ADDR`` bit 11
-is line bit 8, so firmware written for release 1.2 reaches lines 0 to 255 with
-the same addresses, and ``LINE_PAIR`` takes 0 to 255. The full set of 8 x 512
-words takes about 50 ms over SPI. A firing reads the low memories for line
-pairs 0 to 127 and the high ones from 128 on, and a law write waits for a
-running law load whichever memory it addresses, so laws of the idle half can be
-loaded between firings of the other with the same rule as in release 1.2.
+Firmware for Olifants-RBF-512
+-----------------------------
+
+Olifants-RBF-512 keeps release 1.2's pads, clocks, schedule, latency, element
+mask and range flag, and firmware written for release 1.2 runs on it for lines
+0 to 255 unchanged. Four registers differ, each stated in the Olifants-RBF
+interface, section Registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.2
+     - Olifants-RBF-512
+   * - ``ID`` (0x00)
+     - 0xB530 + TAPS, so 0xB532 at TAPS = 2
+     - 0xB630 + TAPS, so 0xB632 at TAPS = 2 ([15:8] 0xB6, revision 3)
+   * - ``LINE_PAIR`` (0x07)
+     - [6:0], line pairs 0 to 127
+     - [7:0], line pairs 0 to 255
+   * - ``MBIST_RESULT`` (0x08)
+     - [7:0] channel buffers, [8] west and [9] east law memory
+     - [7:0] channel buffers, [8] west low, [9] east low, [10] west high and
+       [11] east high law memory
+   * - ``LAW_ADDR`` (0x09)
+     - [10:8] element, [7:0] line
+     - [10:8] element, [7:0] line, [11] line bit 8
+
+Both parts are built with TAPS = 2 (the Olifants-RBF plan, section
+Olifants-RBF-512, Outline). The revision in ``ID`` bits 7:4 stays 3, so
+firmware that tests it before using ``ELEMENT_MASK`` or before relying on the
+range flag of kept elements behaves as on release 1.2. Firmware that compares
+the whole ``ID`` with 0xB532 must also accept 0xB632, and it tells the parts
+apart by bits 15:8.
+
+Laws. Line bit 8 and the element's side choose one of the four law memories,
+and the address inside it is that of release 1.2 (the Olifants-RBF interface,
+section Focal laws). Because the new line bit sits at ``LAW_ADDR`` bit 11, a
+release 1.2 address such as 0x0105 (element 1, line 5) still reaches the same
+word. A firing covers lines 2k and 2k+1 for ``LINE_PAIR`` = k, so it reads the
+low memories for k up to 127 and the high ones from k = 128 on, and no pair
+spans two memories (sections Focal laws and Requests that meet). The full set
+of 8 x 512 words takes about 50 ms over SPI at 12.5 MHz.
+
+Law access during a law load. Every ``LAW_WRITE`` or ``LAW_READ`` waits for a
+running law load, whichever of the four memories it addresses, including a
+memory that the load does not read (the Olifants-RBF interface, section
+Requests that meet). From the cycle of the accepted trigger edge to the load's
+last read in slot L+1, the access waits with ``STATUS`` bit 4 set and is done
+in the first cycle after that read. From slot L+2 on it is done at once. So
+laws of the idle half can be loaded between firings of the other half with
+the same rule as in release 1.2, and a write to the idle half during a load
+is delayed like any other.
+
+MBIST. The run takes two passes, so that no more than ten memories are accessed
+at once: the eight channel buffers with the low law pair, then the high law
+pair (the Olifants-RBF interface, section MBIST). Firmware that polls or times
+out on ``MBIST_DONE`` needs the longer figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST
+     - release 1.2
+     - Olifants-RBF-512
+   * - run, from the cycle after the request
+     - 10,250 cycles (102.5 us)
+     - 20,490 cycles (204.9 us)
+   * - ``MBIST_DONE`` and ``irq``, from the cycle of the starting write's 24th
+       ``spi_sclk`` edge
+     - 10,257 cycles
+     - 20,497 cycles
+
+The ``MBIST_DONE`` count may differ by the SPI synchronizer's cycle, as in
+release 1.2. Through both passes a law access is refused and a trigger is
+ignored. A ``rst_n`` in either pass ends the run without ``MBIST_DONE``, and a
+later ``MBIST_START`` runs the whole test from its first pass (section Requests
+that meet). Every memory holds zeros afterwards, so all 8 x 512 law words must
+be loaded again.
 
 Test
 ----
@@ -270,12 +342,10 @@ cycles (102.5 us), and ``MBIST_DONE`` and ``irq`` rise 10,257 cycles after the
 cycle of the 24th ``spi_sclk`` edge of the starting write, give or take the SPI
 synchronizer's cycle (run s4 read 10,256). ``STATUS`` bit 2 is 1 while it runs.
 ``MBIST_RESULT`` then names each failed memory, and ``MBIST_FAIL`` is set for
-any failure. On Olifants-RBF-512 the run takes 20,490 core cycles
-(204.9 us) in two passes, and ``MBIST_DONE`` rises 20,497 cycles after the
-start write's 24th ``spi_sclk`` edge; ``MBIST_RESULT`` bits 8 to 11 name the
-west low, east low, west high and east high law memories. ADC words are dropped during the run, law accesses and triggers
+any failure. ADC words are dropped during the run, law accesses and triggers
 are refused, and every memory holds zeros afterwards, so the laws must be
-loaded again before the next firing.
+loaded again before the next firing. Olifants-RBF-512 runs longer, in two
+passes (section Firmware for Olifants-RBF-512).
 
 Hand-off views
 --------------
