@@ -231,19 +231,57 @@ electromigration-fault:
 
 # POWER INTEGRITY
 # Sign-off's static drop at the peak workload, scaled to 1.25 times peak, against 2% per rail. Where the
-# MBIST passes are given, each pass's SRAM current is held to 1.25 times the peak's core current too.
+# MBIST passes are given, each pass's core current, SRAMs and logic from its activity on the netlist, is held
+# to 1.25 times the peak's core current, and its static drop to 2% per rail.
 MBIST_PASSES ?=
+MBIST_POWER_DIR ?= $(CHECK_DIR)/mbist_power
+MBIST_POWER_SPEF ?= $(SIGNOFF_VIEWS)/parasitics/typ_1p20V_25C.spef
+MBIST_POWER_REPORT ?= $(MBIST_POWER_DIR)/power.rpt
+MBIST_POWER_STEP ?= mbist-power
+MBIST_PASS_NUMBERS = $(shell seq $(words $(MBIST_PASSES)))
+MBIST_PASSES_512 = $(CHANNEL_SRAM)=8,$(LAW_SRAM)=2 $(LAW_SRAM)=2
 
-.PHONY: power-integrity power-integrity-fault
-power-integrity:
-	python3 signoff/power_integrity.py $(SIGNOFF_VIEWS)/report.json $(addprefix --mbist-pass ,$(MBIST_PASSES))
+.PHONY: power-integrity power-integrity-fault mbist-power
+power-integrity: $(if $(MBIST_PASSES),$(MBIST_POWER_STEP))
+	python3 signoff/power_integrity.py $(SIGNOFF_VIEWS)/report.json $(addprefix --mbist-pass ,$(MBIST_PASSES))$(if \
+	  $(MBIST_PASSES), --mbist-power $(MBIST_POWER_REPORT))
 
-# All twelve memories of the derivative in one pass must fail.
+# Each pass's activity comes from a run of its own, which ends with its window.
+mbist-power:
+	@mkdir -p $(MBIST_POWER_DIR)
+	@rm -f $(MBIST_POWER_DIR)/pass*.vcd $(MBIST_POWER_DIR)/pass*.log $(MBIST_POWER_REPORT)
+	@test -f $(CHECK_NETLIST) -a -f $(MBIST_POWER_SPEF) \
+	  || { echo "FAIL power integrity: $(CHECK_NETLIST) or $(MBIST_POWER_SPEF) is missing"; exit 1; }
+	$(call sim_files,$(MBIST_POWER_DIR),$(BENCH_PARTS) signoff/mbist_tb.sv)
+	@for pass in $(MBIST_PASS_NUMBERS); do \
+	  log=$(MBIST_POWER_DIR)/pass$$pass.log; activity=$(abspath $(MBIST_POWER_DIR))/pass$$pass.vcd; \
+	  $(call SIM_NETLIST,$(MBIST_POWER_DIR)/files.f,mbist_tb) $(MBIST_DEFINES) +activity=$$activity +activity_pass=$$pass \
+	    > $$log 2>&1; status=$$?; \
+	  grep -E '^(MBIST activity|FAIL)' $$log || tail -5 $$log; \
+	  test $$status -eq 0 -a -s $$activity && grep -q '^PASS MBIST activity' $$log \
+	    || { echo "FAIL power integrity: no activity of MBIST pass $$pass"; exit 1; }; \
+	done
+	@MBIST_POWER_NETLIST=$(abspath $(CHECK_NETLIST)) MBIST_POWER_SPEF=$(abspath $(MBIST_POWER_SPEF)) \
+	  MBIST_POWER_ACTIVITY="$(foreach pass,$(MBIST_PASS_NUMBERS),$(abspath $(MBIST_POWER_DIR))/pass$(pass).vcd)" \
+	  MBIST_POWER_REPORT=$(abspath $(MBIST_POWER_REPORT)) \
+	  $(call LAYOUT_RUN,$(FLOW_THREADS),signoff/mbist_power.tcl,$(MBIST_POWER_DIR)/power.log) > /dev/null 2>&1 \
+	  || { tail -3 $(MBIST_POWER_DIR)/power.log; echo "FAIL power integrity: no power of the MBIST passes"; exit 1; }
+
+# The clock tree of the first pass draws three times its power, which must put the pass over the limit.
+POWER_FAULT_DIR := $(FAULT_DIR)/power_integrity
+POWER_FAULT_VARS = MBIST_PASSES="$(MBIST_PASSES_512)" MBIST_DEFINES=+define+OLIFANTS_512
+
 power-integrity-fault:
-	@mkdir -p $(CHECK_DIR)
-	@! $(MAKE) --no-print-directory power-integrity MBIST_PASSES="$(CHANNEL_SRAM)=8,$(LAW_SRAM)=4" \
-	  > $(CHECK_DIR)/power_integrity_fault.log 2>&1
-	@grep -E '^(1 |FAIL)' $(CHECK_DIR)/power_integrity_fault.log
+	@mkdir -p $(POWER_FAULT_DIR)
+	@$(MAKE) --no-print-directory mbist-power $(POWER_FAULT_VARS) MBIST_POWER_DIR=$(POWER_FAULT_DIR) \
+	  > $(POWER_FAULT_DIR)/activity.log 2>&1 || { cat $(POWER_FAULT_DIR)/activity.log; exit 1; }
+	@awk '/^PASS /{pass = $$2} /^  "/{group = $$1} \
+	  pass == 1 && /"total"/ && group == "\"Clock\":" {clock = $$2; sub(/: .*/, ": " 3 * clock); print "raised " $$0 > "/dev/stderr"} \
+	  pass == 1 && /"total"/ && group == "\"Total\":" {sub(/: .*/, ": " $$2 + 2 * clock); print "raised " $$0 > "/dev/stderr"} \
+	  {print}' $(POWER_FAULT_DIR)/power.rpt > $(POWER_FAULT_DIR)/raised.rpt
+	@! $(MAKE) --no-print-directory power-integrity $(POWER_FAULT_VARS) MBIST_POWER_STEP= \
+	  MBIST_POWER_REPORT=$(POWER_FAULT_DIR)/raised.rpt > $(POWER_FAULT_DIR)/check.log 2>&1
+	@grep -E '^(pass |1 |2 |FAIL)' $(POWER_FAULT_DIR)/check.log
 
 # SIGN-OFF
 # The three releases and the derivative are brought up to date through their GDS, and sign-off runs on each
@@ -277,8 +315,7 @@ RELEASE_DIR := $(RELEASE_DIR_1v0)
 # two passes, and those passes are held to the grid's current, and its floorplan check is the flow's own.
 CHANNEL_SRAM := RM_IHPSG13_2P_512x16_c2_bm_bist
 LAW_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
-OWN_CHECK_VARS_512 := FLOW_VARIANT=512 MBIST_DEFINES=+define+OLIFANTS_512 \
-  MBIST_PASSES="$(CHANNEL_SRAM)=8,$(LAW_SRAM)=2 $(LAW_SRAM)=2"
+OWN_CHECK_VARS_512 := FLOW_VARIANT=512 MBIST_DEFINES=+define+OLIFANTS_512 MBIST_PASSES="$(MBIST_PASSES_512)"
 OWN_CHECK_TARGET_512_check-floorplan := d512-check-floorplan
 
 # At most two configurations are signed off at once. Three fitted side by side before, but the memory of a
