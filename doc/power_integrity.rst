@@ -141,18 +141,52 @@ south-west corner (325.3, 324.0 um): the west VDD pad feeds it, and a single
 carries 1.48 mA at 1.25 times peak, twice what release 1.0's corner carried.
 It stays listed until a second array at that corner is in.
 
-MBIST runs in two passes on the derivative. Its SRAM current, from the BIST
-clock pins' energies in the macros' typical Liberty, is held against
-1.25 times the peak's core current, 42.3 mA (``make power-integrity`` with the
-passes of the derivative):
+MBIST runs in two passes on the derivative, and each pass is held with its
+whole core current, SRAMs and logic, against 1.25 times the peak's core
+current. ``make power-integrity`` with the derivative's passes runs the MBIST
+testbench on the final netlist once for each pass (``+activity=FILE
++activity_pass=N``). The March C- writes every word in its first element, so a
+pass draws most while all its memories write. Each run dumps 256 cycles of that
+element, from the 32nd cycle in which every memory of the pass writes, and ends
+there. Power analysis reads each dump with the typical Liberty
+(typ_1p20V_25C, SRAM views included), sign-off's typical parasitics and the
+core clock at 100 MHz, as the constraints give it. The pads are left out, since
+their energy is drawn from IOVDD. The SRAMs count with the larger of two
+figures: the power of their activity, which also holds the clock pins of their
+idle ports, and the BIST write energy of the macros' Liberty. The two must lie
+within 10% of each other.
 
-====================================== ========== =========== ===========
-case                                   memories   all writing  limit
-====================================== ========== =========== ===========
-pass 1: buffers and low law pair       10         34.1 mA     42.3 mA
-pass 2: high law pair                  2          18.5 mA     42.3 mA
-all twelve in one pass (not built)     12         52.6 mA     42.3 mA
-====================================== ========== =========== ===========
+The figures below are development figures from the final netlist of run d8
+(``d512/final/olifants.v``) and the views of its partial sign-off run
+(``parasitics/typ_1p20V_25C.spef``), whose power and IR checks ran. Its peak
+core power is 40.81 mW, so the limit is 42.51 mA. The next full sign-off run
+will replace them.
 
-The first pass draws what release 1.2's single pass drew. The logic's current
-during MBIST is not counted.
+=================================== ========== ========== ========== ========== ==========
+pass                                SRAM (mA)  logic (mA) core (mA)  limit (mA) drop (%)
+=================================== ========== ========== ========== ========== ==========
+1: buffers and low law pair (10)    34.84      7.71       42.56      42.51      0.399
+2: high law pair (2)                19.38      7.41       26.79      42.51
+=================================== ========== ========== ========== ========== ==========
+
+The first pass draws 0.05 mA (0.1%) more than the limit, so the check fails on
+these views. Its logic draws 9.25 mW: 4.07 mW in the clock tree, 3.54 mW in
+flip-flops and 1.64 mW in gates. The testbench keeps the ADC link running
+during the test, as the instrument does. The SRAMs' activity gives 41.81 mW
+against 40.96 mW from the BIST write energy. A window from the 200th writing
+cycle gave 42.52 mA. The simulation has no cell delays, so glitch power is left
+out, and the SRAM figures rest on typical-only models. All of these figures
+are estimates. Only the first March element was measured.
+
+The drop is given for the worse pass alone. It is sign-off's static solve at
+the peak scaled by the ratio of currents, 42.56 / 34.01 mA = 1.251, since a
+static solve is linear in its currents. This assumes that the pass's current
+is spread over the grid like the peak's. In MBIST the SRAMs draw about 80% of
+the core current against 30% at the peak, so the drop near the SRAM strips
+may be higher than the scaled figure. All twelve memories in one pass would
+draw 52.6 mA from the SRAMs alone, and for that reason the law memories are
+tested in two passes.
+
+``make power-integrity-fault`` triples the first pass's clock tree power in
+the power report and must fail. On the views above it gives 49.34 mA against
+42.51 mA.
