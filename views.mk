@@ -3,8 +3,13 @@ VIEW_STAGE := $(BUILD)/final
 VIEW_DIR := $(BUILD)/views
 VIEW_WORK := $(VIEW_DIR)/work
 VIEW_CORNERS := slow typ fast
+# Timing views are written for these modes. With functional mode alone the Liberty files are named by corner,
+# with several by mode and corner (olifants_shift_slow.lib).
+VIEW_MODES ?= func
+VIEW_PREFIX = $(if $(filter-out func,$(VIEW_MODES)),$(1)_)
+VIEW_NAMES := $(foreach mode,$(VIEW_MODES),$(addprefix $(call VIEW_PREFIX,$(mode)),$(VIEW_CORNERS)))
 VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v func.sdc shift.sdc pad_list.rst \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+  $(foreach name,$(VIEW_NAMES),$(TOP)_$(name).lib) $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef)
 PAD_LIST := doc/pad_list.rst
 
 .PHONY: views pad-list pad-list-check pad-list-check-fault
@@ -34,26 +39,44 @@ $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_STAGE)/$(TOP).spef
 	@grep -q '^\*C_UNIT $(VIEW_CAPACITANCE_$*) PF$$' $@ || (echo "$<: no capacitance unit of 1 PF"; rm -f $@; exit 1)
 
 # TIMING VIEWS
-# One corner a session, so that each view carries only its own corner's delays. The board driver comes out of
-# the constraints, because the model would count it into every arc from an input.
-$(VIEW_WORK)/func_model.sdc: constraints/func.sdc
+# One corner and one mode a session, so that each view carries only its own delays and clocks. The board
+# driver comes out of the constraints, because the model would count it into every arc from an input.
+$(VIEW_WORK)/%_model.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_STAGE)/$(TOP).odb $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_WORK)/func_model.sdc flow/views.tcl $(SETTINGS)
-	VIEW_DB=$(abspath $(VIEW_STAGE)/$(TOP).odb) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_CORNER=$* \
-	  VIEW_SDC=$(abspath $(VIEW_WORK)/func_model.sdc) \
-	  $(call LAYOUT_RUN,$(FLOW_THREADS),flow/views.tcl,$(VIEW_WORK)/views_$*.log) > /dev/null 2>&1 \
-	  || (tail -20 $(VIEW_WORK)/views_$*.log; rm -f $@; exit 1)
+# The typical session of the first mode writes the abstract and both netlists.
+ABSTRACT_VIEW := $(call VIEW_PREFIX,$(firstword $(VIEW_MODES)))typ
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_physical.v: $(VIEW_DIR)/$(TOP)_$(ABSTRACT_VIEW).lib ;
 
-# The typical session writes the abstract and both netlists.
-$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_physical.v: $(VIEW_DIR)/$(TOP)_typ.lib ;
+# view name, mode, corner
+define timing_view
+$(VIEW_DIR)/$(TOP)_$(1).lib: $(VIEW_STAGE)/$(TOP).odb $(VIEW_DIR)/$(TOP)_$(3).spef $(VIEW_WORK)/$(2)_model.sdc \
+  flow/views.tcl $(SETTINGS)
+	VIEW_DB=$(abspath $(VIEW_STAGE)/$(TOP).odb) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_NAME=$(1) VIEW_CORNER=$(3) \
+	  VIEW_SDC=$(abspath $(VIEW_WORK)/$(2)_model.sdc) VIEW_ABSTRACT=$(if $(filter $(1),$(ABSTRACT_VIEW)),1,0) \
+	  $(call LAYOUT_RUN,$(FLOW_THREADS),flow/views.tcl,$(VIEW_WORK)/views_$(1).log) > /dev/null 2>&1 \
+	  || (tail -20 $(VIEW_WORK)/views_$(1).log; rm -f $$@; exit 1)
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call timing_view,$(call VIEW_PREFIX,$(mode))$(corner),$(mode),$(corner)))))
 
 # PAD LIST
 $(VIEW_DIR)/pad_list.rst: $(VIEW_STAGE)/$(TOP)_openroad.odb flow/pad_list.py
 	@mkdir -p $(VIEW_WORK)
 	PAD_DB=$< PAD_LIST=$@ openroad -python -no_splash -exit flow/pad_list.py > $(VIEW_WORK)/pad_list.log 2>&1 \
 	  || (cat $(VIEW_WORK)/pad_list.log; rm -f $@; exit 1)
+	$(if $(PAD_LIST_TITLE),$(call retitle_pad_list,$@))
+
+# A derivative's list takes its own title and rebuild command in place of release 1.0's.
+PAD_LIST_TITLE ?=
+PAD_LIST_REBUILD ?= make pad-list
+define retitle_pad_list
+awk -v title='$(PAD_LIST_TITLE)' -v rebuild='$(PAD_LIST_REBUILD)' \
+	  'NR == 1 { sub(/make pad-list$$/, rebuild) } NR == 3 { $$0 = title } NR == 4 { $$0 = title; gsub(/./, "=") } { print }' \
+	  $(1) > $(1).new && mv $(1).new $(1)
+endef
 
 pad-list: $(VIEW_DIR)/pad_list.rst
 	@cmp -s $< $(PAD_LIST) || cp $< $(PAD_LIST)

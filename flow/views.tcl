@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set_thread_count $thread_count
 
 set corner $::env(VIEW_CORNER)
+set view_name $::env(VIEW_NAME)   ;# the corner, or mode and corner
 set view_dir $::env(VIEW_DIR)
 
 # LIBRARIES
@@ -22,11 +23,11 @@ set_propagated_clock [all_clocks]
 read_spef $view_dir/olifants_$corner.spef
 
 # TIMING VIEW
-write_timing_model -library_name olifants_$corner $view_dir/olifants_$corner.lib
+write_timing_model -library_name olifants_$view_name $view_dir/olifants_$view_name.lib
 
 # ABSTRACT AND NETLISTS
-# These hold no delays, so only the typical session writes them.
-if {$corner eq "typ"} {
+# These hold no delays, so only one typical session writes them.
+if {$::env(VIEW_ABSTRACT)} {
   write_abstract_lef $view_dir/olifants.lef
 
   set physical_only {}
