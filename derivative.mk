@@ -70,3 +70,16 @@ d512-check-floorplan-fault: d512-global
 	@! FLOW_VARIANT=512 CHECK_DEF=$(D512)/fault/$(TOP).def openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(D512)/fault/check_floorplan.log flow/check_floorplan.tcl > /dev/null 2>&1
 	@grep -A1 '^FAIL north pads' $(D512)/fault/check_floorplan.log
+
+# HAND-OFF VIEWS
+# Timing views for scan shift as well as functional mode, and the pad list of the derivative's own outline.
+D512_VIEWS = VIEW_MODES="func shift" PAD_LIST=doc/pad_list_512.rst PAD_LIST_TITLE="Olifants-RBF-512 pad list" \
+  PAD_LIST_REBUILD="make d512-pad-list"
+
+.PHONY: d512-views d512-pad-list d512-pad-list-check d512-pad-list-check-fault
+
+d512-views: d512-src
+	$(D512_MAKE) views $(D512_VIEWS)
+
+d512-pad-list d512-pad-list-check d512-pad-list-check-fault: d512-%: d512-src
+	$(D512_MAKE) $* $(D512_VIEWS)
