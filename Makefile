@@ -33,12 +33,12 @@ all: place picture
 
 # CONTENT STAMPS
 # A stage reruns when the sha256 of its inputs changes. The stamp file is rewritten only then, so its date
-# follows the content and make can compare dates as usual.
+# follows the content and make can compare dates as usual. The new sum goes to a file named by the shell's
+# process, so that two make calls in one build folder do not write the same file.
 define stamp
 $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
