@@ -103,7 +103,9 @@ set ring_width 8.0
 set ring_spacing 2.0
 set ring_offset 4.0
 set pad_ring_width 3.0
-set pad_ring_offset 21.0            ;# outside the main ring, within the 30 um core margin
+# The pad ring's VSS ring starts 1 um inside the main ring's outer VDD ring, so the generator leaves out its
+# TopMetal1 sides, which would overlap VDD's, and draws only its Metal5 sides.
+set pad_ring_offset 21.0
 set rail_width 0.44
 set top1_width 6.0
 set top1_pitch 100.0
