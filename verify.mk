@@ -288,7 +288,8 @@ power-integrity-fault:
 # with its own configuration. Every own check then runs on the views of each run whatever its verdict,
 # with one verdict line each. A FAIL or ERROR verdict or any failed own check fails the target.
 # SIGNOFF_ARGS passes options such as --record to every run.
-RELEASES := 1v0 1v1 1v2 512
+# The derivative's run is the longest, so it starts first.
+RELEASES := 512 1v0 1v1 1v2
 SIGNOFF_CONFIG_1v0 := signoff/olifants.toml
 SIGNOFF_CONFIG_1v1 := signoff/olifants_1v1.toml
 SIGNOFF_CONFIG_1v2 := signoff/olifants_1v2.toml
