@@ -142,6 +142,18 @@ mbist-fault: $(CHECK_NETLIST)
 	@! $(MAKE) --no-print-directory mbist MBIST_DIR=$(FAULT_DIR)/mbist MBIST_ARGS=+stuck_bit > $(FAULT_DIR)/mbist.log 2>&1
 	@grep -E '^(fault|FAIL MBIST.*MBIST_RESULT 0020)' $(FAULT_DIR)/mbist/mbist.log
 
+# Every memory with one read data bit stuck at 0 must be flagged in MBIST_RESULT. Memory 8 left fault-free
+# must fail that run.
+.PHONY: mbist-every mbist-every-fault
+mbist-every: $(CHECK_NETLIST)
+	@$(MAKE) --no-print-directory mbist MBIST_DIR=$(MBIST_DIR)/every MBIST_ARGS=+stuck_every
+
+mbist-every-fault: $(CHECK_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	@! $(MAKE) --no-print-directory mbist MBIST_DIR=$(FAULT_DIR)/mbist_skip MBIST_ARGS="+stuck_every +stuck_skip=8" \
+	  > $(FAULT_DIR)/mbist_skip.log 2>&1
+	@grep -E '^(fault|FAIL MBIST)' $(FAULT_DIR)/mbist_skip/mbist.log
+
 # LATENCY
 # The simulation gives the edge count, and the slow-corner timing of the same netlist the clock, register and pad delays.
 latency: $(CHECK_NETLIST)

@@ -675,6 +675,64 @@ progress" ran on scripts between the two commits named.
      - not run
      - 42,338
      - 645,286
+   * - d9a
+     - 21dd397 with a trial setting (separate folder)
+     - Olifants-RBF-512: the trunk rule given the kit's double-cut vias; the
+       router keeps its own vias, and the layout equals d8's (figures at the
+       ECO stage, the flow's estimate)
+     - +0.136
+     - 0
+     - +0.097
+     - 0
+     - 0 (router)
+     - 42,338
+     - 645,286
+   * - d9b
+     - 21dd397 with a trial setting (separate folder)
+     - Olifants-RBF-512: trunk segments of 200 um; 19 trunk levels (13 in d8),
+       branch arrival 3.67 ns at the tree stage (3.07), past the 3.5 ns
+       insertion limit, so dropped
+     - +0.166
+     - 0
+     - +0.092
+     - 0
+     - 0 (router)
+     - 42,449
+     - 646,743
+   * - d9c
+     - 21dd397 with a trial setting (separate folder)
+     - Olifants-RBF-512: trunk segments of 250 um; 16 levels, branch arrival
+       3.50 ns at the tree stage, so dropped
+     - +0.166
+     - 0
+     - +0.100
+     - 0
+     - 0 (router)
+     - 42,500
+     - 647,313
+   * - d9d
+     - 21dd397 with a trial setting (separate folder)
+     - Olifants-RBF-512: the trunk nets routed first; the same staircase on
+       clk_trunk_west_0, the layout equals d8's
+     - +0.136
+     - 0
+     - +0.097
+     - 0
+     - 0 (router)
+     - 42,338
+     - 645,286
+   * - d9e
+     - 21dd397 with a trial setting (separate folder)
+     - Olifants-RBF-512: trunk rule at triple spacing; trunk electromigration
+       0.881 on the flow's extraction (d8: 0.900), so not enough for 0.90 on
+       sign-off's, dropped
+     - +0.148
+     - 0
+     - +0.095
+     - 0
+     - 0 (router)
+     - 42,344
+     - 645,270
 
 Records of the runs that decided something:
 

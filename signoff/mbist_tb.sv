@@ -79,6 +79,40 @@ module mbist_tb;
     end
   end
 
+  // STUCK BIT IN EVERY MEMORY
+  // +stuck_every holds one read data bit of every memory at 0, so MBIST_RESULT must flag them all.
+  // +stuck_skip=N leaves memory N (its MBIST_RESULT bit) fault-free, which the check must then miss.
+  localparam logic [15:0] EVERY_MEMORY = 16'((1 << MEMORIES) - 1);
+  bit stuck_every = 0;
+  int stuck_skip = -1;
+  logic [15:0] expected_result = 16'h0000;
+
+  initial begin
+    stuck_every = $test$plusargs("stuck_every");
+    void'($value$plusargs("stuck_skip=%d", stuck_skip));
+    if (stuck_every) begin
+      expected_result = EVERY_MEMORY;
+      if (stuck_skip != 0) force dut.\u_core.g_slice[0].u_slice.u_buffer.u_macro .B_DOUT[3] = 1'b0;
+      if (stuck_skip != 1) force dut.\u_core.g_slice[1].u_slice.u_buffer.u_macro .B_DOUT[3] = 1'b0;
+      if (stuck_skip != 2) force dut.\u_core.g_slice[2].u_slice.u_buffer.u_macro .B_DOUT[3] = 1'b0;
+      if (stuck_skip != 3) force dut.\u_core.g_slice[3].u_slice.u_buffer.u_macro .B_DOUT[3] = 1'b0;
+      if (stuck_skip != 4) force dut.\u_core.g_slice[4].u_slice.u_buffer.u_macro .B_DOUT[3] = 1'b0;
+      if (stuck_skip != 5) force dut.\u_core.g_slice[5].u_slice.u_buffer.u_macro .B_DOUT[3] = 1'b0;
+      if (stuck_skip != 6) force dut.\u_core.g_slice[6].u_slice.u_buffer.u_macro .B_DOUT[3] = 1'b0;
+      if (stuck_skip != 7) force dut.\u_core.g_slice[7].u_slice.u_buffer.u_macro .B_DOUT[3] = 1'b0;
+`ifdef OLIFANTS_512
+      if (stuck_skip != 8) force dut.\u_core.u_law_west_low.u_sram.u_macro .A_DOUT[3] = 1'b0;
+      if (stuck_skip != 9) force dut.\u_core.u_law_east_low.u_sram.u_macro .A_DOUT[3] = 1'b0;
+      if (stuck_skip != 10) force dut.\u_core.u_law_west_high.u_sram.u_macro .A_DOUT[3] = 1'b0;
+      if (stuck_skip != 11) force dut.\u_core.u_law_east_high.u_sram.u_macro .A_DOUT[3] = 1'b0;
+`else
+      if (stuck_skip != 8) force dut.\u_core.u_law_west.u_sram.u_macro .A_DOUT[3] = 1'b0;
+      if (stuck_skip != 9) force dut.\u_core.u_law_east.u_sram.u_macro .A_DOUT[3] = 1'b0;
+`endif
+      $display("fault: every memory but %0d, read data bit 3 stuck at 0", stuck_skip);
+    end
+  end
+
 `ifdef OLIFANTS_512
   // MEMORIES UNDER TEST
   // Each cycle counts the memories whose BIST port is enabled, so that a run with more than ten at once
@@ -226,8 +260,11 @@ module mbist_tb;
     spi.read(FLAGS, flags);
     spi.read(MBIST_RESULT, result);
     spi.read(STATUS, value);
-    check(flags === 16'(1 << MBIST_DONE), $sformatf("FLAGS reads %h, MBIST_DONE alone expected", flags));
-    check(result === 16'h0000, $sformatf("MBIST_RESULT reads %h", result));
+    if (stuck_every)
+      check(flags === 16'((1 << MBIST_DONE) | (1 << MBIST_FAIL)), $sformatf("FLAGS reads %h, MBIST_DONE and MBIST_FAIL expected", flags));
+    else
+      check(flags === 16'(1 << MBIST_DONE), $sformatf("FLAGS reads %h, MBIST_DONE alone expected", flags));
+    check(result === expected_result, $sformatf("MBIST_RESULT reads %h, %h expected", result, expected_result));
     check(value === 16'h0000, $sformatf("STATUS reads %h after the run", value));
     check(run_cycles >= RUN_CYCLES - RUN_TOLERANCE && run_cycles <= RUN_CYCLES + RUN_TOLERANCE,
           $sformatf("irq %0d core cycles after the start write, %0d expected", run_cycles, RUN_CYCLES));
@@ -246,7 +283,7 @@ module mbist_tb;
              most_at_once, most_enabled, low_last, high_first, high_last);
 `endif
     if (errors == 0)
-      $display("PASS MBIST: %s, MBIST_RESULT 0000", MEMORY_TEXT);
+      $display("PASS MBIST: %s, MBIST_RESULT %h", MEMORY_TEXT, result);
     else
       $display("FAIL MBIST: %0d errors, MBIST_RESULT %h, MBIST_FAIL %b", errors, result, flags[MBIST_FAIL]);
     $finish;
