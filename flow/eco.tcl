@@ -86,6 +86,26 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -cap_margin $eco_rule_margin -slew_margin $eco_rule_margin
+
+# ANTENNA DIODES
+# Sign-off's antenna check reads some nets above the ratio that the router's own check passes. Each pin
+# listed in the settings gets a diode in the row beside it, on the macro's pin side.
+set diodes 0
+if {[info exists eco_antenna_pins]} {
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  foreach pin $eco_antenna_pins {
+    set iterm [$block findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set offset [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+    set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr diodes
+  }
+}
 if {[llength [changed_cells $before]] || $hold_before < $target} {
   if {$hold_before < $target} {
     repair_timing -hold -hold_margin $target -skip_pin_swap

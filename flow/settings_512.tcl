@@ -51,3 +51,9 @@ set link_clock_side_buffer sg13g2_buf_2
 # With that buffer the forwarded clock leaves the divider earlier, and with two delay cells before each data
 # pad the link's setup at fast fell to 0.06 ns with grounded fill while its hold at slow stood at 0.69 ns.
 set link_delay_cells {sg13g2_dlygate4sd3_1}
+
+# ROUTED ECO
+# Sign-off's antenna check read 204 against 200 on the Metal3 wire into this law SRAM address pin, which
+# the router's own check passed (run s10).
+set eco_antenna_pins {u_core.u_law_west_low.u_sram.u_macro/A_ADDR[2]}
+
