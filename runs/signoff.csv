@@ -47,3 +47,19 @@ olifants_1v2,setup_slack_ns,0.15649
 olifants_1v2,synth_cells,33307
 olifants_1v2,timed_endpoints,31285
 olifants_1v2,wire_length_um,3.32909e+06
+olifants_512,bench_cycles_per_sum,4
+olifants_512,bench_workload_end_ns,324355
+olifants_512,bench_workload_start_ns,278315
+olifants_512,cell_area_um2,645291
+olifants_512,core_area_um2,4.36802e+06
+olifants_512,die_area_um2,8.636e+06
+olifants_512,excepted_endpoints,286
+olifants_512,exceptions,11
+olifants_512,hold_slack_ns,0.050731
+olifants_512,max_delays_ns,27
+olifants_512,period_ns,10
+olifants_512,power_mw,75.5147
+olifants_512,setup_slack_ns,0.162371
+olifants_512,synth_cells,33696
+olifants_512,timed_endpoints,33320
+olifants_512,wire_length_um,3.86594e+06
