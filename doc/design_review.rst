@@ -719,6 +719,7 @@ eased. Bench runs named here are those of the derivative's bench
      - the outline derivation in the plan, section Olifants-RBF-512; the
        floorplan check of the derivative (utilization, bands, aspect) at
        global placement in CI (``make d512-flow-ci``) and on the final DEF.
+       Last confirmed by release run s12 (utilization 55.1%, die 2.99 to 1).
    * - D2
      - serious
      - MBIST on twelve memories at once draws 52.6 mA from the SRAMs at
@@ -731,7 +732,10 @@ eased. Bench runs named here are those of the derivative's bench
        bit); the MBIST check on the final netlist (at most ten memories
        enabled in a cycle); the power integrity check with the two passes
        (34.1 and 18.5 mA against 42.3 mA), which fails with all twelve in one
-       pass.
+       pass. Last confirmed by release run s12: MBIST passes on the final
+       netlist (twelve memories, at most ten enabled at once), and the SRAMs
+       draw 34.84 and 19.38 mA from their activity; with the logic counted
+       the first pass fails (D7).
    * - D3
      - minor
      - With the element at ``LAW_ADDR`` [11:9], release 1.2 firmware that
@@ -741,7 +745,9 @@ eased. Bench runs named here are those of the derivative's bench
      - release 1.2's law-access checks pass unchanged on the derivative for
        lines 0 to 255 (runs registers, collide, testmode); run registers
        writes and reads back lines 0, 255, 256 and 511 of every element; the
-       model's self-test of the address map at 256 and 512 lines.
+       model's self-test of the address map at 256 and 512 lines. Last
+       confirmed by release run s12 (bench 16 of 16, gate-level simulation
+       24 of 24).
    * - D4
      - minor
      - Arbitration by memory lets a ``LAW_WRITE`` to line 300 during the law
@@ -754,6 +760,7 @@ eased. Bench runs named here are those of the derivative's bench
        every offset from -1 to 19 cycles around a low-pair and a high-pair
        law load, and ``LINE_PAIR`` 127 and 128 in turn; probe run collide
        checks each waiting access in the cycle after the load's last read.
+       Last confirmed by release run s12 (bench 16 of 16).
    * - D5
      - minor
      - Spread evenly over a 5 mm north row, seven of the eight north signal
@@ -765,6 +772,62 @@ eased. Bench runs named here are those of the derivative's bench
        (``make d512-check-floorplan-fault``); routed DRC and the north strip's
        congestion in record r29 (run s9: DRC clean; 28 of 322 crowded
        gcell edges in the north strip, 6 in the control gap, overflow 0).
+       Last confirmed by release run s12 (floorplan check and DRC pass).
+   * - D6
+     - serious
+     - The clock trunk's one-cut vias carry 0.992 of 60% of the via limit in
+       run d8 (0.931 in run s9), a pass with no margin for 20 years at
+       125 C. The west trunk net ``clk_trunk_west_0`` leaves its Metal5 track
+       on a staircase of 12 more Via4 cuts (347 um of wire against 305 um),
+       and the write pointer synchronizers' branch adds its load to the west
+       node.
+     - None that holds: two cuts by a non-default rule (the router keeps one
+       cut), shorter trunk segments (the insertion delay reaches 3.50 to
+       3.67 ns against 3.5 ns) and a wider spacing rule (0.881 on the flow's
+       extraction, which scales to about 0.97 at sign-off by run d8's ratio of
+       the two extractions) each left the ratio above 0.90
+       (runs d9a to d9e). Listed miss in ``signoff/pending``.
+     - the electromigration check on the release run s12 (0.992, grid
+       0.879); runs d9a to d9e in record r30.
+   * - D7
+     - serious
+     - With the logic's current counted (the clock tree, flip-flops and
+       gates from the MBIST simulation's activity on the final netlist), the
+       first MBIST pass draws 42.56 mA against 42.51 mA, 1.25 times the
+       peak's core current (runs d8 and s12), where the SRAMs alone draw
+       34.84 mA.
+     - None in the layout: the current is set by the passes' split of the
+       memories, which is RTL, and the RTL is frozen. Moving a law memory
+       from the first pass to the second is the candidate fix for a later
+       RTL change. Listed miss in ``signoff/pending``; the scaled static
+       drop of the pass is 0.40%, against 2%.
+     - the power integrity check with the MBIST passes
+       (``make power-integrity`` on the derivative) and its fault target,
+       on the release run s12.
+   * - D8
+     - serious
+     - Found by reasoning, measured by no check: at the project's
+       electromigration model (1.25 times the average current, against 60%
+       of a single cut's limit), clock nets outside the trunk read above
+       the budget of a one-cut via: the ADC clock mux's output (0.21 pF
+       at 50 MHz, about 1.8 times; release 1.2's about 2.1) and the largest
+       tree nets of the core clock (115 to 125 fF at 100 MHz, up to about
+       2.2 times). The same holds in releases 1.0 to 1.2.
+     - Not fixed. The electromigration check measures the grid and the
+       trunk alone. The fix is a non-default rule with two cuts on every
+       clock net whose current needs it, which the router did not apply
+       in run d9a, or more, smaller drivers.
+     - no check; the figures are estimates from the extraction of run d8
+       and of release 1.2, listed in the release notes as a weakness.
+   * - D9
+     - minor
+     - Sign-off's antenna check read a ratio of 204.41 against 200 on the
+       Metal3 wire into the west low law memory's ``A_ADDR[2]`` (run s10),
+       where the router's own check found none.
+     - The routed ECO places an antenna diode beside each memory pin that
+       the settings list (``eco_antenna_pins``).
+     - the antenna check of the release run s12; the router's check: 1
+       violation before the ECO, 0 after (run d8's database).
 
 Questions from the Olifants-RBF-512 tests
 -----------------------------------------

@@ -110,7 +110,7 @@ one, with the stage's setup and hold (recovery and removal for ``rst_n``).
 For ``adc_clk`` the change is the FIFO's Gray write pointer, which moves on
 the rising edge and crosses from its register in the ADC domain to the core's
 synchronizer. The zones come from ``make lockstep-windows`` on the final
-layouts of releases 1.0 and 1.1 in run s6 and of release 1.2 in run s7, which ``make signoff`` runs. It times each corner in a session of its own
+layouts of releases 1.0 and 1.1 in run s6, of release 1.2 in run s7 and of Olifants-RBF-512 in run s12, which ``make signoff`` runs. It times each corner in a session of its own
 on the extracted parasitics, with 5% derates and without clock uncertainty,
 and it fails when a zone reaches into its board window. It must pass again
 after any layout change.
@@ -127,6 +127,9 @@ input            release slow (ns)    typical (ns) fast (ns)    widest (ns)  boa
 ``rst_n`` rising 1.2     0.88 to 1.36 0.55 to 0.86 0.37 to 0.57 0.37 to 1.36 changes 3 to 9    1.37        run s7
 ``trig`` rising  1.2     1.60 to 2.05 1.04 to 1.32 0.74 to 0.92 0.74 to 2.05 changes 3 to 9    0.95        run s7
 ``adc_clk`` rise 1.2     6.22 to 8.34 7.89 to 9.08 8.83 to 9.50 6.22 to 9.50 rises 1 to 5      1.22        run s7
+``rst_n`` rising 512     1.73 to 2.11 1.09 to 1.33 0.74 to 0.90 0.74 to 2.11 changes 3 to 9    0.89        run s12
+``trig`` rising  512     1.42 to 1.88 0.91 to 1.19 0.64 to 0.83 0.64 to 1.88 changes 3 to 9    1.12        run s12
+``adc_clk`` rise 512     8.20 to 9.14 8.99 to 9.55 9.46 to 9.81 8.20 to 9.81 rises 1 to 5      1.19        run s12
 ================ ======= ============ ============ ============ ============ ================= =========== ======
 
 The margin is the gap between the widest zone and the nearest edge of its
@@ -136,7 +139,13 @@ closes. The ``trig`` zone ends 0.99 ns before its window opens, and the
 ``adc_clk`` zone starts 1.21 ns after its window closes and ends 1.50 ns before
 the next one opens. Release 1.1 moves them by at most 0.04 ns (its ``trig``
 zone ends 0.95 ns before the window), release 1.2 keeps the zones of release
-1.1, and a board for all releases takes the smaller margins.
+1.1, and a board for all releases takes the smaller margins. In
+Olifants-RBF-512 (release 512 in the table) the ``rst_n`` zone lies about
+0.8 ns later than in release 1.0, because its reset path from the pin to the
+first reset stage is shorter (0.65 to 0.72 ns at slow, against 1.51 to
+1.67 ns), so the zone ends 0.89 ns before its window opens, and that is its
+margin. A board that may carry any of the four takes 0.89 ns for ``rst_n``
+and 0.95 ns for ``trig``.
 These gaps are what the board skew may take. The Gray pointer crossing takes
 1.39 to 2.65 ns at slow, 0.83 to 1.51 ns at typical and 0.53 to 0.90 ns at
 fast in release 1.0 (1.39 to 2.68, 0.83 to 1.52 and 0.54 to 0.90 ns in 1.1), and it moves the ``adc_clk`` zone that much earlier than the insertion

@@ -1173,7 +1173,25 @@ clock spread 2.26 ns against the 1.5 ns port skew limit (0.92 ns after). The
 output link's branch gets its trim buffer at a tolerance of 0.1 ns.
 
 Run s9 gives an insertion delay of 3.002 ns and a skew of 0.383 ns at slow
-(``make clock-tree``), against 3.5 ns and 0.6 ns.
+(``make clock-tree``), against 3.5 ns and 0.6 ns, and the release run s12
+3.015 ns and 0.379 ns.
+
+From run d7 on, the core-side write pointer synchronizers have a branch of
+their own from the west node. In run d8 the trunk's one-cut vias read 0.992 of
+60% of the limit on sign-off's currents (s9: 0.931). The cause is the route of
+``clk_trunk_west_0``: it leaves its Metal5 track on a staircase from 830.4 to
+825.1 um, so its wire is 347 um long against 305 um and it has 12 more Via4
+cuts, and its capacitance on sign-off's extraction rises from 45.6 to 49.1 fF.
+The new branch loads the west node alone (4.1 to 5.4 uA). A straight segment of
+300 um reads about 0.88. The repeater's output pin is a 0.69 x 0.265 um bar
+beside an obstruction, which takes one cut only. Runs d9a to d9e tried two
+cuts by a non-default rule (the router keeps one), trunk segments of 200 and
+250 um (insertion delay 3.67 and 3.50 ns against 3.5 ns), routing the trunk
+first (the same staircase) and a rule at three times the spacing (0.881 on the
+flow's extraction against d8's 0.900). None reaches 0.90 at sign-off, so the
+trunk's margin is a listed miss (review D6). A routed ECO that moves the
+output via onto the pin's long bar and doubles the trunk's other vias is the
+candidate fix.
 
 Power grid, IR drop and MBIST current
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1182,22 +1200,45 @@ The grid is release 1.0's over the wider core, fed by the same six VDD and six
 VSS pads, with the four law memories under Metal5 macro grids. Peak power at
 typical is 75.3 mW in run s9, 40.6 mW of it in the core. The static drop at
 1.25 times peak is 0.840% on VDD and 0.362% on VSS, against 2%. The longer
-axis costs about a third more drop than release 1.2's 0.629%.
+axis costs about a third more drop than release 1.2's 0.629%. With the VDD pad
+straps carried on to the inner ring (below), the release run s12 reads
+75.5 mW, 40.8 mW in the core, and 0.398% on VDD and 0.372% on VSS.
 
 MBIST makes one access per cycle on every memory of its pass. From the BIST
 clock pins' energies in the macros' typical Liberty (110.9 pJ a write and
 91.8 pJ a read for a law memory, 23.5 and 19.6 pJ for a channel buffer), the
 first pass (eight buffers and two law memories) draws 34.1 mA while every
 memory writes and the second pass 18.5 mA, against 42.3 mA at 1.25 times the
-peak's core current. All twelve at once would draw 52.6 mA (review D2). The
-logic's own current during MBIST is not counted.
+peak's core current. All twelve at once would draw 52.6 mA (review D2).
 
-Electromigration fails in the first pass. The west VDD pad feeds the outer pad
-ring's south-west corner, whose single 3 x 3 um TopVia1 array carries 1.48 mA
+The power integrity check also counts the logic's current in each pass: the
+clock tree, flip-flops and gates, from the activity of the MBIST simulation on
+the final netlist over 256 cycles in which every memory of the pass writes,
+with sign-off's typical parasitics (the power integrity notes, section
+Olifants-RBF-512). With it the first pass draws 42.56 mA in run d8, 0.1% above
+the limit of 42.51 mA, and the second 26.79 mA (review D7). The split of the
+memories into passes is RTL, which is frozen, so this stays a listed miss. The
+first pass's static drop, scaled from the peak's solve, is 0.40% against 2%.
+
+Electromigration failed in the first pass. The west VDD pad fed the outer pad
+ring's south-west corner, whose single 3 x 3 um TopVia1 array carried 1.48 mA
 at 1.25 times peak, 1.108 of 60% of the limit (release 1.2: 0.754 on the whole
 grid). The wider south band draws about twice release 1.0's current near that
-corner. A second array beside it, from the inner ring's TopMetal1 side, is the
-fix in hand; it is not in run s9.
+corner. From run d8 on, the west and east VDD pad straps run past the outer
+ring onto the inner ring's TopMetal1 side, the outer ring's east corners are
+drawn, and the SRAMs' Metal5 straps take a 10 um pitch. The corner's TopVia1
+then reads 0.484 and the whole grid 0.879, on a Via4 at the west law memory's
+east supply pin. No VSS segment or via is nearer its limit than VDD's on the
+same layer (run d8: Via1 0.466 against 0.503, Via4 0.478 against 0.879,
+TopVia1 0.328 against 0.484).
+
+The pad ring is two rings outside the main ring. Its VDD ring, 3 um wide, runs
+from 323.8 to 326.8 um from the die edge, with Metal5 sides north and south
+and TopMetal1 sides west and east. Its VSS ring starts 1 um inside the main
+ring's outer VDD ring, so the ring generator draws only its north and south
+Metal5 sides (328.8 to 330.8 um) and leaves out the TopMetal1 sides, which would
+overlap VDD's. This holds for releases 1.0 to 1.2 and the derivative alike, and
+the settings say so beside ``pad_ring_offset``.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1282,8 +1323,8 @@ The project's own scripts measure the rest:
 - utilization, bands and keep-outs against this floorplan
 - electromigration of the grid and the clock trunk at 1.25 times peak
 - the static drop scaled to 1.25 times peak against 2% per rail, and on
-  Olifants-RBF-512 the SRAM current of each MBIST pass against 1.25 times the
-  peak's core current
+  Olifants-RBF-512 the core current of each MBIST pass, SRAMs and logic,
+  against 1.25 times the peak's core current, with the worse pass's drop
 - the fixed latency, last byte at the pad within 13 cycles at slow
 - the scan shift through every chain
 - the four-state reset check, in which no control output is unknown after reset

@@ -120,26 +120,32 @@ single via cut carries 7.71 uA against 7.69 in release 1.1.
 Olifants-RBF-512
 ----------------
 
-The derivative's first full pass, run s9 and the project's checks on its views,
-gives these figures. The grid is release 1.0's over a core 17% wider, fed by the
-same pads (the Olifants-RBF plan, section Olifants-RBF-512).
+The derivative's release run s12 and the project's checks on its views give
+these figures, beside those of its first full pass, run s9. The grid is
+release 1.0's over a core 17% wider, fed by the same pads, with the west and
+east VDD pad straps carried on to the inner ring (the Olifants-RBF plan,
+section Olifants-RBF-512).
 
-=================================================== ================== ==============
-figure                                              Olifants-RBF-512   release 1.2
-=================================================== ================== ==============
-core power at the peak, typical (mW)                40.60              40.31
-output pad power (mW)                               34.70              34.70
-VDD static drop at peak, at 1.25 x peak (%)         0.672, 0.840       0.503, 0.629
-VSS static drop at peak, at 1.25 x peak (%)         0.290, 0.362       0.250, 0.312
-worst grid electromigration ratio (TopVia1)         1.108              0.754
-worst clock trunk ratio (one Via1 cut)              0.931              0.890
-=================================================== ================== ==============
+=================================================== ============== ============== ==============
+figure                                              s12            s9             release 1.2
+=================================================== ============== ============== ==============
+core power at the peak, typical (mW)                40.81          40.60          40.31
+output pad power (mW)                               34.70          34.70          34.70
+VDD static drop at peak, at 1.25 x peak (%)         0.319, 0.398   0.672, 0.840   0.503, 0.629
+VSS static drop at peak, at 1.25 x peak (%)         0.298, 0.372   0.290, 0.362   0.250, 0.312
+worst grid electromigration ratio                   0.879 (Via4)   1.108          0.754
+                                                                   (TopVia1)      (TopVia1)
+worst clock trunk ratio (one cut, Via1 to Via4)     0.992          0.931          0.890
+=================================================== ============== ============== ==============
 
-The static drop passes. Electromigration fails at the outer pad ring's
-south-west corner (325.3, 324.0 um): the west VDD pad feeds it, and a single
-3 x 3 um TopVia1 array between the ring's TopMetal1 side and its Metal5 side
-carries 1.48 mA at 1.25 times peak, twice what release 1.0's corner carried.
-It stays listed until a second array at that corner is in.
+The static drop and electromigration pass. In s9 the outer pad ring's
+south-west corner failed, since a single 3 x 3 um TopVia1 array between the
+ring's TopMetal1 and Metal5 sides carried the west VDD pad's 1.48 mA at 1.25
+times peak; with the straps on to the inner ring it reads 0.484. The grid's
+worst item is now the Via4 array at the west law memory's east supply pin, and
+on every layer the worst item is VDD's, not VSS's. The trunk passes without
+the 10% margin that the derivative's closure asked for, a listed miss (record
+r30).
 
 MBIST runs in two passes on the derivative, and each pass is held with its
 whole core current, SRAMs and logic, against 1.25 times the peak's core
@@ -156,11 +162,10 @@ figures: the power of their activity, which also holds the clock pins of their
 idle ports, and the BIST write energy of the macros' Liberty. The two must lie
 within 10% of each other.
 
-The figures below are development figures from the final netlist of run d8
-(``d512/final/olifants.v``) and the views of its partial sign-off run
-(``parasitics/typ_1p20V_25C.spef``), whose power and IR checks ran. Its peak
-core power is 40.81 mW, so the limit is 42.51 mA. The next full sign-off run
-will replace them.
+The figures below are from the final netlist of release run s12
+(``d512/final/olifants.v``) and the views of its sign-off run
+(``parasitics/typ_1p20V_25C.spef``); run d8 gave the same to the last digit.
+The peak core power is 40.81 mW, so the limit is 42.51 mA.
 
 =================================== ========== ========== ========== ========== ==========
 pass                                SRAM (mA)  logic (mA) core (mA)  limit (mA) drop (%)
@@ -170,7 +175,7 @@ pass                                SRAM (mA)  logic (mA) core (mA)  limit (mA) 
 =================================== ========== ========== ========== ========== ==========
 
 The first pass draws 0.05 mA (0.1%) more than the limit, so the check fails on
-these views. Its logic draws 9.25 mW: 4.07 mW in the clock tree, 3.54 mW in
+these views, a listed miss (design review D7). Its logic draws 9.25 mW: 4.07 mW in the clock tree, 3.54 mW in
 flip-flops and 1.64 mW in gates. The testbench keeps the ADC link running
 during the test, as the instrument does. The SRAMs' activity gives 41.81 mW
 against 40.96 mW from the BIST write energy. A window from the 200th writing

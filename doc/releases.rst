@@ -1,8 +1,8 @@
 Olifants-RBF releases
 =====================
 
-Olifants-RBF has three releases on one layout and a derivative that is laid
-out afresh. Release 1.1 is an ECO on release 1.0's final routed database, and
+Olifants-RBF has three releases on one layout and a derivative, release 2.0,
+that is laid out afresh. Release 1.1 is an ECO on release 1.0's final routed database, and
 release 1.2 a metal-only ECO on release 1.1's. Each release is named by its
 commit, because the repository carries no release tags. The targets and the
 figures of each release stand in the README's targets table, and every run is
@@ -37,12 +37,18 @@ Releases
   ``derivative/rtl.patch``, frozen at commit 3a74953, and it is laid out from
   that RTL through the whole flow with its own settings
   (``flow/settings_512.tcl``) in ``build/d512`` (``make d512-gds``). Its RTL
-  freeze fixes the outline at 5,080 x 1,700 um (die_area_um2 = 8,636,000). Its
-  first full pass is not signed off. Run s9 on the build of commit 5e5e890
-  failed sign-off on three items, and the project's electromigration and
-  lockstep checks fail (record r29, ``signoff/pending``).
+  freeze fixes the outline at 5,080 x 1,700 um (die_area_um2 = 8,636,000).
+  Its first full pass, run s9, failed three sign-off items and two own checks
+  (record r29). Release 2.0 is this derivative at commit 38e9b84, after the
+  closure of record r30: its release run s12 reads SIGNOFF OPEN on the
+  ``top_layer`` tool row alone, and every own check passes but power
+  integrity, whose first MBIST pass draws 0.1% over its budget. ``make
+  d512-views`` builds its hand-off views for functional and scan shift mode,
+  and ``doc/pad_list_512.rst`` is its pad list.
 
-Release 1.2 is the one to hand off for tapeout. It carries the range flag that
+Release 1.2 is the one to hand off for a tapeout of the 256-line chip, and
+release 2.0 for the 512-line derivative, with the misses listed below. Release
+1.2 carries the range flag that
 firmware needs to drop elements, and with the metal fill in the extraction as
 a grounded net every setup and hold margin of release 1.2 stays positive at
 the slow, typical and fast corners (record r28), as for release 1.1. Release
@@ -172,7 +178,7 @@ In release 1.2:
   specification had not fixed the cycle in which ``irq`` follows an
   ``IRQ_MASK`` write, which section Registers now states.
 
-In Olifants-RBF-512, its first pass:
+In Olifants-RBF-512, its first pass and release 2.0:
 
 - The specification of its differences, the model at 256 and 512 lines, the
   RTL patch and a bench patch written from the specification, whose runs pass
@@ -190,31 +196,49 @@ In Olifants-RBF-512, its first pass:
   checks, scan shift, reset, MBIST, latency, clock tree, power integrity with
   MBIST's current (D2) and the floorplan check pass.
 - Releases 1.0, 1.1 and 1.2 rebuild bit for bit (databases, DEFs, netlists)
-  from commit 1aaa53e against a build of 0b42246, the commit before this work.
+  from commit 1aaa53e against a build of 0b42246, the commit before this work,
+  and from 38e9b84 in run s12 against a build of 265b21c (GDS and SPEF equal
+  but for their dates).
+- Release 2.0 (record r30): the grid's electromigration at the south-west pad
+  ring corner (1.108 to 0.484, with the VDD pad straps on to the inner ring),
+  the ``adc_clk`` lockstep zone (0.52 ns into its window to 1.19 ns clear),
+  the fault run that it broke (``long_trig_wire``, faults 8 of 8), the
+  antenna ratio 204/200 on a memory input (a diode by ECO), the sign-off
+  record, timing with the metal fill at every corner in both modes (setup
+  +0.138 ns, hold +0.069 ns), its views for both modes, its pad list, MBIST
+  with a stuck bit in every memory on the final netlist (``MBIST_RESULT
+  0fff``), and the integration notes for firmware moving from release 1.2.
+  In s12 every sign-off check passes but ``routing``'s tool row; mutants 29
+  of 30 and 19 of 20, coverage 99.35% of lines and 99.23% of branches.
 
 Open items
 ----------
 
 Each row of ``signoff/pending`` is written out here.
 
-- Olifants-RBF-512 (``signoff/pending``): grid electromigration 1.108 of the
-  limit at the south-west pad ring corner, the ``adc_clk`` lockstep zone
-  0.52 ns into its window and the fault run that this breaks, and the sign-off
-  record, which s9 did not write. The layout of the current commit (run d7)
-  clears the lockstep zone (0.89 ns clear in run d8) and electromigration
-  (0.992, the trunk's one-cut vias, grid 0.879) on sign-off's parasitics and
-  currents from a partial sign-off run (d8), but has no full sign-off run yet.
-  Its hand-off views and a release run are not made.
+- ``olifants_512_power_integrity``: release 2.0's first MBIST pass draws
+  42.56 mA (34.84 mA in the SRAMs, 7.71 mA in the logic) against 42.51 mA,
+  1.25 times the peak's core current, in run s12 (design review D7). Its drop
+  is 0.399% against 2%. The pass split is frozen RTL; moving one law memory
+  to the second pass is the fix for a later RTL change.
+- ``olifants_512_electromigration``: the clock trunk's one-cut vias read 0.992
+  in s12, a pass without the 10% margin (0.90) asked for a 20-year life at
+  125 C; the grid reads 0.879. The route of ``clk_trunk_west_0`` leaves its
+  Metal5 track; three attempts (two cuts by rule, shorter segments, wider
+  spacing, runs d9a to d9e) did not reach 0.90 (design review D6, record r30).
 - ``olifants_512:routing:top_layer``, a tool row like those of the three
-  releases below.
+  releases below, unchanged in s12 with signoff 1.6d.
+- ``make signoff`` of run s12 had finished the derivative's and release 1.0's
+  sign-off when this was written; releases 1.1 and 1.2 and the derivative's
+  release run v3 were still running.
 - ``olifants:routing:top_layer``, ``olifants_1v1:routing:top_layer`` and
   ``olifants_1v2:routing:top_layer`` (reason ``tool:``). The check counts the
   46 signal ports as nets above Metal5, because their pins are the bond pads'
   TopMetal2 shapes of the kit's pad ring. No signal wire is routed above
   Metal5 (0 um of TopMetal1 and TopMetal2 wire in s7), and the floorplan
   check's item "signals stay on Metal1 to Metal5", which reads the routed
-  wires of the final DEF, stands in. Retried with signoff 1.6d in s7, it was
-  unchanged.
+  wires of the final DEF, stands in. Retried with signoff 1.6d in s7 and in
+  s12 (release 1.0), it was unchanged.
 - The release runs allow nothing open, so they fail on that row. Run v1 for
   release 1.0 also failed its record check, because the record was written
   after it had started. Run v2 for release 1.1, run after s6's record was
@@ -234,7 +258,12 @@ Where a record is named, it gives the details.
   coverage misses.
 - The SRAM power and the power figures rest on typical-only SRAM models and
   zero-delay activity, so they are estimates.
-- The timing views cover mode func only.
+- The timing views of releases 1.0 to 1.2 cover mode func only; the
+  derivative's cover functional and scan shift mode.
+- Electromigration of clock nets outside the trunk is measured by no check.
+  By the check's own model, the ADC clock mux's output and the largest nets
+  of the core clock's tree need more than one via cut (about 1.8 to 2.2
+  times a single cut's budget, review D8), in every release.
 - Release 1.0 is signed off without its metal fill in the extraction. With the
   fill taken as grounded, its link hold at slow falls to -0.102 ns and one
   synchronizer's shift hold to -0.103 ns (record r25). Release 1.1 fixes it.
@@ -254,10 +283,13 @@ Where a record is named, it gives the details.
   E4).
 - The derivative's ``STATUS`` bit 4 and the cycle of a waiting law access are
   checked in the probe bench only, and only on the RTL as written, since the
-  mutant runs flatten it. Its MBIST current check counts the SRAMs alone, at
-  typical.
+  mutant runs flatten it. Its MBIST current check counts the logic from a
+  zero-delay simulation of 256 cycles of the first March element, at typical,
+  and takes each pass's current as spread like the peak's for the drop.
 - With release 1.2's bench changed, the mutants and coverage of releases 1.1
-  and 1.2 have not been run again since s7.
+  and 1.2 were run again on a development build (29 of 30 and 19 of 20, 99.33%
+  of lines, 99.20% of branches, the survivors of release 1.0, no new one);
+  run s12 runs them again.
 - The synthesis stamp of release 1.1 hashes ``design.json`` and not the
   patched RTL, so a changed ``eco/rtl.patch`` would not resynthesize it. Its
   scripts are frozen, and release 1.2's stamp takes the patched sources'.
@@ -266,3 +298,13 @@ Where a record is named, it gives the details.
   from the release 1.2 tests.
 - The output link's clock branch has one delay cell chosen from its measured
   mean (record r21).
+- CI on 38e9b84 passed 15 of 15 steps in 1,617 s beside the release run s12,
+  over the 20 minutes that CI may take; alone on 1aaa53e it took 761 s. It has
+  not been timed alone on 38e9b84.
+- Timing with the metal fill is the flow's report, not sign-off's: on release
+  2.0 the flow reads hold +0.072 ns at fast without fill and +0.069 ns with
+  it, where sign-off reads +0.051 ns without fill on another path, so with
+  fill sign-off's hold would be about +0.048 ns (an estimate).
+- Release 2.0's ``rst_n`` sampling zone lies 0.89 ns from its board window,
+  against 1.37 ns in releases 1.0 to 1.2, because its reset path from the pin
+  is shorter (record r30, integration notes).
