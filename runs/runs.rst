@@ -733,6 +733,93 @@ progress" ran on scripts between the two commits named.
      - 0 (router)
      - 42,344
      - 645,270
+   * - s10
+     - 07f67c5 (clean checkout, own build folder)
+     - ``make signoff SIGNOFF_ARGS=--record SIGNOFF_AT_ONCE=3``: releases 1.0
+       to 1.2 rebuilt bit for bit; the derivative failed sign-off's antenna
+       check (``net12384``, ratio 204.41 against 200, into the west low law
+       memory's ``A_ADDR[2]``) and was stopped; the rest ended with the
+       machine's stop before DRC, so the run has no verdict
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+   * - s11
+     - 38e9b84 (clean checkout, own build folder)
+     - Olifants-RBF-512 with the antenna diode ECO: ``make d512-gds``, its
+       extraction and ``signoff run --record``; the antenna check passed, and
+       the run ended with the machine's stop, so it has no verdict
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+   * - s12
+     - 38e9b84 (clean checkout, empty build folder)
+     - ``make signoff SIGNOFF_ARGS=--record``: release 2.0, Olifants-RBF-512,
+       SIGNOFF OPEN on the ``top_layer`` tool row alone, 29 passed, DRC, LVS,
+       antennas, faults 8 of 8 and record among them; own checks pass but
+       power integrity (MBIST pass 1 at 42.56 mA against 42.51); trunk
+       electromigration 0.992, grid 0.879; lockstep 0.89 ns clear
+     - +0.162 func fast
+     - 0
+     - +0.051 fast
+     - 0
+     - 0 (KLayout)
+     - 42,339
+     - 645,291
+   * - s12
+     - 38e9b84
+     - the same run: release 1.0, SIGNOFF OPEN on the ``top_layer`` tool row
+       alone, figures as recorded in s7; its databases, DEFs and netlists,
+       and those of releases 1.1 and 1.2, equal a build of 265b21c byte for
+       byte
+     - +0.220 func fast
+     - 0
+     - +0.052 shift typ
+     - 0
+     - 0 (KLayout)
+     - 39,818
+     - 604,041
+   * - s12
+     - 38e9b84
+     - the same run: releases 1.1 and 1.2, still running when this table was
+       written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - s12f
+     - 38e9b84 (s12's build)
+     - Olifants-RBF-512: ``make d512-fill-timing``, the metal fill as a
+       grounded net, both modes at three corners; worst hold the west low law
+       collar to ``A_BIST_DIN`` at fast, worst setup the output link at fast
+     - +0.138 func fast
+     - 0
+     - +0.069 fast
+     - 
+     - 
+     - 42,339
+     - 645,291
+   * - v3
+     - 38e9b84 (s12's build)
+     - Olifants-RBF-512: ``signoff run --release``, with the electromigration
+       fault; still running when this table was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records of the runs that decided something:
 
@@ -759,3 +846,6 @@ Records of the runs that decided something:
   and run s8, release 1.2's sign-off with its pending row.
 - ``r29_derivative_first_pass.rst``: the first full pass of Olifants-RBF-512,
   runs d0 to d6 and its sign-off run s9.
+- ``r30_derivative_closure.rst``: Olifants-RBF-512 from its first pass to
+  release 2.0 (runs d7 to d9e, s10, s11, s12, s12f and v3), cause and fix by
+  class, and the release run s12 with its report lines.
