@@ -807,18 +807,22 @@ eased. Bench runs named here are those of the derivative's bench
    * - D8
      - serious
      - Found by reasoning, measured by no check: at the project's
-       electromigration model (1.25 times the average current, against 60%
-       of a single cut's limit), clock nets outside the trunk read above
-       the budget of a one-cut via: the ADC clock mux's output (0.21 pF
-       at 50 MHz, about 1.8 times; release 1.2's about 2.1) and the largest
-       tree nets of the core clock (115 to 125 fF at 100 MHz, up to about
-       2.2 times). The same holds in releases 1.0 to 1.2.
+       electromigration model (1.25 times the average current C x 1.2 V x f
+       on sign-off's slow extraction, against 60% of a single cut's limit,
+       8.66 uA), clock nets outside the trunk need more than one via cut.
+       From the wire capacitance alone on s12's extraction: the ADC clock
+       mux's output ``u_core._0861_`` (234 fF at 50 MHz, about 2.0 times), the
+       control branch's free clock net (157 fF at 100 MHz, about 2.7 times)
+       and the law branches' nets (129 to 140 fF, about 2.2 to 2.4 times).
+       Release 1.2's ADC clock mux output reads about 2.4 times (275 fF). The same
+       holds in releases 1.0 to 1.2.
      - Not fixed. The electromigration check measures the grid and the
-       trunk alone. The fix is a non-default rule with two cuts on every
-       clock net whose current needs it, which the router did not apply
-       in run d9a, or more, smaller drivers.
-     - no check; the figures are estimates from the extraction of run d8
-       and of release 1.2, listed in the release notes as a weakness.
+       trunk alone, and these nets' via cuts were not counted. The fix is a
+       non-default rule with two cuts on every clock net whose current needs
+       it, which the router did not apply to the trunk in run d9a, or more,
+       smaller drivers.
+     - no check; the figures are estimates from the extraction of run s12
+       (and of release 1.2), listed in the release notes as a weakness.
    * - D9
      - minor
      - Sign-off's antenna check read a ratio of 204.41 against 200 on the

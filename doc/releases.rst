@@ -262,8 +262,9 @@ Where a record is named, it gives the details.
   derivative's cover functional and scan shift mode.
 - Electromigration of clock nets outside the trunk is measured by no check.
   By the check's own model, the ADC clock mux's output and the largest nets
-  of the core clock's tree need more than one via cut (about 1.8 to 2.2
-  times a single cut's budget, review D8), in every release.
+  of the core clock's tree need more than one via cut (about 2.0 to 2.7
+  times a single cut's budget from their wire capacitance on s12's
+  extraction, review D8), in every release; their cuts were not counted.
 - Release 1.0 is signed off without its metal fill in the extraction. With the
   fill taken as grounded, its link hold at slow falls to -0.102 ns and one
   synchronizer's shift hold to -0.103 ns (record r25). Release 1.1 fixes it.
