@@ -228,9 +228,9 @@ Each row of ``signoff/pending`` is written out here.
   spacing, runs d9a to d9e) did not reach 0.90 (design review D6, record r30).
 - ``olifants_512:routing:top_layer``, a tool row like those of the three
   releases below, unchanged in s12 with signoff 1.6d.
-- ``make signoff`` of run s12 had finished the derivative's and release 1.0's
-  sign-off when this was written; releases 1.1 and 1.2 and the derivative's
-  release run v3 were still running.
+- ``make signoff`` of run s12 had finished the sign-off of the derivative
+  and of releases 1.0 and 1.1 when this was written; release 1.2, the own
+  checks of all four and the derivative's release run v3 were still running.
 - ``olifants:routing:top_layer``, ``olifants_1v1:routing:top_layer`` and
   ``olifants_1v2:routing:top_layer`` (reason ``tool:``). The check counts the
   46 signal ports as nets above Metal5, because their pins are the bond pads'

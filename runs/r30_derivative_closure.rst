@@ -355,7 +355,30 @@ Release 1.0's sign-off ended at 17:28 with the same verdict as in s7::
     not applicable: frozen, rebuilt, levels, record
 
 and its recorded figures did not change. Its mutants left survivors 11 and
-100, as before.
+100, as before. Its own checks, run by ``make own-checks RELEASE=1v0`` on
+s12's views as soon as its sign-off had ended, give s7's lines again: scan
+shift 8 chains in 1,099 cycles, reset, MBIST ``0000``, latency 128.70 ns,
+clock tree 3.138 and 0.476 ns, electromigration 0.887, power integrity
+0.627%, the floorplan check and the lockstep windows (0.99 ns clear), all
+PASS.
+
+Release 1.1's sign-off ended at 19:48 with::
+
+    SIGNOFF OPEN olifants_1v1 (not signed off): 29 passed; open: routing;
+    not applicable: rebuilt, levels, faults, record
+
+Its bench is release 1.2's changed bench patch (exact-cycle and every-cycle
+checks); mutants 29 of 30 and 19 of 20, with survivors 12 and 100, the
+survivors of release 1.0 in its numbering, so no new survivor; coverage
+99.33% of lines and 99.20% of branches; frozen 7 of 7 and goals 6 of 6 (1,412
+cells added, 2,286 nets rerouted, none moved or resized); recorded figures
+unchanged.
+
+Release 1.2's sign-off was still in its DRC when this record was written,
+so ``make signoff`` had not yet printed its verdict table, nor run its own
+checks on all four; the derivative's and release 1.0's own checks above were
+run by ``make own-checks`` on the same views, and release 1.1's had been
+started the same way.
 
 Releases 1.0 to 1.2 rebuild bit for bit. A second build of commit 265b21c,
 release 1.2's commit, made beside s12 in its own folder, has the same

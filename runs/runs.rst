@@ -788,8 +788,19 @@ progress" ran on scripts between the two commits named.
      - 604,041
    * - s12
      - 38e9b84
-     - the same run: releases 1.1 and 1.2, still running when this table was
-       written
+     - the same run: release 1.1, SIGNOFF OPEN on the ``top_layer`` tool row
+       alone, figures as recorded in s7; mutants 29 of 30 and 19 of 20 with
+       release 1.2's changed bench patch, no new survivor
+     - +0.156 func fast
+     - 0
+     - +0.065 fast
+     - 0
+     - 0 (KLayout)
+     - 40,808
+     - 615,689
+   * - s12
+     - 38e9b84
+     - the same run: release 1.2, still running when this table was written
      - 
      - 
      - 
