@@ -377,8 +377,11 @@ unchanged.
 Release 1.2's sign-off was still in its DRC when this record was written,
 so ``make signoff`` had not yet printed its verdict table, nor run its own
 checks on all four; the derivative's and release 1.0's own checks above were
-run by ``make own-checks`` on the same views, and release 1.1's had been
-started the same way.
+run by ``make own-checks`` on the same views, and so were release 1.1's,
+which give s7's lines again: scan shift 8 chains in 1,115 cycles, reset,
+MBIST ``0000``, latency 128.82 ns, clock tree 3.140 and 0.477 ns,
+electromigration 0.887, power integrity 0.629%, the floorplan check and the
+lockstep windows (0.95 ns clear), all PASS.
 
 Releases 1.0 to 1.2 rebuild bit for bit. A second build of commit 265b21c,
 release 1.2's commit, made beside s12 in its own folder, has the same
