@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/olifants.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 5
 
-.PHONY: model bench bench-1v1 bench-1v2 bench-512 mutants coverage equivalence early ci ci-steps signoff
+.PHONY: model bench bench-1v1 bench-1v2 bench-512 mutants coverage equivalence early ci ci-steps ci-groups signoff
 
 model:
 	python3 model/test_model.py
@@ -43,10 +43,18 @@ bench-512: d512-src
 CI_STEPS := model bench bench-1v1 bench-1v2 bench-512 mutants coverage flow-ci equivalence early check-floorplan-fault \
   d512-flow-ci d512-equivalence d512-early d512-check-floorplan-fault
 
+# Groups that share no build folder, for CI to run side by side, each in the order given
+CI_GROUPS := model,bench,coverage mutants bench-1v1,bench-1v2 \
+  bench-512,d512-flow-ci,d512-equivalence,d512-early,d512-check-floorplan-fault \
+  flow-ci,equivalence,early,check-floorplan-fault
+
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+ci-groups:
+	@echo $(CI_GROUPS)
 
 # NETLIST CHECKS
 # They run on the placed netlist until the routed one exists: make netlist-checks CHECK_NETLIST=... CHECK_SPEF=...
