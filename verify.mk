@@ -339,8 +339,8 @@ LAW_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
 OWN_CHECK_VARS_512 := FLOW_VARIANT=512 MBIST_DEFINES=+define+OLIFANTS_512 MBIST_PASSES="$(MBIST_PASSES_512)"
 OWN_CHECK_TARGET_512_check-floorplan := d512-check-floorplan
 
-# At most two configurations are signed off at once. Three fitted side by side before, but the memory of a
-# run was never measured, and the derivative's layout is the largest of the four.
+# At most two configurations are signed off at once. Four side by side (run s13) filled 47 GB of memory and
+# took 8 GB of swap besides, mostly in the sign-off processes themselves and the DRC runs.
 SIGNOFF_AT_ONCE ?= 2
 OWN_CHECKS := scan-shift reset-check mbist latency clock-tree electromigration power-integrity check-floorplan \
   $(LOCKSTEP_CHECK)
