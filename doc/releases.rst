@@ -40,8 +40,8 @@ Releases
   freeze fixes the outline at 5,080 x 1,700 um (die_area_um2 = 8,636,000).
   Its first full pass, run s9, failed three sign-off items and two own checks
   (record r29). Release 2.0 is this derivative at commit 38e9b84, after the
-  closure of record r30: its release run s12 reads SIGNOFF OPEN on the
-  ``top_layer`` tool row alone, and every own check passes but power
+  closure of record r30: its release runs s12 and s13 read SIGNOFF OPEN on
+  the ``top_layer`` tool row alone, and every own check passes but power
   integrity, whose first MBIST pass draws 0.1% over its budget. ``make
   d512-views`` builds its hand-off views for functional and scan shift mode,
   and ``doc/pad_list_512.rst`` is its pad list.
@@ -210,6 +210,11 @@ In Olifants-RBF-512, its first pass and release 2.0:
   0fff``), and the integration notes for firmware moving from release 1.2.
   In s12 every sign-off check passes but ``routing``'s tool row; mutants 29
   of 30 and 19 of 20, coverage 99.35% of lines and 99.23% of branches.
+- Run s13 (record r31) is one ``make signoff SIGNOFF_ARGS=--record`` of all
+  four configurations to its verdict table: each reads SIGNOFF OPEN on the
+  ``top_layer`` tool row alone, every own check of releases 1.0 to 1.2
+  passes, and the derivative's pass but power integrity. Its record equals
+  s12's byte for byte.
 
 Open items
 ----------
@@ -218,27 +223,26 @@ Each row of ``signoff/pending`` is written out here.
 
 - ``olifants_512_power_integrity``: release 2.0's first MBIST pass draws
   42.56 mA (34.84 mA in the SRAMs, 7.71 mA in the logic) against 42.51 mA,
-  1.25 times the peak's core current, in run s12 (design review D7). Its drop
+  1.25 times the peak's core current, in runs s12 and s13 (design review D7). Its drop
   is 0.399% against 2%. The pass split is frozen RTL; moving one law memory
   to the second pass is the fix for a later RTL change.
 - ``olifants_512_electromigration``: the clock trunk's one-cut vias read 0.992
-  in s12, a pass without the 10% margin (0.90) asked for a 20-year life at
+  in s12 and s13, a pass without the 10% margin (0.90) asked for a 20-year life at
   125 C; the grid reads 0.879. The route of ``clk_trunk_west_0`` leaves its
   Metal5 track; three attempts (two cuts by rule, shorter segments, wider
   spacing, runs d9a to d9e) did not reach 0.90 (design review D6, record r30).
 - ``olifants_512:routing:top_layer``, a tool row like those of the three
-  releases below, unchanged in s12 with signoff 1.6d.
-- ``make signoff`` of run s12 had finished the sign-off of the derivative
-  and of releases 1.0 and 1.1 when this was written; release 1.2, the own
-  checks of all four and the derivative's release run v3 were still running.
+  releases below, unchanged in s12 and s13 with signoff 1.6d.
+- ``make signoff`` ends in an error on the derivative's power integrity miss
+  alone (run s13).
 - ``olifants:routing:top_layer``, ``olifants_1v1:routing:top_layer`` and
   ``olifants_1v2:routing:top_layer`` (reason ``tool:``). The check counts the
   46 signal ports as nets above Metal5, because their pins are the bond pads'
   TopMetal2 shapes of the kit's pad ring. No signal wire is routed above
   Metal5 (0 um of TopMetal1 and TopMetal2 wire in s7), and the floorplan
   check's item "signals stay on Metal1 to Metal5", which reads the routed
-  wires of the final DEF, stands in. Retried with signoff 1.6d in s7 and in
-  s12 (release 1.0), it was unchanged.
+  wires of the final DEF, stands in. Retried with signoff 1.6d in s7, s12 and
+  s13, it was unchanged.
 - The release runs allow nothing open, so they fail on that row. Run v1 for
   release 1.0 also failed its record check, because the record was written
   after it had started. Run v2 for release 1.1, run after s6's record was
@@ -290,7 +294,7 @@ Where a record is named, it gives the details.
 - With release 1.2's bench changed, the mutants and coverage of releases 1.1
   and 1.2 were run again on a development build (29 of 30 and 19 of 20, 99.33%
   of lines, 99.20% of branches, the survivors of release 1.0, no new one);
-  run s12 runs them again.
+  runs s12 and s13 ran them again with the same result.
 - The synthesis stamp of release 1.1 hashes ``design.json`` and not the
   patched RTL, so a changed ``eco/rtl.patch`` would not resynthesize it. Its
   scripts are frozen, and release 1.2's stamp takes the patched sources'.
@@ -299,9 +303,11 @@ Where a record is named, it gives the details.
   from the release 1.2 tests.
 - The output link's clock branch has one delay cell chosen from its measured
   mean (record r21).
-- CI on 38e9b84 passed 15 of 15 steps in 1,617 s beside the release run s12,
-  over the 20 minutes that CI may take; alone on 1aaa53e it took 761 s. It has
-  not been timed alone on 38e9b84.
+- CI runs its steps in five groups side by side since 143e94c, where it
+  passed 15 of 15 in 770 s beside the release runs s13 and v4; its longest
+  group was the derivative's bench and flow. One step after the other, CI on
+  38e9b84 took 1,617 s beside s12, over the 20 minutes that CI aims at, and
+  761 s alone on 1aaa53e. It has not been timed alone since.
 - Timing with the metal fill is the flow's report, not sign-off's: on release
   2.0 the flow reads hold +0.072 ns at fast without fill and +0.069 ns with
   it, where sign-off reads +0.051 ns without fill on another path, so with

@@ -374,9 +374,9 @@ survivors of release 1.0 in its numbering, so no new survivor; coverage
 cells added, 2,286 nets rerouted, none moved or resized); recorded figures
 unchanged.
 
-Release 1.2's sign-off was still in its DRC when this record was written,
-so ``make signoff`` had not yet printed its verdict table, nor run its own
-checks on all four; the derivative's and release 1.0's own checks above were
+Release 1.2's sign-off was in its DRC when the machine's stop ended s12,
+so ``make signoff`` printed no verdict table and ran no own checks on all
+four (run s13, record r31, gives both); the derivative's and release 1.0's own checks above were
 run by ``make own-checks`` on the same views, and so were release 1.1's,
 which give s7's lines again: scan shift 8 chains in 1,115 cycles, reset,
 MBIST ``0000``, latency 128.82 ns, clock tree 3.140 and 0.477 ns,
@@ -408,6 +408,5 @@ Hand-off of release 2.0, on s12's build:
 The derivative's release run, v3, is ``signoff run
 signoff/olifants_512.toml --release`` on the same build, which adds the
 electromigration fault (a lengthened trunk) and allows nothing open. It was
-started at 18:45 and had not ended when this record was written; since the
-``top_layer`` tool row is open, it is expected to fail on that row alone, as
-release runs v1 and v2 did.
+started at 18:45 and ended by the machine's stop before its verdict; it was
+run again as v4 (record r31).

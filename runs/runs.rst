@@ -800,7 +800,8 @@ progress" ran on scripts between the two commits named.
      - 615,689
    * - s12
      - 38e9b84
-     - the same run: release 1.2, still running when this table was written
+     - the same run: release 1.2, in its DRC when the machine's stop ended
+       the run; no verdict, no own-check table (run s13 gives both)
      - 
      - 
      - 
@@ -822,6 +823,68 @@ progress" ran on scripts between the two commits named.
      - 645,291
    * - v3
      - 38e9b84 (s12's build)
+     - Olifants-RBF-512: ``signoff run --release``, with the electromigration
+       fault; ended by the machine's stop before its verdict (run again as v4)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - s13
+     - 0149338 (release 2.0's layout of 38e9b84; clean checkout on s12's
+       build, no stage redone)
+     - ``make signoff SIGNOFF_ARGS=--record``, four configurations side by
+       side: release 2.0 SIGNOFF OPEN on the ``top_layer`` tool row alone,
+       29 passed, DRC, LVS, antennas, faults 8 of 8 and record among them;
+       record equal to s12's byte for byte; every own check passes but power
+       integrity (MBIST pass 1 at 42.56 mA against 42.51); trunk
+       electromigration 0.992; lockstep 0.89 ns clear
+     - +0.162 func fast
+     - 0
+     - +0.051 fast
+     - 0
+     - 0 (KLayout)
+     - 42,339
+     - 645,291
+   * - s13
+     - 0149338
+     - the same run: release 1.0, SIGNOFF OPEN on the ``top_layer`` tool row
+       alone; every own check passes with s7's figures
+     - +0.220 func fast
+     - 0
+     - +0.052 shift typ
+     - 0
+     - 0 (KLayout)
+     - 39,818
+     - 604,041
+   * - s13
+     - 0149338
+     - the same run: release 1.1, SIGNOFF OPEN on the ``top_layer`` tool row
+       alone; every own check passes with s7's figures
+     - +0.156 func fast
+     - 0
+     - +0.065 fast
+     - 0
+     - 0 (KLayout)
+     - 40,808
+     - 615,689
+   * - s13
+     - 0149338
+     - the same run: release 1.2, SIGNOFF OPEN on the ``top_layer`` tool row
+       alone (frozen 11 of 11, goals 7 of 7); every own check passes with
+       s7's figures
+     - +0.156 func fast
+     - 0
+     - +0.065 fast
+     - 0
+     - 0 (KLayout)
+     - 40,808
+     - 615,689
+   * - v4
+     - 0149338 (s12's build)
      - Olifants-RBF-512: ``signoff run --release``, with the electromigration
        fault; still running when this table was written
      - 
@@ -860,3 +923,5 @@ Records of the runs that decided something:
 - ``r30_derivative_closure.rst``: Olifants-RBF-512 from its first pass to
   release 2.0 (runs d7 to d9e, s10, s11, s12, s12f and v3), cause and fix by
   class, and the release run s12 with its report lines.
+- ``r31_signoff_s13.rst``: run s13, ``make signoff`` of all four
+  configurations to its verdict table, and the release run v4.
