@@ -214,7 +214,9 @@ In Olifants-RBF-512, its first pass and release 2.0:
   four configurations to its verdict table: each reads SIGNOFF OPEN on the
   ``top_layer`` tool row alone, every own check of releases 1.0 to 1.2
   passes, and the derivative's pass but power integrity. Its record equals
-  s12's byte for byte.
+  s12's byte for byte. The derivative's release run v4 fails on the same
+  tool row alone (30 passed, faults 9 of 9 with the electromigration fault,
+  record 18 of 18).
 
 Open items
 ----------

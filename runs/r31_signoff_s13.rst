@@ -110,8 +110,22 @@ Release run v4
 
 The derivative's release run, v4, is ``signoff run signoff/olifants_512.toml
 --release -j 4`` on the same build, which adds the electromigration fault (a
-lengthened trunk) and allows nothing open. It was started at 22:48, beside
-the end of s13, and was still running when this record was written.
+lengthened trunk) and allows nothing open. It ran from 22:48 to 00:19, beside
+the end of s13, and failed on the ``top_layer`` tool row alone, as the release
+runs v1 and v2 of releases 1.0 and 1.1 did::
+
+    FAIL  routing      5 of 6 items passed, 2053 s
+            fail top_layer: 46 nets above Metal5: adc_clk on TopMetal2 at 381.000 105.000 um, ...
+    PASS  faults       9 of 9 items passed, 1041 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL olifants_512 (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
+
+The faults item now holds nine faults, the electromigration fault among them,
+and each fails on its fault and passes on the clean copy. The record item
+compared the run's 18 figures with ``runs/signoff.csv`` and found them equal.
+A release run of over 10,000 cells leaves out the kit's extra DRC rules
+(``the kit's extra rules were not run``), so its DRC took 3,866 s where s13's,
+with them, took 10,239 s; s13's DRC is the one that covers those rules.
 
 Resources
 ---------

@@ -886,14 +886,15 @@ progress" ran on scripts between the two commits named.
    * - v4
      - 0149338 (s12's build)
      - Olifants-RBF-512: ``signoff run --release``, with the electromigration
-       fault; still running when this table was written
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+       fault: FAIL on the ``top_layer`` tool row alone, 30 passed, faults 9 of
+       9, record 18 of 18 equal
+     - +0.162 func fast
+     - 0
+     - +0.051 fast
+     - 0
+     - 0 (KLayout, without the kit's extra rules)
+     - 42,339
+     - 645,291
 
 Records of the runs that decided something:
 
