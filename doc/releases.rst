@@ -305,11 +305,13 @@ Where a record is named, it gives the details.
   from the release 1.2 tests.
 - The output link's clock branch has one delay cell chosen from its measured
   mean (record r21).
-- CI runs its steps in five groups side by side since 143e94c, where it
-  passed 15 of 15 in 770 s beside the release runs s13 and v4; its longest
-  group was the derivative's bench and flow. One step after the other, CI on
-  38e9b84 took 1,617 s beside s12, over the 20 minutes that CI aims at, and
-  761 s alone on 1aaa53e. It has not been timed alone since.
+- CI runs its steps in five groups side by side since 143e94c. On 58470c0
+  it passed 15 of 15 in 426 s alone, and in 770 s beside the release runs s13
+  and v4; its longest group is the derivative's bench and flow (425 s alone).
+  One step after the other, CI took 761 s alone on 1aaa53e and 1,617 s
+  beside s12 on 38e9b84, over the 20 minutes that CI aims at. The speed-up
+  rests on the machine's cores: on one core, the groups take as long as the
+  steps one after the other.
 - Timing with the metal fill is the flow's report, not sign-off's: on release
   2.0 the flow reads hold +0.072 ns at fast without fill and +0.069 ns with
   it, where sign-off reads +0.051 ns without fill on another path, so with
