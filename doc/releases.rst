@@ -305,9 +305,10 @@ Where a record is named, it gives the details.
   from the release 1.2 tests.
 - The output link's clock branch has one delay cell chosen from its measured
   mean (record r21).
-- CI runs its steps in five groups side by side since 143e94c. On 58470c0
-  it passed 15 of 15 in 426 s alone, and in 770 s beside the release runs s13
-  and v4; its longest group is the derivative's bench and flow (425 s alone).
+- CI runs its steps in five groups side by side since 143e94c. It passed 15
+  of 15 in 770 s on 143e94c beside the release runs s13 and v4, and in 426 s
+  alone on 58470c0; its longest group is the derivative's bench and flow
+  (425 s alone).
   One step after the other, CI took 761 s alone on 1aaa53e and 1,617 s
   beside s12 on 38e9b84, over the 20 minutes that CI aims at. The speed-up
   rests on the machine's cores: on one core, the groups take as long as the
