@@ -1,8 +1,8 @@
 r31: the four configurations signed off in one make signoff
 =============================================================
 
-Run s12 signed off release 2.0 (Olifants-RBF-512) and releases 1.0 and 1.1,
-but the machine stopped it in release 1.2's DRC, before ``make signoff`` had
+Run s12 took release 2.0 (Olifants-RBF-512) and releases 1.0 and 1.1 through
+sign-off, but the machine stopped it in release 1.2's DRC, before ``make signoff`` had
 printed its verdict table or run the own checks of all four configurations
 (record r30). Run s13 is the whole target once more, so that one run gives
 every verdict:
