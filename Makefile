@@ -182,4 +182,5 @@ include views.mk
 include eco.mk
 include eco_1v2.mk
 include derivative.mk
+include eco_2v1.mk
 include tools/release_compare.mk

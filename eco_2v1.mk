@@ -1,0 +1,127 @@
+# RELEASE 2.1
+# A metal-only change on Olifants-RBF-512: law_east_low moves to the second MBIST pass, and the clock nets'
+# vias become arrays. The RTL and bench patches of release 2.1 apply on top of the derivative's, to a copy
+# of the sources under $(R21), and everything of 2.1 is built there.
+R21 := $(BUILD)/r21
+R21_SRC := $(R21)/src
+R21_PATCHES := $(D512_PATCHES) eco/rtl_2v1.patch $(wildcard eco/bench_2v1.patch)
+
+.PHONY: r21-src r21-synth
+
+# PATCHED SOURCES
+$(eval $(call stamp,r21/src,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(R21_PATCHES) eco/design_json.py))
+
+$(R21_SRC)/design.json: $(R21)/src/inputs.sha256
+	rm -rf $(R21_SRC)/rtl $(R21_SRC)/tb $(R21_SRC)/design.json
+	mkdir -p $(R21_SRC)
+	cp -r rtl tb design.json $(R21_SRC)/
+	for patch in $(R21_PATCHES); do patch -d $(R21_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/design_json.py $(R21_SRC)/design.json $(R21_SRC)
+
+r21-src: $(R21_SRC)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+# The derivative's own synthesis rule and settings, so that every register keeps its name. This netlist is
+# the reference of the equivalence check; the layout is not made from it.
+R21_MAKE = $(MAKE) --no-print-directory BUILD=$(R21) FLOW_VARIANT=512 DESIGN_JSON=$(R21_SRC)/design.json
+
+r21-synth: r21-src
+	$(R21_MAKE) synth
+
+# MBIST PASS ECO
+# The pins that depend on the pass are found on release 2.0's final netlist by their function, and those of
+# law_east_low's collar take the second pass's access line. Nothing but wiring changes: the nets whose pins
+# change are routed again, and the router may move neighbours on Metal1 to Metal5. Release 2.0's files are
+# hashed into the stamp but are no prerequisites, so that make never remakes them here.
+R21_SETTINGS := flow/settings.tcl flow/settings_512.tcl
+PASS_ECO_INPUTS := eco_2v1.mk flow/pass_eco.py flow/metal_eco.py flow/mask_eco.py flow/metal_eco.tcl $(R21_SETTINGS)
+PASS_ECO_RELEASE := $(D512)/final/$(TOP).odb $(D512)/final/$(TOP).v $(D512)/final/$(TOP).def $(D512)/final/$(TOP).sdc
+
+.PHONY: r21-eco
+
+$(R21)/eco/inputs.sha256: $(PASS_ECO_INPUTS) FORCE | $(PASS_ECO_RELEASE)
+	@mkdir -p $(@D)
+	@sha256sum $(PASS_ECO_INPUTS) $(PASS_ECO_RELEASE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R21)/eco/$(TOP).odb: $(R21)/eco/inputs.sha256
+	python3 flow/pass_eco.py --netlist $(D512)/final/$(TOP).v --def $(D512)/final/$(TOP).def \
+	  $(MASK_ECO_LEFS) $(MASK_ECO_SRAM_LEFS) \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --output $(R21)/eco/metal_eco_data.tcl --report $(R21)/eco/plan.rpt > /dev/null
+	START_DB=$(CURDIR)/$(D512)/final/$(TOP).odb ECO_DATA=$(CURDIR)/$(R21)/eco/metal_eco_data.tcl \
+	  STAGE_DIR=$(CURDIR)/$(R21)/eco FLOW_VARIANT=512 \
+	  $(call LAYOUT_RUN,$(ROUTE_THREADS),flow/metal_eco.tcl,$(R21)/eco/metal_eco.log) > /dev/null 2>&1 \
+	  || (tail -20 $(R21)/eco/metal_eco.log; exit 1)
+	sed -i "1s/.*/metal-only ECO on release 2.0's final database/" $(R21)/eco/final.rpt
+	cp $(D512)/final/$(TOP).sdc $(R21)/eco/$(TOP).sdc
+	python3 flow/layer_diff.py --before $(D512)/final/$(TOP).def --after $(R21)/eco/$(TOP).def \
+	  --report $(R21)/eco/layers.rpt > /dev/null
+	@cat $(R21)/eco/plan.rpt $(R21)/eco/final.rpt
+
+$(R21)/eco/$(TOP).def $(R21)/eco/$(TOP).v: $(R21)/eco/$(TOP).odb ;
+
+r21-eco: $(R21)/eco/$(TOP).odb
+
+# GDS
+# Fill is redrawn on the metals whose wiring changed in either stage, and every other layer's fill is that
+# of release 2.0.
+R21_CHANGED_METALS = $$(sed -n 's/^changed layers: //p' $(R21)/eco/layers.rpt $(R21)/final/layers.rpt | tr ' ' '\n' \
+  | grep '^Metal' | sort -u | tr '\n' ' ')
+
+$(R21)/final/$(TOP).gds: $(R21)/final/$(TOP).odb flow/stream_gds.py flow/fill.py | $(D512)/final/$(TOP).gds
+	GDS_DEF=$(R21)/final/$(TOP).def GDS_OUT=$(R21)/final/$(TOP)_cells.gds $(PYTHON_EXE) flow/stream_gds.py
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$(R21)/final/$(TOP)_cells.gds \
+	  -rd output=$(R21)/final/$(TOP)_sealed.gds \
+	  -rd width=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\2/p' $(R21)/final/$(TOP).def | awk '{print $$1 / 1000}') \
+	  -rd height=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1/p' $(R21)/final/$(TOP).def | awk '{print $$1 / 1000}') \
+	  > $(R21)/final/sealring.log 2>&1 || (tail -20 $(R21)/final/sealring.log; exit 1)
+	FILL_IN=$(R21)/final/$(TOP)_sealed.gds FILL_OUT=$@ FILL_THREADS=$(FLOW_THREADS) FILL_KEEP=$(D512)/final/$(TOP).gds \
+	  FILL_LAYERS="$(R21_CHANGED_METALS)" $(PYTHON_EXE) flow/fill.py > $(R21)/final/fill.log 2>&1 \
+	  || (tail -20 $(R21)/final/fill.log; exit 1)
+
+.PHONY: r21-gds r21-timing r21-views r21-pad-list-check r21-frozen-table r21-frozen-check r21-picture
+
+r21-gds: $(R21)/final/$(TOP).gds $(R21)/final/$(TOP)_openroad.odb
+
+# TIMING AND VIEWS
+# The derivative's settings hold for every tool run on release 2.1's layout.
+$(R21)/final/$(TOP).spef $(R21)/final/timing.rpt $(R21)/final/$(TOP)_openroad.odb: FLOW_VARIANT := 512
+$(R21)/final/timing.rpt: $(R21)/final/$(TOP).spef
+
+r21-timing: $(R21)/final/timing.rpt
+
+R21_VIEWS = FLOW_VARIANT=512 VIEW_STAGE=$(R21)/final VIEW_DIR=$(R21)/views $(D512_VIEWS)
+
+r21-views: r21-gds $(R21)/final/$(TOP).spef
+	$(MAKE) --no-print-directory views $(R21_VIEWS)
+
+# The pad list of release 2.1's final database must equal the derivative's committed one.
+r21-pad-list-check: r21-gds
+	$(MAKE) --no-print-directory pad-list-check $(R21_VIEWS)
+
+# FROZEN TABLE
+# The [frozen] table of release 2.1 holds every layer that neither ECO stage changed. r21-frozen-table writes
+# it, and r21-frozen-check fails when the committed table differs from the one that the reports give.
+R21_LAYER_REPORTS := $(R21)/eco/layers.rpt $(R21)/final/layers.rpt
+
+r21-frozen-table: $(R21)/final/$(TOP).odb
+	python3 eco/frozen_table_2v1.py $(R21_LAYER_REPORTS) --table signoff/olifants_2v1_frozen.toml
+
+r21-frozen-check: $(R21)/final/$(TOP).odb
+	python3 eco/frozen_table_2v1.py $(R21_LAYER_REPORTS) --table signoff/olifants_2v1_frozen.toml --check
+
+# A layer report that names TopMetal1 as changed must fail the check.
+.PHONY: r21-frozen-check-fault
+r21-frozen-check-fault: $(R21)/final/$(TOP).odb
+	@mkdir -p $(R21)/fault
+	sed 's/^changed layers: /changed layers: TopMetal1 /' $(R21)/final/layers.rpt > $(R21)/fault/layers.rpt
+	@! python3 eco/frozen_table_2v1.py $(R21)/eco/layers.rpt $(R21)/fault/layers.rpt \
+	  --table signoff/olifants_2v1_frozen.toml --check
+
+# PICTURE
+runs/routed_2v1.png: $(R21)/final/$(TOP).def flow/picture.py
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PYTHON_EXE) flow/picture.py
+
+r21-picture: $(R21)/final/$(TOP).odb
+	$(MAKE) --no-print-directory runs/routed_2v1.png
