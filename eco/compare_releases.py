@@ -11,6 +11,8 @@ CHANNELS = re.compile(r"^\s*localparam\s+int\s+CHANNELS\s*=\s*(\d+);", re.M)
 MASK_RESET = re.compile(r"^\s*element_mask <= '0;\n", re.M)
 MASK_WRITE = re.compile(r"^\s*ADDRESS_ELEMENT_MASK: element_mask <= write_data\[[^\]]*\];\n", re.M)
 MASK_ANCHOR = re.compile(r"^(\s*assign ctrl_adc_reset = .*;\n)", re.M)
+EAST_LOW_ACCESS = re.compile(r"(law_mem u_law_east_low \((?:(?!\);).)*?\.bist_access\s*\()(law_bist_access\[\d\])(\))",
+                             re.S)
 MASK_FLOPS = re.compile(r"^\s*\w+\s+\\(u_core\.u_spi_regs\.element_mask|u_core\.u_firing_ctrl\.element_drop)"
                         r"\[\d+\]\S*\s*\((.*?)\);\n", re.M | re.S)
 
@@ -32,6 +34,13 @@ def identification(path):
     if not match:
         fail(f"no IDENTIFICATION in {path}")
     return match.group(2).strip()
+
+
+def east_low_access(path):
+    match = EAST_LOW_ACCESS.search(Path(path).read_text())
+    if not match:
+        fail(f"no access line of law_east_low in {path}")
+    return match.group(2)
 
 
 # ELEMENT_MASK as a constant, without its reset and its write
@@ -64,6 +73,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", type=Path, required=True, help="design.json of the release's sources")
     parser.add_argument("--identification-from", type=Path, help="spi_regs.sv of the other release")
+    parser.add_argument("--access-from", type=Path, help="olifants_core.sv whose MBIST pass law_east_low takes")
     parser.add_argument("--hold-mask", action="store_true", help="tie element_mask in the RTL copy")
     parser.add_argument("--mask-value", type=int, default=0, help="the value it is tied to")
     parser.add_argument("--held-netlist", type=Path, help="netlist to copy with the mask held")
@@ -88,6 +98,9 @@ def main():
                 text = replace_once(text, IDENTIFICATION, rf"\g<1>{value};", "IDENTIFICATION")
             if args.hold_mask:
                 text = hold_mask_rtl(text, f"{channels}'d{args.mask_value}" if args.mask_value else "'0")
+        if source.name == "olifants_core.sv" and args.access_from:
+            text = replace_once(text, EAST_LOW_ACCESS, rf"\g<1>{east_low_access(args.access_from)}\g<3>",
+                                "access line of law_east_low")
         copy = args.out / "rtl" / source.name
         copy.write_text(text)
         files.append(str(copy))
