@@ -657,10 +657,14 @@ Requests that meet
      - the firing uses the old value, and the new one applies to the next
        firing; a write that takes effect one edge earlier is used by the firing
    * - ``rst_n`` during MBIST (on Olifants-RBF-512, in either pass)
-     - the run ends without ``MBIST_DONE``; ``MBIST_RESULT`` and ``FLAGS``
-       clear to 0, the memories return to their functional ports, and they
-       hold what the run had written, so the laws must be loaded again; a
-       later ``MBIST_START`` runs the whole test from its first pass
+     - the run ends without ``MBIST_DONE``, and ``MBIST_RESULT`` and ``FLAGS``
+       clear to 0. The reset drops ``BIST_EN`` of every memory at once, in the
+       middle of a cycle in which the memories under test are accessed (their
+       ``BIST_MEN`` is high). This breaks the macros' switch-over rule, in
+       every release. The contents of the memories accessed in that cycle are
+       then undefined, and the other memories keep theirs. The laws must be
+       written again before the next firing. A later ``MBIST_START`` runs the
+       whole test from its first pass and rewrites every word
    * - ``ELEMENT_MASK`` written during MBIST
      - written at once, MBIST unaffected; applies to the next firing
    * - trigger during a firing, a law load, MBIST or a reset
@@ -728,16 +732,38 @@ cycle of the 24th ``spi_sclk`` edge of the starting write (give or take the
 SPI synchronizer's cycle).
 
 Olifants-RBF-512 runs the same March C- in two passes, so that no more than
-ten memories are accessed at once: the eight channel buffers with the low law
-pair, then the high law pair. All twelve memories are switched to their BIST
-ports before the first pass and back after the second, with the same
+ten memories are accessed at once. All twelve memories are switched to their
+BIST ports before the first pass and back after the second, with the same
 switch-over, and a memory that is not under test in a pass is not enabled.
-The second pass begins in the cycle after the last operation of the first. The
-run takes 20,490 core cycles from the cycle after the request, and
-``MBIST_DONE`` and ``irq`` rise 20,497 cycles after the cycle of the 24th
-``spi_sclk`` edge of the starting write (give or take the SPI synchronizer's
-cycle). Through both passes a law access is refused and a trigger is ignored,
-as during release 1.2's run.
+The channel buffers finish halfway through the first pass. The second pass
+begins in the cycle after the last operation of the first. The run takes
+20,490 core cycles from the cycle after the request, and ``MBIST_DONE`` and
+``irq`` rise 20,497 cycles after the cycle of the 24th ``spi_sclk`` edge of
+the starting write (give or take the SPI synchronizer's cycle). Through both
+passes a law access is refused and a trigger is ignored, as during release
+1.2's run.
+
+Release 2.1 of Olifants-RBF-512 moves the east low law memory to the second
+pass, which evens out the supply current of the two passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - first pass
+     - second pass
+     - memories accessed at once, at most
+   * - Olifants-RBF-512
+     - the eight channel buffers, west low, east low
+     - west high, east high
+     - 10
+   * - Olifants-RBF-512 release 2.1
+     - the eight channel buffers, west low
+     - east low, west high, east high
+     - 9
+
+The run's length and the ``MBIST_RESULT`` bits are the same in both releases,
+so firmware sees no difference.
 
 At the end ``MBIST_RESULT`` holds one fail bit per memory, and ``MBIST_DONE``
 and, for any failure, ``MBIST_FAIL`` are set. Every memory then holds zeros, so
