@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/olifants.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 5
 
-.PHONY: model bench bench-1v1 bench-1v2 bench-512 mutants coverage equivalence early ci ci-steps ci-groups signoff
+.PHONY: model bench bench-1v1 bench-1v2 bench-512 bench-2v1 mutants coverage equivalence early ci ci-steps ci-groups signoff
 
 model:
 	python3 model/test_model.py
@@ -38,13 +38,17 @@ bench-1v2: r12-src
 bench-512: d512-src
 	signoff run $(SIGNOFF_CONFIG_512) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_512
 
+# Release 2.1's patched bench on its patched RTL
+bench-2v1: r21-src
+	signoff run $(SIGNOFF_CONFIG_2v1) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_2v1
+
 # The derivative's flow through global placement, with its floorplan check at that stage, its equivalence,
 # its early sign-off and a floorplan fault. Its floorplan check on the final layout runs with sign-off.
-CI_STEPS := model bench bench-1v1 bench-1v2 bench-512 mutants coverage flow-ci equivalence early check-floorplan-fault \
+CI_STEPS := model bench bench-1v1 bench-1v2 bench-512 bench-2v1 mutants coverage flow-ci equivalence early check-floorplan-fault \
   d512-flow-ci d512-equivalence d512-early d512-check-floorplan-fault
 
 # Groups that share no build folder, for CI to run side by side, each in the order given
-CI_GROUPS := model,bench,coverage mutants bench-1v1,bench-1v2 \
+CI_GROUPS := model,bench,coverage mutants bench-1v1,bench-1v2 bench-2v1 \
   bench-512,d512-flow-ci,d512-equivalence,d512-early,d512-check-floorplan-fault \
   flow-ci,equivalence,early,check-floorplan-fault
 
@@ -162,6 +166,40 @@ mbist-every-fault: $(CHECK_NETLIST)
 	  > $(FAULT_DIR)/mbist_skip.log 2>&1
 	@grep -E '^(fault|FAIL MBIST)' $(FAULT_DIR)/mbist_skip/mbist.log
 
+# Each memory with one read data bit stuck at 0, alone, must set its own MBIST_RESULT bit and no other.
+# Memory 9 stuck together with channel buffer 5 must fail, since the result then holds a second bit.
+MBIST_MEMORIES = $(shell seq 0 $(if $(findstring OLIFANTS_512,$(MBIST_DEFINES)),11,9))
+
+.PHONY: mbist-each mbist-each-fault
+mbist-each: $(CHECK_NETLIST)
+	@for memory in $(MBIST_MEMORIES); do \
+	  $(MAKE) --no-print-directory mbist MBIST_DIR=$(MBIST_DIR)/each_$$memory MBIST_ARGS=+stuck_one=$$memory || exit 1; \
+	done
+
+mbist-each-fault: $(CHECK_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	@! $(MAKE) --no-print-directory mbist MBIST_DIR=$(FAULT_DIR)/mbist_each MBIST_ARGS="+stuck_one=9 +stuck_bit" \
+	  > $(FAULT_DIR)/mbist_each.log 2>&1
+	@grep -E '^(fault|FAIL MBIST.*MBIST_RESULT 0220)' $(FAULT_DIR)/mbist_each/mbist.log
+
+# RESET DURING MBIST
+# rst_n falls in the middle of each pass. Exactly the memories of that pass must be accessed as BIST_EN
+# falls, and a whole run after the release must pass. The fault expects the other release's passes:
+# release 2.0's of release 2.1's netlist, so law_east_low is accessed in pass 2 where none is expected.
+MBIST_RESET_FAULT_DEFINES ?= +define+OLIFANTS_512
+
+.PHONY: mbist-reset mbist-reset-fault
+mbist-reset: $(CHECK_NETLIST)
+	@for pass in 1 2; do \
+	  $(MAKE) --no-print-directory mbist MBIST_DIR=$(MBIST_DIR)/reset_$$pass MBIST_ARGS=+reset_pass=$$pass || exit 1; \
+	done
+
+mbist-reset-fault: $(CHECK_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	@! $(MAKE) --no-print-directory mbist MBIST_DIR=$(FAULT_DIR)/mbist_reset MBIST_ARGS=+reset_pass=2 \
+	  MBIST_DEFINES="$(MBIST_RESET_FAULT_DEFINES)" > $(FAULT_DIR)/mbist_reset.log 2>&1
+	@grep -E '^(MBIST reset in pass 2, |FAIL MBIST)' $(FAULT_DIR)/mbist_reset/mbist.log
+
 # LATENCY
 # The simulation gives the edge count, and the slow-corner timing of the same netlist the clock, register and pad delays.
 latency: $(CHECK_NETLIST)
@@ -223,15 +261,28 @@ EM_IR_DIR ?= $(SIGNOFF_VIEWS)/ir
 EM_NETS := VDD VSS
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-# directory, folder of current files
-define em_check
+# Every clock net is measured. Releases 1.0 to 2.0 judge the trunk and grid at 1.0 and list the other clock
+# nets, whose layouts are frozen. Release 2.1 takes EM_CLOCK_JUDGE=all: trunk 0.90, other clock nets 1.0.
+# EM_VIAS names a table of every clock net via with the cuts that it needs, for the via array stage.
+EM_CLOCK_JUDGE ?= trunk
+EM_VIAS ?=
+EM_ARGS = --lef $(TECH_LEF) --spef $(CLOCK_SPEF) --nets $(EM_NETS)
+
+# directory
+define em_shapes
 	@mkdir -p $(1)
 	@test -f $(CLOCK_DB) -a -f $(CLOCK_SPEF) || { echo "FAIL electromigration: $(CLOCK_DB) or $(CLOCK_SPEF) is missing"; exit 1; }
-	@test -f $(1)/shapes.txt -a $(1)/shapes.txt -nt $(CLOCK_DB) || \
+	@test -f $(1)/shapes.txt -a $(1)/shapes.txt -nt $(CLOCK_DB) -a $(1)/shapes.txt -nt signoff/electromigration.tcl || \
 	  EM_DB=$(CLOCK_DB) EM_NETS="$(EM_NETS)" EM_SHAPES=$(1)/shapes.txt openroad -exit -no_init -no_splash \
-	  -threads $(FLOW_THREADS) -log $(1)/shapes.log signoff/electromigration.tcl > /dev/null 2>&1 || (tail -5 $(1)/shapes.log; exit 1)
-	python3 signoff/electromigration.py --lef $(TECH_LEF) --shapes $(1)/shapes.txt --spef $(CLOCK_SPEF) \
-	  --nets $(EM_NETS) --currents $(foreach net,$(EM_NETS),$(2)/$(net).current.csv)
+	  -threads $(FLOW_THREADS) -log $(1)/shapes.log signoff/electromigration.tcl > /dev/null 2>&1 || \
+	  { rm -f $(1)/shapes.txt; tail -5 $(1)/shapes.log; echo "FAIL electromigration: no shapes from $(CLOCK_DB)"; exit 1; }
+endef
+
+# directory, folder of current files
+define em_check
+	$(call em_shapes,$(1))
+	python3 signoff/electromigration.py $(EM_ARGS) --shapes $(1)/shapes.txt --judge $(EM_CLOCK_JUDGE) \
+	  --currents $(foreach net,$(EM_NETS),$(2)/$(net).current.csv)$(if $(EM_VIAS), --vias $(EM_VIAS))
 endef
 
 electromigration:
@@ -248,6 +299,40 @@ electromigration-fault:
 	@! $(MAKE) --no-print-directory electromigration EM_DIR=$(EM_DIR)/fault EM_IR_DIR=$(EM_DIR)/fault/ir \
 	  > $(EM_DIR)/fault/electromigration.log 2>&1
 	@grep -E '^(Metal1 |Via1 |FIGURE|FAIL)' $(EM_DIR)/fault/electromigration.log
+
+# The worst trunk via array, or where there is none the worst one-cut trunk via made into a two-cut array,
+# is written once as an array and once as one-cut vias a cut pitch apart on the same two wires. The array
+# must read the one cut's ratio over its cuts, and each separate via the one cut's full ratio, above the
+# trunk's 0.90, because the check shares no current between separate vias. The grid is left out here.
+EM_SPLIT_DIR = $(EM_DIR)/split
+EM_SPLIT_RUN = python3 signoff/electromigration.py $(EM_ARGS) --skip-grid --judge all
+
+.PHONY: electromigration-split-fault
+electromigration-split-fault:
+	$(call em_shapes,$(EM_DIR))
+	@mkdir -p $(EM_SPLIT_DIR)
+	@$(EM_SPLIT_RUN) --shapes $(EM_DIR)/shapes.txt --split-copies $(EM_SPLIT_DIR) > $(EM_SPLIT_DIR)/source.log 2>&1; \
+	  grep -q '^split via' $(EM_SPLIT_DIR)/source.log || { tail -3 $(EM_SPLIT_DIR)/source.log; exit 1; }
+	@$(EM_SPLIT_RUN) --shapes $(EM_SPLIT_DIR)/array.txt --vias $(EM_SPLIT_DIR)/array.tsv > $(EM_SPLIT_DIR)/array.log 2>&1; \
+	  test -s $(EM_SPLIT_DIR)/array.tsv || { tail -3 $(EM_SPLIT_DIR)/array.log; exit 1; }
+	@! $(EM_SPLIT_RUN) --shapes $(EM_SPLIT_DIR)/separate.txt --vias $(EM_SPLIT_DIR)/separate.tsv \
+	  > $(EM_SPLIT_DIR)/separate.log 2>&1
+	@grep -E '^(FIGURE em_clock_trunk|FAIL)' $(EM_SPLIT_DIR)/separate.log
+	@set -- $$(grep '^split via' $(EM_SPLIT_DIR)/source.log | cut -f 2-); \
+	  net="$$1" awk -F '\t' -v cut=$$2 -v x=$$3 -v y=$$4 -v cuts=$$5 -v pitch=$$6 -v ratio=$$7 -v found=$$8 ' \
+	    $$1 != ENVIRON["net"] || $$2 != cut || $$6 != y { next } \
+	    FILENAME ~ /array/ && $$5 == x { array = $$10; arrays++ } \
+	    FILENAME ~ /separate/ && $$5 >= x && $$5 < x + cuts * pitch && ($$5 - x) % pitch == 0 { \
+	      separate++; low = separate == 1 || $$10 < low ? $$10 : low; high = $$10 > high ? $$10 : high } \
+	    END { full = ratio * found; \
+	      printf "%s %s at (%d, %d): %.3f with %d cuts as found, %.3f as an array of %d, %.3f to %.3f in %d separate vias\n", \
+	        ENVIRON["net"], cut, x, y, ratio, found, array, cuts, low, high, separate; \
+	      exit !(arrays == 1 && separate == cuts && array < 1.02 * full / cuts && array > 0.98 * full / cuts \
+	        && low > 0.98 * full && high < 1.02 * full && low > 0.90) }' \
+	    $(EM_SPLIT_DIR)/array.tsv $(EM_SPLIT_DIR)/separate.tsv \
+	  || { echo "FAIL electromigration split fault: the vias do not read as above, or one cut reads under 0.90"; exit 1; }
+	@grep -q '^FAIL .*trunk [0-9.]* over 0.90' $(EM_SPLIT_DIR)/separate.log \
+	  || { echo "FAIL electromigration split fault: the separate vias pass the trunk limit"; exit 1; }
 
 # POWER INTEGRITY
 # Sign-off's static drop at the peak workload, scaled to 1.25 times peak, against 2% per rail. Where the
@@ -304,32 +389,39 @@ power-integrity-fault:
 	@grep -E '^(pass |1 |2 |FAIL)' $(POWER_FAULT_DIR)/check.log
 
 # SIGN-OFF
-# The three releases and the derivative are brought up to date through their GDS, and sign-off runs on each
-# with its own configuration. Every own check then runs on the views of each run whatever its verdict,
-# with one verdict line each. A FAIL or ERROR verdict or any failed own check fails the target.
-# SIGNOFF_ARGS passes options such as --record to every run.
-# The derivative's run is the longest, so it starts first.
-RELEASES := 512 1v0 1v1 1v2
+# Every release is brought up to date through its GDS, and sign-off runs on each release of SIGNOFF_RELEASES
+# with its own configuration: by default the two layouts that are handed off, release 1.2 and release 2.1.
+# Releases 1.0, 1.1 and 2.0 are built as their bases, and their signed records stay in runs/signoff.csv.
+# Every own check then runs on the views of each run whatever its verdict, with one verdict line each. A
+# FAIL or ERROR verdict or any failed own check fails the target. SIGNOFF_ARGS passes options such as
+# --record to every run. The derivative's runs are the longest, so they start first.
+RELEASES := 2v1 512 1v0 1v1 1v2
+SIGNOFF_RELEASES ?= 2v1 1v2
 SIGNOFF_CONFIG_1v0 := signoff/olifants.toml
 SIGNOFF_CONFIG_1v1 := signoff/olifants_1v1.toml
 SIGNOFF_CONFIG_1v2 := signoff/olifants_1v2.toml
 SIGNOFF_CONFIG_512 := signoff/olifants_512.toml
+SIGNOFF_CONFIG_2v1 := signoff/olifants_2v1.toml
 RELEASE_DIR_1v0 := $(SIGNOFF_OUT)/release
 RELEASE_DIR_1v1 := $(SIGNOFF_OUT)/release_1v1
 RELEASE_DIR_1v2 := $(SIGNOFF_OUT)/release_1v2
 RELEASE_DIR_512 := $(SIGNOFF_OUT)/release_512
+RELEASE_DIR_2v1 := $(SIGNOFF_OUT)/release_2v1
 STAGE_1v0 := final
 STAGE_1v1 := r11/final
 STAGE_1v2 := r12/final
 STAGE_512 := d512/final
+STAGE_2v1 := r21/final
 CHAINS_1v0 := $(BUILD)/global/scan_chains.txt
 CHAINS_1v1 := $(BUILD)/r11/eco/scan_chains.txt
 CHAINS_1v2 := $(BUILD)/r11/eco/scan_chains.txt
 CHAINS_512 := $(BUILD)/d512/global/scan_chains.txt
+CHAINS_2v1 := $(BUILD)/d512/global/scan_chains.txt
 RELEASE_NAME_1v0 := release 1.0
 RELEASE_NAME_1v1 := release 1.1
 RELEASE_NAME_1v2 := release 1.2
 RELEASE_NAME_512 := Olifants-RBF-512
+RELEASE_NAME_2v1 := release 2.1
 RELEASE_DIR := $(RELEASE_DIR_1v0)
 
 # The derivative's views are read with its own flow settings. Its MBIST bench expects twelve memories in
@@ -339,12 +431,23 @@ LAW_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
 OWN_CHECK_VARS_512 := FLOW_VARIANT=512 MBIST_DEFINES=+define+OLIFANTS_512 MBIST_PASSES="$(MBIST_PASSES_512)"
 OWN_CHECK_TARGET_512_check-floorplan := d512-check-floorplan
 
+# Release 2.1 is read like the derivative, with its own MBIST passes, and every clock net is judged for
+# electromigration.
+OWN_CHECK_VARS_2v1 := FLOW_VARIANT=512 MBIST_DEFINES="+define+OLIFANTS_512 +define+OLIFANTS_2V1" \
+  MBIST_PASSES="$(MBIST_PASSES_2v1)" EM_CLOCK_JUDGE=all
+OWN_CHECK_TARGET_2v1_check-floorplan := check-floorplan CHECK_STAGE=r21/final FLOW_VARIANT=512
+
 # At most two configurations are signed off at once. Four side by side (run s13) filled 47 GB of memory and
 # took 8 GB of swap besides, mostly in the sign-off processes themselves and the DRC runs.
 SIGNOFF_AT_ONCE ?= 2
 OWN_CHECKS := scan-shift reset-check mbist latency clock-tree electromigration power-integrity check-floorplan \
   $(LOCKSTEP_CHECK)
 OWN_CHECK_LOGS := $(SIGNOFF_OUT)/ownchecks
+
+# Release 2.1's MBIST also runs with each memory stuck alone and with a reset in each pass.
+OWN_CHECKS_2v1 := mbist-each mbist-reset
+CLOSE := )
+OWN_CHECK_ARMS = $(foreach release,$(RELEASES),$(release)$(CLOSE) checks="$(OWN_CHECKS) $(OWN_CHECKS_$(release))";;)
 
 # release
 define own_check_views
@@ -364,26 +467,34 @@ $(MAKE) --no-print-directory $(or $(OWN_CHECK_TARGET_$(1)_$(2)),$(2) $(call own_
 echo $$? > $(OWN_CHECK_LOGS)/$(2)_$(1).status;
 endef
 
+# The inputs that each signed release needs besides its GDS
+SIGNOFF_INPUTS_1v0 := $(BUILD)/final/$(TOP).spef
+SIGNOFF_INPUTS_1v1 := $(BUILD)/r11/final/$(TOP).spef r11-frozen-check
+SIGNOFF_INPUTS_1v2 := r12-synth $(BUILD)/r12/final/$(TOP).spef r12-frozen-check
+SIGNOFF_INPUTS_512 := $(BUILD)/d512/final/$(TOP).spef
+SIGNOFF_INPUTS_2v1 := r21-synth $(BUILD)/r21/final/$(TOP).spef r21-frozen-check
+
 # The derivative's flow targets come from its own make include.
-signoff: gds $(BUILD)/final/$(TOP).spef r11-gds $(BUILD)/r11/final/$(TOP).spef r11-frozen-check \
-  r12-gds r12-synth $(BUILD)/r12/final/$(TOP).spef r12-frozen-check \
-  d512-gds $(BUILD)/d512/final/$(TOP).spef
+signoff: gds r11-gds r12-gds d512-gds r21-gds $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_INPUTS_$(release)))
+	@test -n "$(SIGNOFF_RELEASES)" -a -z "$(filter-out $(RELEASES),$(SIGNOFF_RELEASES))" \
+	  || { echo "FAIL signoff: SIGNOFF_RELEASES must name some of $(RELEASES)"; exit 1; }
 	@rm -rf $(OWN_CHECK_LOGS)
 	@mkdir -p $(OWN_CHECK_LOGS)
-	@printf '%s\n' $(foreach release,$(RELEASES),"$(release) $(SIGNOFF_CONFIG_$(release)) $(RELEASE_DIR_$(release))") \
+	@printf '%s\n' $(foreach release,$(filter $(SIGNOFF_RELEASES),$(RELEASES)),"$(release) $(SIGNOFF_CONFIG_$(release)) $(RELEASE_DIR_$(release))") \
 	  | xargs -P $(SIGNOFF_AT_ONCE) -L 1 sh -c 'SIGNOFF_VIEWS=$(abspath $(SIGNOFF_OUT))/$$(basename $$2) \
 	    signoff run $$1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $$2 > $(OWN_CHECK_LOGS)/signoff_$$0.log 2>&1; \
 	    echo $$? > $(OWN_CHECK_LOGS)/signoff_$$0.status'
-	@for release in $(RELEASES); do tail -3 $(OWN_CHECK_LOGS)/signoff_$$release.log; done
-	@$(foreach check,$(OWN_CHECKS),$(foreach release,$(RELEASES),$(call own_check_run,$(release),$(check))))
+	@for release in $(filter $(SIGNOFF_RELEASES),$(RELEASES)); do tail -3 $(OWN_CHECK_LOGS)/signoff_$$release.log; done
+	@$(foreach release,$(filter $(SIGNOFF_RELEASES),$(RELEASES)),$(foreach check,$(OWN_CHECKS) $(OWN_CHECKS_$(release)),$(call own_check_run,$(release),$(check))))
 	@echo; echo "Verdicts (logs in $(OWN_CHECK_LOGS))"
 	@failed=0; \
-	for release in $(RELEASES); do \
+	for release in $(filter $(SIGNOFF_RELEASES),$(RELEASES)); do \
 	  status=$$(cat $(OWN_CHECK_LOGS)/signoff_$$release.status); \
 	  test "$$status" = 0 || failed=1; \
 	  line=$$(grep '^SIGNOFF ' $(OWN_CHECK_LOGS)/signoff_$$release.log | tail -1); \
 	  printf '%-4s %-17s %s\n' $$release signoff "$${line:-no verdict, exit status $$status}"; \
-	  for check in $(OWN_CHECKS); do \
+	  case $$release in $(OWN_CHECK_ARMS) esac; \
+	  for check in $$checks; do \
 	    status=$$(cat $(OWN_CHECK_LOGS)/$${check}_$$release.status); \
 	    if [ "$$status" = 0 ]; then kind=PASS; else kind=FAIL; failed=1; fi; \
 	    line=$$(grep -E "^$$kind" $(OWN_CHECK_LOGS)/$${check}_$$release.log | tail -1); \
@@ -391,7 +502,7 @@ signoff: gds $(BUILD)/final/$(TOP).spef r11-gds $(BUILD)/r11/final/$(TOP).spef r
 	  done; \
 	done; \
 	case " $(SIGNOFF_ARGS) " in *" --record "*) \
-	  for name in $(foreach release,$(RELEASES),$(basename $(notdir $(SIGNOFF_CONFIG_$(release))))); do \
+	  for name in $(foreach release,$(filter $(SIGNOFF_RELEASES),$(RELEASES)),$(basename $(notdir $(SIGNOFF_CONFIG_$(release))))); do \
 	    grep -q "^$$name," runs/signoff.csv && echo "recorded: $$name" \
 	      || { echo "FAIL record: runs/signoff.csv has no figure of $$name"; failed=1; }; \
 	  done;; \
@@ -405,9 +516,9 @@ signoff: gds $(BUILD)/final/$(TOP).spef r11-gds $(BUILD)/r11/final/$(TOP).spef r
 own-checks:
 	@test -n "$(filter $(RELEASE),$(RELEASES))" || { echo "FAIL own checks: RELEASE is none of $(RELEASES)"; exit 1; }
 	@mkdir -p $(OWN_CHECK_LOGS)
-	@$(foreach check,$(OWN_CHECKS),$(call own_check_run,$(RELEASE),$(check)))
+	@$(foreach check,$(OWN_CHECKS) $(OWN_CHECKS_$(RELEASE)),$(call own_check_run,$(RELEASE),$(check)))
 	@failed=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_$(RELEASE)); do \
 	  status=$$(cat $(OWN_CHECK_LOGS)/$${check}_$(RELEASE).status); \
 	  if [ "$$status" = 0 ]; then kind=PASS; else kind=FAIL; failed=1; fi; \
 	  line=$$(grep -E "^$$kind" $(OWN_CHECK_LOGS)/$${check}_$(RELEASE).log | tail -1); \
