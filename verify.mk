@@ -337,26 +337,32 @@ electromigration-split-fault:
 # POWER INTEGRITY
 # Sign-off's static drop at the peak workload, scaled to 1.25 times peak, against 2% per rail. Where the
 # MBIST passes are given, each pass's core current, SRAMs and logic from its activity on the netlist, is held
-# to 1.25 times the peak's core current, and its static drop to 2% per rail.
+# to 1.25 times the peak's core current. Each pass then gets a static solve of its own on the routed
+# database, with every cell loaded by its power in the pass, and its drop is held to 2% per rail.
 MBIST_PASSES ?=
 MBIST_POWER_DIR ?= $(CHECK_DIR)/mbist_power
+MBIST_POWER_DB ?= $(CLOCK_DB)
 MBIST_POWER_SPEF ?= $(SIGNOFF_VIEWS)/parasitics/typ_1p20V_25C.spef
 MBIST_POWER_REPORT ?= $(MBIST_POWER_DIR)/power.rpt
 MBIST_POWER_STEP ?= mbist-power
+MBIST_POWER_RAISE ?=
 MBIST_PASS_NUMBERS = $(shell seq $(words $(MBIST_PASSES)))
 MBIST_PASSES_512 = $(CHANNEL_SRAM)=8,$(LAW_SRAM)=2 $(LAW_SRAM)=2
+MBIST_PASSES_2v1 = $(CHANNEL_SRAM)=8,$(LAW_SRAM)=1 $(LAW_SRAM)=3
 
 .PHONY: power-integrity power-integrity-fault mbist-power
 power-integrity: $(if $(MBIST_PASSES),$(MBIST_POWER_STEP))
 	python3 signoff/power_integrity.py $(SIGNOFF_VIEWS)/report.json $(addprefix --mbist-pass ,$(MBIST_PASSES))$(if \
 	  $(MBIST_PASSES), --mbist-power $(MBIST_POWER_REPORT))
 
-# Each pass's activity comes from a run of its own, which ends with its window.
+# Each pass's activity comes from a run of its own, which ends with its window. Power and solves run in
+# OpenROAD, on its own copy of the routed database, so that each solve loads the grid with the power that the
+# check reports.
 mbist-power:
 	@mkdir -p $(MBIST_POWER_DIR)
 	@rm -f $(MBIST_POWER_DIR)/pass*.vcd $(MBIST_POWER_DIR)/pass*.log $(MBIST_POWER_REPORT)
-	@test -f $(CHECK_NETLIST) -a -f $(MBIST_POWER_SPEF) \
-	  || { echo "FAIL power integrity: $(CHECK_NETLIST) or $(MBIST_POWER_SPEF) is missing"; exit 1; }
+	@test -f $(CHECK_NETLIST) -a -f $(MBIST_POWER_SPEF) -a -f $(MBIST_POWER_DB) \
+	  || { echo "FAIL power integrity: $(CHECK_NETLIST), $(MBIST_POWER_SPEF) or $(MBIST_POWER_DB) is missing"; exit 1; }
 	$(call sim_files,$(MBIST_POWER_DIR),$(BENCH_PARTS) signoff/mbist_tb.sv)
 	@for pass in $(MBIST_PASS_NUMBERS); do \
 	  log=$(MBIST_POWER_DIR)/pass$$pass.log; activity=$(abspath $(MBIST_POWER_DIR))/pass$$pass.vcd; \
@@ -366,27 +372,41 @@ mbist-power:
 	  test $$status -eq 0 -a -s $$activity && grep -q '^PASS MBIST activity' $$log \
 	    || { echo "FAIL power integrity: no activity of MBIST pass $$pass"; exit 1; }; \
 	done
-	@MBIST_POWER_NETLIST=$(abspath $(CHECK_NETLIST)) MBIST_POWER_SPEF=$(abspath $(MBIST_POWER_SPEF)) \
+	@MBIST_POWER_DB=$(abspath $(MBIST_POWER_DB)) MBIST_POWER_SPEF=$(abspath $(MBIST_POWER_SPEF)) \
 	  MBIST_POWER_ACTIVITY="$(foreach pass,$(MBIST_PASS_NUMBERS),$(abspath $(MBIST_POWER_DIR))/pass$(pass).vcd)" \
-	  MBIST_POWER_REPORT=$(abspath $(MBIST_POWER_REPORT)) \
-	  $(call LAYOUT_RUN,$(FLOW_THREADS),signoff/mbist_power.tcl,$(MBIST_POWER_DIR)/power.log) > /dev/null 2>&1 \
-	  || { tail -3 $(MBIST_POWER_DIR)/power.log; echo "FAIL power integrity: no power of the MBIST passes"; exit 1; }
+	  MBIST_POWER_REPORT=$(abspath $(MBIST_POWER_REPORT)) MBIST_POWER_RAISE="$(MBIST_POWER_RAISE)" \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(MBIST_POWER_DIR)/power.log \
+	  signoff/mbist_power.tcl > /dev/null 2>&1 \
+	  || { tail -3 $(MBIST_POWER_DIR)/power.log; echo "FAIL power integrity: no power or solve of the MBIST passes"; exit 1; }
 
-# The clock tree of the first pass draws three times its power, which must put the pass over the limit.
+# Two faults, each of which must fail the check. The clock tree of the first pass draws three times its power
+# in the power report, in its groups and its solves' totals alike, which must put the pass over the current
+# limit. Then the first pass is solved again with every SRAM drawing ten times its current, which must take
+# the drop over its limit.
 POWER_FAULT_DIR := $(FAULT_DIR)/power_integrity
 POWER_FAULT_VARS = MBIST_PASSES="$(MBIST_PASSES_512)" MBIST_DEFINES=+define+OLIFANTS_512
+POWER_RAISE_VARS = MBIST_PASSES="$(word 1,$(MBIST_PASSES_512))" MBIST_DEFINES=+define+OLIFANTS_512 \
+  MBIST_POWER_DIR=$(POWER_FAULT_DIR)/raised_sram
 
 power-integrity-fault:
 	@mkdir -p $(POWER_FAULT_DIR)
 	@$(MAKE) --no-print-directory mbist-power $(POWER_FAULT_VARS) MBIST_POWER_DIR=$(POWER_FAULT_DIR) \
 	  > $(POWER_FAULT_DIR)/activity.log 2>&1 || { cat $(POWER_FAULT_DIR)/activity.log; exit 1; }
-	@awk '/^PASS /{pass = $$2} /^  "/{group = $$1} \
+	@awk '/^PASS /{pass = $$2} /^END /{pass = 0} /^  "/{group = $$1} \
 	  pass == 1 && /"total"/ && group == "\"Clock\":" {clock = $$2; sub(/: .*/, ": " 3 * clock); print "raised " $$0 > "/dev/stderr"} \
 	  pass == 1 && /"total"/ && group == "\"Total\":" {sub(/: .*/, ": " $$2 + 2 * clock); print "raised " $$0 > "/dev/stderr"} \
+	  pass == 1 && /^Total power *:/ {sub(/: .*/, ": " $$4 + 2 * clock " W"); print "raised " $$0 > "/dev/stderr"} \
 	  {print}' $(POWER_FAULT_DIR)/power.rpt > $(POWER_FAULT_DIR)/raised.rpt
 	@! $(MAKE) --no-print-directory power-integrity $(POWER_FAULT_VARS) MBIST_POWER_STEP= \
 	  MBIST_POWER_REPORT=$(POWER_FAULT_DIR)/raised.rpt > $(POWER_FAULT_DIR)/check.log 2>&1
 	@grep -E '^(pass |1 |2 |FAIL)' $(POWER_FAULT_DIR)/check.log
+	@$(MAKE) --no-print-directory mbist-power $(POWER_RAISE_VARS) MBIST_POWER_RAISE="1 10" \
+	  > $(POWER_FAULT_DIR)/raised_sram.log 2>&1 || { cat $(POWER_FAULT_DIR)/raised_sram.log; exit 1; }
+	@! $(MAKE) --no-print-directory power-integrity $(POWER_RAISE_VARS) MBIST_POWER_STEP= \
+	  > $(POWER_FAULT_DIR)/raised_sram_check.log 2>&1
+	@grep -E '^(pass |1 |FAIL)' $(POWER_FAULT_DIR)/raised_sram_check.log
+	@grep -qE '^FAIL power integrity: .*[1-9] rails over' $(POWER_FAULT_DIR)/raised_sram_check.log \
+	  || { echo "FAIL power integrity fault: the raised SRAM current left the drop within its limit"; exit 1; }
 
 # SIGN-OFF
 # Every release is brought up to date through its GDS, and sign-off runs on each release of SIGNOFF_RELEASES
