@@ -63,6 +63,80 @@ $(R21)/eco/$(TOP).def $(R21)/eco/$(TOP).v: $(R21)/eco/$(TOP).odb ;
 
 r21-eco: $(R21)/eco/$(TOP).odb
 
+# CLOCK VIA TABLE
+# Sign-off's slow extraction of the rewired database gives every clock net via its current, from the
+# capacitance downstream of it, and the cuts that it needs: 0.90 of the budget on the trunk, 1.0 elsewhere.
+# The check's verdict on this database is not the point here, so only its table and figures are required.
+R21_SIGNOFF_PARASITICS := $(R21)/vias/signoff
+$(eval $(call stamp,r21/vias,$(R21)/eco/$(TOP).def signoff/olifants_2v1.toml signoff/olifants_2v1_frozen.toml \
+  signoff/olifants_512.limits.toml signoff/olifants_chip.toml signoff/electromigration.tcl signoff/electromigration.py))
+
+$(R21)/vias/vias.tsv: $(R21)/vias/inputs.sha256 $(R21)/eco/$(TOP)_openroad.odb
+	signoff run signoff/olifants_2v1.toml --only parasitics -D stage=eco --out $(R21_SIGNOFF_PARASITICS) \
+	  > $(R21)/vias/signoff.log 2>&1 || (tail -5 $(R21)/vias/signoff.log; exit 1)
+	$(MAKE) --no-print-directory electromigration-shapes FLOW_VARIANT=512 CLOCK_DB=$(R21)/eco/$(TOP)_openroad.odb \
+	  EM_DIR=$(R21)/vias
+	python3 signoff/electromigration.py --lef $(TECH_LEF) --spef $(R21_SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  --nets $(EM_NETS) --shapes $(R21)/vias/shapes.txt --skip-grid --judge all --vias $@.new > $(R21)/vias/vias.log 2>&1; \
+	  grep -q '^FIGURE em_clock_branch_ratio_max' $(R21)/vias/vias.log && test -s $@.new \
+	  || { tail -5 $(R21)/vias/vias.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@grep -E '^FIGURE' $(R21)/vias/vias.log
+
+# CLOCK VIA ARRAYS
+# Each via of the table over its target becomes an array of the same two layers, on metal of its own net
+# where it can, checked against every other shape nearby. The database is read back from the edited DEF.
+# The windows around every changed via must show no DRC violation that release 2.0's do not.
+CLOCK_VIAS_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  --cell-lef $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_2P_512x16_c2_bm_bist.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef)
+CLOCK_VIAS_INPUTS := eco_2v1.mk flow/clock_vias.py flow/clock_vias.tcl flow/clock_vias_check.py flow/clock_vias_drc.py \
+  flow/def_to_odb.tcl flow/stream_gds.py flow/layer_diff.py $(R21_SETTINGS)
+# folder with in.def
+define clock_vias_views
+	DEF_IN=$(CURDIR)/$(1)/in.def ODB_OUT=$(CURDIR)/$(1)/$(TOP).odb openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(1)/def_to_odb.log flow/def_to_odb.tcl > /dev/null 2>&1 || (tail -5 $(1)/def_to_odb.log; exit 1)
+	ODB_IN=$(CURDIR)/$(1)/$(TOP).odb DEF_OUT=$(CURDIR)/$(1)/$(TOP).def NETLIST_OUT=$(CURDIR)/$(1)/$(TOP).v \
+	  VIAS_OUT=$(CURDIR)/$(1)/clock_vias_db.tsv openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(1)/clock_vias_db.log flow/clock_vias.tcl > /dev/null 2>&1 || (tail -5 $(1)/clock_vias_db.log; exit 1)
+endef
+
+$(R21)/final/inputs.sha256: $(CLOCK_VIAS_INPUTS) $(R21)/vias/vias.tsv FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(CLOCK_VIAS_INPUTS) $(R21)/vias/vias.tsv $(R21)/eco/$(TOP).def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R21)/final/$(TOP).odb: $(R21)/final/inputs.sha256
+	@rm -rf $(R21)/final/before $(R21)/final/drc
+	@mkdir -p $(R21)/final/before
+	cp $(R21)/eco/$(TOP).def $(R21)/final/before/in.def
+	$(call clock_vias_views,$(R21)/final/before)
+	python3 flow/clock_vias.py $(CLOCK_VIAS_LEFS) --def-in $(R21)/eco/$(TOP).def --table $(R21)/vias/vias.tsv \
+	  --def-out $(R21)/final/in.def --plan $(R21)/final/plan.tsv --report $(R21)/final/clock_vias.rpt \
+	  > $(R21)/final/clock_vias.log 2>&1 || (tail -5 $(R21)/final/clock_vias.log; exit 1)
+	$(call clock_vias_views,$(R21)/final)
+	cp $(R21)/eco/$(TOP).sdc $(R21)/final/$(TOP).sdc
+	GDS_DEF=$(R21)/final/$(TOP).def GDS_OUT=$(R21)/final/$(TOP)_cells.gds $(PYTHON_EXE) flow/stream_gds.py \
+	  > $(R21)/final/stream.log 2>&1 || (tail -5 $(R21)/final/stream.log; exit 1)
+	$(PYTHON_EXE) flow/clock_vias_check.py --plan $(R21)/final/plan.tsv --def-before $(R21)/eco/$(TOP).def \
+	  --def-after $(R21)/final/in.def --written-before $(R21)/final/before/$(TOP).def --written-after $(R21)/final/$(TOP).def \
+	  --vias-before $(R21)/final/before/clock_vias_db.tsv --vias-after $(R21)/final/clock_vias_db.tsv \
+	  --netlist-before $(R21)/final/before/$(TOP).v --netlist-after $(R21)/final/$(TOP).v \
+	  --gds-before $(D512)/final/$(TOP)_cells.gds --gds-after $(R21)/final/$(TOP)_cells.gds > $(R21)/final/check.log 2>&1 \
+	  || (tail -5 $(R21)/final/check.log; exit 1)
+	$(PYTHON_EXE) flow/clock_vias_drc.py --plan $(R21)/final/plan.tsv --gds-before $(D512)/final/$(TOP)_cells.gds \
+	  --gds-after $(R21)/final/$(TOP)_cells.gds --run-dir $(R21)/final/drc --threads $(FLOW_THREADS) \
+	  > $(R21)/final/drc.log 2>&1 || (tail -5 $(R21)/final/drc.log; exit 1)
+	python3 flow/layer_diff.py --before $(R21)/eco/$(TOP).def --after $(R21)/final/$(TOP).def \
+	  --report $(R21)/final/layers.rpt > /dev/null
+	@grep -E '^(Via[0-9]:|clock vias)' $(R21)/final/clock_vias.log
+	@tail -1 $(R21)/final/check.log; tail -1 $(R21)/final/drc.log; head -3 $(R21)/final/layers.rpt
+
+$(R21)/final/$(TOP).def $(R21)/final/$(TOP).v: $(R21)/final/$(TOP).odb ;
+
+.PHONY: r21-vias
+r21-vias: $(R21)/final/$(TOP).odb
+
 # GDS
 # Fill is redrawn on the metals whose wiring changed in either stage, and every other layer's fill is that
 # of release 2.0.

@@ -278,6 +278,11 @@ define em_shapes
 	  { rm -f $(1)/shapes.txt; tail -5 $(1)/shapes.log; echo "FAIL electromigration: no shapes from $(CLOCK_DB)"; exit 1; }
 endef
 
+# The shapes alone, for the via table of release 2.1's array stage
+.PHONY: electromigration-shapes
+electromigration-shapes:
+	$(call em_shapes,$(EM_DIR))
+
 # directory, folder of current files
 define em_check
 	$(call em_shapes,$(1))
