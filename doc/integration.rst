@@ -26,9 +26,13 @@ rebuilt all three from a clean checkout with the same figures for releases
 1.0 and 1.1.
 
 The derivative Olifants-RBF-512 has release 1.2's pads, pins and function with
-law memories of 512 lines. Its notes below give only where it differs. Its
-layout is a first pass that is not signed off (record r29), so its board
-figures are not given here yet.
+law memories of 512 lines, and its pads are in the Olifants-RBF-512 pad list.
+Its notes below give only where it differs. Release 2.0 is its layout of
+commit 38e9b84, and its figures come from run s12, which run s13 repeated. The
+open items of its sign-off are in the Olifants-RBF releases, section Open
+items. Of its board figures only the lockstep zones are given here so far.
+Release 2.1 changes release 2.0's layout in metal alone and moves one law
+memory to the second MBIST pass (section Release 2.1).
 
 Supplies
 --------
@@ -79,8 +83,10 @@ reset              minimum length                   clears
 ================== ================================ ==========================================
 
 ``rst_n`` keeps the memory contents, so laws loaded before a reset can be used
-after it. A firing that runs through ``ADC_RESET`` writes 0 samples and sets
-``UNDERFLOW``.
+after it. A reset during MBIST is the exception, because it leaves the memories
+that the run is accessing undefined (the Olifants-RBF interface, section
+Requests that meet), and the laws are loaded again after it. A firing that runs
+through ``ADC_RESET`` writes 0 samples and sets ``UNDERFLOW``.
 
 Lockstep of four chips
 ----------------------
@@ -280,9 +286,10 @@ the same rule as in release 1.2, and a write to the idle half during a load
 is delayed like any other.
 
 MBIST. The run takes two passes, so that no more than ten memories are accessed
-at once: the eight channel buffers with the low law pair, then the high law
-pair (the Olifants-RBF interface, section MBIST). Firmware that polls or times
-out on ``MBIST_DONE`` needs the longer figures:
+at once. In release 2.0 the first pass tests the eight channel buffers with the
+low law pair and the second the high law pair (the Olifants-RBF interface,
+section MBIST). Firmware that polls or times out on ``MBIST_DONE`` needs the
+longer figures:
 
 .. list-table::
    :header-rows: 1
@@ -300,10 +307,57 @@ out on ``MBIST_DONE`` needs the longer figures:
 
 The ``MBIST_DONE`` count may differ by the SPI synchronizer's cycle, as in
 release 1.2. Through both passes a law access is refused and a trigger is
-ignored. A ``rst_n`` in either pass ends the run without ``MBIST_DONE``, and a
-later ``MBIST_START`` runs the whole test from its first pass (section Requests
-that meet). Every memory holds zeros afterwards, so all 8 x 512 law words must
-be loaded again.
+ignored. A completed run leaves zeros in every memory, so all 8 x 512 law words
+must be loaded again.
+
+A ``rst_n`` in either pass ends the run without ``MBIST_DONE``, and a later
+``MBIST_START`` runs the whole test from its first pass (section Requests that
+meet). The reset drops ``BIST_EN`` while the pass's memories are accessed, so
+their contents are undefined afterwards. The memories of a finished pass hold
+zeros, and those of a pass not yet begun keep their laws. Firmware that loads
+all 8 x 512 law words again after such a reset, as after a completed run,
+needs to know neither the pass nor the release. The channel buffers can be
+ignored here, because they are written in every slot and a firing never uses a
+sample from before its own sample 0.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 moves the east low law memory from the first MBIST pass to the
+second, which evens out the supply current of the two passes (the
+Olifants-RBF interface, section MBIST):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - first pass
+     - second pass
+     - memories accessed at once, at most
+   * - 2.0
+     - the eight channel buffers, west low, east low
+     - west high, east high
+     - 10
+   * - 2.1
+     - the eight channel buffers, west low
+     - east low, west high, east high
+     - 9
+
+The run's length, the ``MBIST_RESULT`` bits and ``ID`` are those of release 2.0
+(tables above), so firmware for release 2.0 runs on release 2.1 unchanged, and
+``ID`` does not tell the two apart. They differ only in what a reset during
+MBIST leaves. In release 2.1 a reset in the first pass leaves the words of the
+west low law memory undefined (and those of the channel buffers, in the first
+half of the pass), and a reset in the second pass those of the other three law
+memories. Firmware that loads every law word again after such a reset, as
+above, sees no difference.
+
+Release 2.1 differs from release 2.0 in metal alone, so its pads, pins and bond
+pad centres are those of release 2.0 (the Olifants-RBF-512 pad list). Its
+registers are release 2.0's as well. Some of its clock nets' vias, the trunk's among them, become
+multi-cut arrays, which changes no function. Its timing and sign-off figures
+are not given here yet. Until a later note gives them, a board for release 2.1
+is designed to release 2.0's figures (section Lockstep of four chips).
 
 Test
 ----

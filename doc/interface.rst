@@ -19,6 +19,9 @@ lines in place of 256. Its pads, clocks, schedule, latency, element mask and
 range flag are those of release 1.2. Where it differs, the difference is
 stated in place, under the name Olifants-RBF-512: the law memories and their
 addresses, ``LINE_PAIR``, ``LAW_ADDR``, ``MBIST_RESULT``, ``ID`` and MBIST.
+This note describes release 2.0 of Olifants-RBF-512 and, where they differ,
+release 2.1. The two differ only in which memories each MBIST pass tests, and
+so in which memories a reset during MBIST leaves undefined (section MBIST).
 
 Ports
 -----
@@ -753,7 +756,7 @@ pass, which evens out the supply current of the two passes:
      - first pass
      - second pass
      - memories accessed at once, at most
-   * - Olifants-RBF-512
+   * - Olifants-RBF-512 release 2.0
      - the eight channel buffers, west low, east low
      - west high, east high
      - 10
@@ -762,8 +765,10 @@ pass, which evens out the supply current of the two passes:
      - east low, west high, east high
      - 9
 
-The run's length and the ``MBIST_RESULT`` bits are the same in both releases,
-so firmware sees no difference.
+The run's length, the ``MBIST_RESULT`` bits and ``ID`` are the same in both
+releases, so firmware needs no change. The releases differ only in the
+memories that a reset during a pass leaves undefined (section Requests that
+meet, row ``rst_n`` during MBIST).
 
 At the end ``MBIST_RESULT`` holds one fail bit per memory, and ``MBIST_DONE``
 and, for any failure, ``MBIST_FAIL`` are set. Every memory then holds zeros, so
@@ -782,7 +787,9 @@ Resets
    * - ``rst_n`` low
      - 100 ns, with both clocks running
      - every register; ``out_clk``, ``out_frame`` and ``out_data`` are held at 0
-     - memory contents, except a word written in the cycle in which ``rst_n`` falls
+     - memory contents, except a word written in the cycle in which ``rst_n``
+       falls and, during MBIST, the memories accessed in that cycle (section
+       Requests that meet, row ``rst_n`` during MBIST)
    * - ``CTRL.ADC_RESET`` = 1
      - 100 ns (any SPI write sequence is longer)
      - ADC receiver and both FIFO sides
