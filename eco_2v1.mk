@@ -91,7 +91,7 @@ CLOCK_VIAS_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   --cell-lef $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
   $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_2P_512x16_c2_bm_bist.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef)
 CLOCK_VIAS_INPUTS := eco_2v1.mk flow/clock_vias.py flow/clock_vias.tcl flow/clock_vias_check.py flow/clock_vias_drc.py \
-  flow/def_to_odb.tcl flow/stream_gds.py flow/layer_diff.py $(R21_SETTINGS)
+  flow/def_to_odb.tcl flow/stream_gds.py flow/layer_diff.py flow/extract.tcl $(R21_SETTINGS)
 # folder with in.def
 define clock_vias_views
 	DEF_IN=$(CURDIR)/$(1)/in.def ODB_OUT=$(CURDIR)/$(1)/$(TOP).odb openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
@@ -100,6 +100,29 @@ define clock_vias_views
 	  VIAS_OUT=$(CURDIR)/$(1)/clock_vias_db.tsv openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(1)/clock_vias_db.log flow/clock_vias.tcl > /dev/null 2>&1 || (tail -5 $(1)/clock_vias_db.log; exit 1)
 endef
+
+# A wire that odb cannot order from its driver gets no parasitics. The flow's extraction of the result names
+# every such net, and where a moved array is the cause, that net's vias are placed again without moving it.
+# extra options
+define clock_vias_run
+	python3 flow/clock_vias.py $(CLOCK_VIAS_LEFS) --def-in $(R21)/eco/$(TOP).def --table $(R21)/vias/vias.tsv \
+	  --def-out $(R21)/final/in.def --plan $(R21)/final/plan.tsv --report $(R21)/final/clock_vias.rpt $(1) \
+	  > $(R21)/final/clock_vias.log 2>&1 || (tail -5 $(R21)/final/clock_vias.log; exit 1)
+endef
+
+define clock_vias_order
+	@rm -rf $(R21)/final/order
+	@mkdir -p $(R21)/final/order
+	cp $(R21)/final/$(TOP).def $(R21)/final/order/$(TOP).def
+	STAGE_DIR=$(CURDIR)/$(R21)/final/order openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(R21)/final/order/extract.log flow/extract.tcl > /dev/null 2>&1 || (tail -5 $(R21)/final/order/extract.log; exit 1)
+endef
+
+.PHONY: r21-vias-views
+r21-vias-views:
+	$(call clock_vias_views,$(R21)/final)
+	$(call clock_vias_order)
+	@! grep -E 'ODB-0395|RCX-0114' $(R21)/final/order/extract.log
 
 $(R21)/final/inputs.sha256: $(CLOCK_VIAS_INPUTS) $(R21)/vias/vias.tsv FORCE
 	@mkdir -p $(@D)
@@ -111,10 +134,16 @@ $(R21)/final/$(TOP).odb: $(R21)/final/inputs.sha256
 	@mkdir -p $(R21)/final/before
 	cp $(R21)/eco/$(TOP).def $(R21)/final/before/in.def
 	$(call clock_vias_views,$(R21)/final/before)
-	python3 flow/clock_vias.py $(CLOCK_VIAS_LEFS) --def-in $(R21)/eco/$(TOP).def --table $(R21)/vias/vias.tsv \
-	  --def-out $(R21)/final/in.def --plan $(R21)/final/plan.tsv --report $(R21)/final/clock_vias.rpt \
-	  > $(R21)/final/clock_vias.log 2>&1 || (tail -5 $(R21)/final/clock_vias.log; exit 1)
+	$(call clock_vias_run,)
 	$(call clock_vias_views,$(R21)/final)
+	$(call clock_vias_order)
+	@unordered=$$(sed -n 's/.*ODB-0395\] cannot order \([^ ]*\).*/\1/p' $(R21)/final/order/extract.log | tr '\n' ' '); \
+	  if [ -n "$$unordered" ]; then \
+	    echo "moved arrays leave these nets unordered, so they stay on their vias: $$unordered"; \
+	    $(call clock_vias_run,--unordered $$unordered) && $(MAKE) --no-print-directory r21-vias-views \
+	      || exit 1; \
+	  fi
+	@! grep -E 'ODB-0395|RCX-0114' $(R21)/final/order/extract.log
 	cp $(R21)/eco/$(TOP).sdc $(R21)/final/$(TOP).sdc
 	GDS_DEF=$(R21)/final/$(TOP).def GDS_OUT=$(R21)/final/$(TOP)_cells.gds $(PYTHON_EXE) flow/stream_gds.py \
 	  > $(R21)/final/stream.log 2>&1 || (tail -5 $(R21)/final/stream.log; exit 1)

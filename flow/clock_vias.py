@@ -1293,6 +1293,10 @@ class Stage:
                 self.outcome[key] = ("array", row, chosen, new_name)
                 continue
             pins = self.on_cell_pin(net.name, below, pad[0][1]) if below == "Metal1" else set()
+            if pins and counts and self.arguments.relocate and net.name in self.arguments.unordered:
+                self.outcome[key] = ("left", row, None, "an array moved along the pin leaves the net's wire with no "
+                                     "order from its driver (ODB-0395), so it stays on the via")
+                continue
             if pins and counts and self.arguments.relocate:
                 driver = driver_vias.get(key)
                 instance, pin = (driver[0].name, driver[1]) if driver else sorted(pins)[0]
@@ -1418,6 +1422,8 @@ def main():
     parser.add_argument("--no-extend", dest="extend", action="store_false")
     parser.add_argument("--no-relocate", dest="relocate", action="store_false")
     parser.add_argument("--tries", type=int, default=400)
+    parser.add_argument("--unordered", nargs="*", default=[],
+                        help="nets whose wire a moved array left with no order in an earlier run")
     parser.add_argument("--unchecked", action="store_true", help="place arrays without the rule checks (fault run)")
     arguments = parser.parse_args()
 
