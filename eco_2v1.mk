@@ -101,12 +101,14 @@ define clock_vias_views
 	  -log $(1)/clock_vias_db.log flow/clock_vias.tcl > /dev/null 2>&1 || (tail -5 $(1)/clock_vias_db.log; exit 1)
 endef
 
-# A wire that odb cannot order from its driver gets no parasitics. The flow's extraction of the result names
+# Arrays stay on their vias' points: an array moved along a pin is joined to the wire by patches, which the
+# extraction does not count as wire, so sign-off read 21 such nets without their driver in run e7. A wire
+# that odb cannot order from its driver gets no parasitics either. The flow's extraction of the result names
 # every such net, and where a moved array is the cause, that net's vias are placed again without moving it.
 # extra options
 define clock_vias_run
 	python3 flow/clock_vias.py $(CLOCK_VIAS_LEFS) --def-in $(R21)/eco/$(TOP).def --table $(R21)/vias/vias.tsv \
-	  --def-out $(R21)/final/in.def --plan $(R21)/final/plan.tsv --report $(R21)/final/clock_vias.rpt $(1) \
+	  --def-out $(R21)/final/in.def --plan $(R21)/final/plan.tsv --report $(R21)/final/clock_vias.rpt --no-relocate $(1) \
 	  > $(R21)/final/clock_vias.log 2>&1 || (tail -5 $(R21)/final/clock_vias.log; exit 1)
 endef
 
@@ -144,6 +146,11 @@ $(R21)/final/$(TOP).odb: $(R21)/final/inputs.sha256
 	      || exit 1; \
 	  fi
 	@! grep -E 'ODB-0395|RCX-0114' $(R21)/final/order/extract.log
+	DEF_IN=$(CURDIR)/$(R21)/final/$(TOP).def ODB_OUT=$(CURDIR)/$(R21)/final/$(TOP)_openroad.odb openroad -exit -no_init \
+	  -no_splash -threads $(FLOW_THREADS) -log $(R21)/final/def_to_odb_openroad.log flow/def_to_odb.tcl > /dev/null 2>&1 \
+	  || (tail -5 $(R21)/final/def_to_odb_openroad.log; exit 1)
+	signoff run signoff/olifants_2v1.toml --only parasitics --out $(R21)/final/signoff > $(R21)/final/signoff.log 2>&1 \
+	  || (tail -5 $(R21)/final/signoff.log; exit 1)
 	cp $(R21)/eco/$(TOP).sdc $(R21)/final/$(TOP).sdc
 	GDS_DEF=$(R21)/final/$(TOP).def GDS_OUT=$(R21)/final/$(TOP)_cells.gds $(PYTHON_EXE) flow/stream_gds.py \
 	  > $(R21)/final/stream.log 2>&1 || (tail -5 $(R21)/final/stream.log; exit 1)
