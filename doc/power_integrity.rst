@@ -195,3 +195,53 @@ tested in two passes.
 ``make power-integrity-fault`` triples the first pass's clock tree power in
 the power report and must fail. On the views above it gives 49.34 mA against
 42.51 mA.
+
+MBIST passes in their own solves
+--------------------------------
+
+MBIST runs at power-up and again only when the host requests it. One run
+takes 20,497 cycles of the 100 MHz core clock, 0.205 ms, so its currents last
+about 0.2 ms at a time. Electromigration is therefore judged on the
+functional workload at 1.25 times the peak, and each pass's grid figures are
+printed for information.
+
+From release 2.1 on, each MBIST pass gets a static solve of its own on the
+routed database (``make power-integrity``). Every cell is loaded with its power
+in the pass's writing window at the typical corner, and the pads are idle,
+since they draw from IOVDD. Both rails are fed at their pins on the bond pads
+of the six VDD and six VSS core supply pads. The drop is held to 2% per rail
+at the pass's own current, and the pass's core current to 1.25 times the
+peak's, as before. Scaling the peak's solve by the ratio of currents is
+dropped, because MBIST puts its current in the law strip and the buffers,
+where the peak spreads it over the slice band. The pass currents now come from
+the same timer as sign-off's peak figure. The router's power analysis, which
+gave 42.56 mA for release 2.0's first pass, reads 2.2 mW less flip-flop
+internal power on the same activity, from the flops' state-dependent clock pin
+power. We have not found which of the two reads the Liberty file as meant.
+Release 2.0's passes in the new method (its final netlist and the views of
+run s13):
+
+=================================== ======= ======= ======= ======= ======= ========= =========
+pass                                SRAM    logic   core    solve   limit   VDD drop  VSS drop
+                                    (mA)    (mA)    (mA)    (mA)    (mA)    (%)       (%)
+=================================== ======= ======= ======= ======= ======= ========= =========
+1: buffers and low law pair (10)    34.84   9.57    44.41   44.42   42.51   0.352     0.299
+2: high law pair (2)                19.38   9.33    28.71   28.75   42.51   0.265     0.241
+=================================== ======= ======= ======= ======= ======= ========= =========
+
+Each law macro draws 9.25 mA, with 2.6 to 3.4 mV at its VDD pins. The solve
+takes the pad cells' inner path and the package as ideal, and each metal
+layer's resistance as the technology LEF's single value.
+
+Via ratings
+-----------
+
+We read the technology LEF's via limit (DCCURRENTDENSITY 0.4) as the LEF
+standard defines it, in mA per um2 of cut, which gives 14.4 uA for one
+0.19 um cut of Via1 to Via4 and 8.66 uA at our 60%. The kit's SG13G2 Process
+Specification, section 2.15 Maximum Current Densities, rates these vias at
+0.4 mA per via for 11 years at 105 C, 27.7 times more. Our reading is the
+specification's limit and stays the sign-off model, and every via figure in
+these notes is a ratio to it. Against 60% of the process rating, release
+2.0's worst clock via (3.698, 32.0 uA) would read 0.134, and its trunk (0.992)
+0.036.

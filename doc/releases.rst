@@ -2,7 +2,7 @@ Olifants-RBF releases
 =====================
 
 Olifants-RBF has three releases on one layout and a derivative, release 2.0,
-that is laid out afresh. Release 1.1 is an ECO on release 1.0's final routed database, and
+that is laid out afresh, with release 2.1 in metal on it. Release 1.1 is an ECO on release 1.0's final routed database, and
 release 1.2 a metal-only ECO on release 1.1's. Each release is named by its
 commit, because the repository carries no release tags. The targets and the
 figures of each release stand in the README's targets table, and every run is
@@ -46,8 +46,20 @@ Releases
   d512-views`` builds its hand-off views for functional and scan shift mode,
   and ``doc/pad_list_512.rst`` is its pad list.
 
+- Release 2.1, the derivative's layout for tapeout: a metal-only change on
+  release 2.0's final routed database, with no cell added, removed, moved or
+  resized. ``law_east_low`` moves to the second MBIST pass
+  (``eco/rtl_2v1.patch``, ``eco/bench_2v1.patch``), so the first pass tests
+  the eight channel buffers and ``law_west_low`` and draws less than the
+  grid's budget, and the clock nets' one-cut vias that the electromigration
+  model puts over their limit become multi-cut arrays where the layout allows
+  (record r32). Its run length, ``MBIST_RESULT`` bits and ``ID`` are release
+  2.0's. ``make r21-gds`` and ``make r21-views`` build it under
+  ``build/r21``, and ``make compare-2v1-2v0`` proves release 2.0's netlist
+  equal to release 2.1's RTL but for that one access line.
+
 Release 1.2 is the one to hand off for a tapeout of the 256-line chip, and
-release 2.0 for the 512-line derivative, with the misses listed below. Release
+release 2.1 for the 512-line derivative, with the misses listed below. Release
 1.2 carries the range flag that
 firmware needs to drop elements, and with the metal fill in the extraction as
 a grounded net every setup and hold margin of release 1.2 stays positive at
@@ -223,6 +235,17 @@ Open items
 
 Each row of ``signoff/pending`` is written out here.
 
+- ``olifants_2v1_electromigration``: release 2.1's clock via arrays leave
+  the trunk repeater's output via on ``clk_trunk_west_0`` at 0.992 against
+  0.90, and 76 other clock net vias over 1.0 (worst 3.698, the free control
+  branch's driver stack), where release 2.0 has 266. An array there would
+  touch another net's metal or leave the driver pin's bar, and an array moved
+  along the pin was joined by patches that sign-off's extraction does not read
+  (runs e6 to e8, record r32). Moving the neighbouring wires with the router,
+  and writing a moved array's join as routed wire, are the attempts still to
+  make.
+- ``olifants_2v1:routing:top_layer``, the tool row of every release.
+
 - ``olifants_512_power_integrity``: release 2.0's first MBIST pass draws
   42.56 mA (34.84 mA in the SRAMs, 7.71 mA in the logic) against 42.51 mA,
   1.25 times the peak's core current, in runs s12 and s13 (design review D7). Its drop
@@ -266,11 +289,16 @@ Where a record is named, it gives the details.
   zero-delay activity, so they are estimates.
 - The timing views of releases 1.0 to 1.2 cover mode func only; the
   derivative's cover functional and scan shift mode.
-- Electromigration of clock nets outside the trunk is measured by no check.
-  By the check's own model, the ADC clock mux's output and the largest nets
-  of the core clock's tree need more than one via cut (about 2.0 to 2.7
-  times a single cut's budget from their wire capacitance on s12's
-  extraction, review D8), in every release; their cuts were not counted.
+- The electromigration check measures every clock net, via by via, from the
+  capacitance downstream of each (review D8). Releases 1.0 to 2.0, whose
+  layouts are frozen, print their clock nets' figures and are judged on the
+  trunk and grid alone: release 1.0 has 192 clock net vias over the limit
+  (worst 4.394), release 1.2 202 (worst 4.522, the free east law branch's
+  driver) and release 2.0 266 (worst 3.698). The check judges each via on the
+  full current downstream of it and shares none between separate vias, and
+  it spreads a net's wire capacitance by length. The process specification
+  rates these vias 27.7 times higher than our reading of the LEF (Olifants-RBF
+  power integrity notes, section Via ratings).
 - Release 1.0 is signed off without its metal fill in the extraction. With the
   fill taken as grounded, its link hold at slow falls to -0.102 ns and one
   synchronizer's shift hold to -0.103 ns (record r25). Release 1.1 fixes it.

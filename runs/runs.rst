@@ -895,6 +895,68 @@ progress" ran on scripts between the two commits named.
      - 0 (KLayout, without the kit's extra rules)
      - 42,339
      - 645,291
+   * - e6
+     - 1b5c8b0
+     - release 2.1, MBIST pass ECO (1 pin, 2 nets, no neighbour moved) and
+       clock via arrays on release 2.0's final database: 238 of 274 vias
+       replaced on 70 nets, 36 left; window DRC 0 new; flow timing after
+       the pass ECO equal to 2.0's
+     - +1.119 ``clk_core`` slow (flow)
+     - 0
+     - +0.072 fast (flow)
+     - 0
+     - 0 (router), 0 new in the windows
+     - 42,339
+     - 645,291
+   * - s14
+     - 1b5c8b0
+     - release 2.1, ``make signoff SIGNOFF_RELEASES=2v1``: stopped at
+       parasitics, since odb could not order four nets whose arrays had moved
+       along their pins (ODB-0395) and extraction gave them no pins; lock,
+       design, size, structure, placement, crossings, equiv and frozen
+       had passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,339
+     - 
+   * - e7
+     - 04acaa4
+     - release 2.1 arrays again, the four nets' vias not moved: 234 replaced,
+       flow extraction ordered every net
+     - 
+     - 
+     - 
+     - 0
+     - 0 new in the windows
+     - 42,339
+     - 645,291
+   * - s15
+     - 04acaa4
+     - release 2.1, ``make signoff``: stopped when sign-off's extraction
+       (``--only parasitics`` beside it) read 21 nets with moved arrays
+       without their drivers, since the joins were patches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,339
+     - 
+   * - e8
+     - ffc2cc3
+     - release 2.1 arrays on their vias' points only: 196 of 274 replaced,
+       78 left; sign-off's extraction passes; 76 clock net vias over 1.0
+       (release 2.0: 266), trunk 0.992
+     - 
+     - 
+     - 
+     - 0
+     - 0 new in the windows
+     - 42,339
+     - 645,291
 
 Records of the runs that decided something:
 
@@ -926,3 +988,5 @@ Records of the runs that decided something:
   class, and the release run s12 with its report lines.
 - ``r31_signoff_s13.rst``: run s13, ``make signoff`` of all four
   configurations to its verdict table, and the release run v4.
+- ``r32_release_2v1.rst``: release 2.1 in metal on release 2.0, runs e6 to
+  e8 and its sign-off runs s14 to s16.

@@ -1,0 +1,144 @@
+Release 2.1: the MBIST pass and the clock vias in metal
+========================================================
+
+Release 2.1 changes release 2.0's final routed database in metal alone. Two
+stages run on it in ``build/r21``: the MBIST pass ECO (``make r21-eco``) and
+the clock via arrays (``make r21-vias``). Runs e6 to e8 are the runs of the
+stages, and s16 is the sign-off of e8's layout.
+
+MBIST pass
+----------
+
+``flow/pass_eco.py`` evaluates every net of release 2.0's final netlist on
+random register words and finds the two access lines by the function at the D
+pins of the four law collars' access registers. Every load of a copy of either
+line that is not itself a buffer of it is a pin that depends on the pass. The
+query found four, the access registers' D pins, and nothing that synthesis
+had merged between the two low collars (no enable, compare enable or clock
+gate enable):
+
+.. code-block:: text
+
+   copies of the access lines: 3 first, 2 second
+   pins that depend on the pass: 4
+     u_core.u_law_east_low.u_collar.access_q$_DFF_PN0_/D (4037.3, 960.1): first line, net net11495, driven by rebuffer11495
+     u_core.u_law_west_low.u_collar.access_q$_DFF_PN0_/D (1061.8, 945.0): first line, net net11496, driven by rebuffer11496
+     u_core.u_law_east_high.u_collar.access_q$_DFF_PN0_/D (3486.7, 960.1): second line, net net4361, driven by rebuffer4361
+     u_core.u_law_west_high.u_collar.access_q$_DFF_PN0_/D (1698.2, 948.8): second line, net net4361, driven by rebuffer4361
+   pins rewired: 1
+     u_core.u_law_east_low.u_collar.access_q$_DFF_PN0_/D: net11495 -> net4361 (driver rebuffer4361, 1049.7 um away)
+
+One pin was rewired. The script simulates the rewired netlist again and stops
+if any of the four pins carries another line than planned. The router routed
+the two changed nets again in 14 s with no DRC or antenna violation and moved
+no neighbour. The high pair's net now runs about 1 mm further east to
+``law_east_low``. Its ``sg13g2_buf_4`` driver allows 1.2 pF, so no spare
+buffer was needed, and the flow's timing of the rewired database equals
+release 2.0's (clk_core setup +1.119 ns against +1.120 ns at slow, hold
++0.072 ns at fast, unchanged).
+
+``make compare-2v1-2v0`` proves release 2.0's synthesized netlist equal to
+release 2.1's RTL with ``law_east_low`` on 2.0's access line (46 s). Against
+2.1's RTL as it is, ``make compare-2v1-2v0-fault`` fails at that register
+alone.
+
+Clock via arrays
+----------------
+
+Sign-off's slow extraction of the rewired database (``signoff run
+--only parasitics``, 2 minutes) gives the electromigration check the
+capacitance downstream of every clock net via. Of 17,728 clock net vias, 274
+need more than one cut: 71 Via1, 70 Via2, 68 Via3 and 65 Via4, among them the
+8 trunk vias of ``clk_trunk_west_0`` and ``_1`` (0.992 against 0.90). Most sit
+in the Via1 to Via4 stacks at the drivers of the branch nets, which carry the
+whole net's current. The worst reads 3.698, at the root of the free control
+branch.
+
+``flow/clock_vias.py`` works on the DEF. Each via over its target becomes a
+fixed via of the same two layers with the cuts it needs (0.19 um cuts 0.22 um
+apart in a line, or 2 x 2; the LEF's enclosures), on its own net's metal where
+it can: on the via, slid along the wire, moved along the driver pin's bar with
+Metal2 carried to it, or on Metal1 drawn over adjoining filler. Every
+placement is checked against every other net's shape, pin and obstruction
+nearby with the LEF's spacing table, and against its own metal for notches.
+The database is read back from the edited DEF.
+
+=========== ========== ===================== ============== ============ ======
+cut layer   replaced   by 2 / 3 / 4 cuts     moved on pin   over filler  left
+=========== ========== ===================== ============== ============ ======
+Via1        52         45 / 6 / 1            37             5            19
+Via2        59         53 / 6 / 0                                        11
+Via3        63         54 / 9 / 0                                        5
+Via4        64         56 / 7 / 1                                        1
+=========== ========== ===================== ============== ============ ======
+
+The query of the driver pins, run before any change, found 1,072 driver vias
+within their target, 47 pins that hold their array (10 on the via, 37 on
+another bar of the pin), 6 reached over adjoining filler, and 18 that cannot
+be reached: 8 with no filler beside them and 10 whose filler is blocked,
+mostly by the rails or by another net's Metal2 over the cell. Two pins have no
+via on their metal. The list is in ``build/r21/final/clock_vias.log``.
+
+.. code-block:: text
+
+   PASS clock vias check: 238 vias replaced
+   PASS clock vias DRC: 0 new violations in the windows, 0 gone
+   nets whose wiring changed: 70
+   supply wiring: unchanged
+   PASS frozen table: held TopVia1 TopMetal1 TopVia2 TopMetal2; changed Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+The check compares every component line with the start, the netlist byte for
+byte, and each new via's cut boxes in the database and the streamed GDS. The
+kit's DRC deck with its extra rules runs on 5 um windows around every changed
+via of both GDS files and finds nothing new. The stage placed with its checks
+switched off (``--unchecked``) gave 158 new violations there.
+
+Moved arrays and sign-off's extraction
+--------------------------------------
+
+Sign-off run s14 on e6's layout stopped at its parasitics check. An array
+moved along a pin or onto Metal1 over filler was joined to the wire by RECT
+patches, and for four such nets odb could not order the wire from its driver
+(ODB-0395), so the extraction gave them no pins. Run e7 placed those four
+nets' vias without the move, and the flow's extraction then ordered every
+net, but sign-off's own extraction, run beside s15, still read 21 nets with
+moved arrays without their drivers: it does not count patches as wire. Run e8
+keeps every array on its via's own point (``--no-relocate``), and the stage
+now ends with sign-off's extraction of its result, which passes. The 38 driver
+vias that a move would have reached stay one cut.
+
+=========== ========== ===================== ======
+cut layer   replaced   by 2 / 3 / 4 cuts     left
+=========== ========== ===================== ======
+Via1        10         9 / 1 / 0             61
+Via2        59         53 / 6 / 0            11
+Via3        63         54 / 9 / 0            5
+Via4        64         56 / 7 / 1            1
+=========== ========== ===================== ======
+
+The electromigration check's clock part on sign-off's extraction of e8:
+
+=================================== ============ ============
+figure                              release 2.0  release 2.1
+=================================== ============ ============
+trunk, worst via                    0.992        0.992
+clock net vias over 1.0             266          76
+worst other clock net via           3.698        3.698
+=================================== ============ ============
+
+Of the 78 vias left, 61 are Via1 at driver pins whose Metal1 bar or whose
+Metal2 neighbours leave no room for the array on the via's point, among them
+the trunk repeater's output via on ``clk_trunk_west_0`` (0.992, Metal2 of a
+neighbouring net and a notch on the pin's long bar). The free control branch
+root's Via2 to Via4 (3.6 to 3.7) and the law branches' Via2 stacks (2.2 to 2.5)
+are boxed in by neighbouring nets on Metal2 to Metal5. Each is listed in
+``build/r21/final/clock_vias.rpt`` with the rule that stopped it.
+
+Not done
+--------
+
+- Vias whose array would touch another signal net's wire are left. Moving that
+  wire needs the router, and a moved array needs its join written as routed
+  wire; neither is in release 2.1's stage.
+- The arrays were checked by the kit's deck only in their windows and on the
+  cells' GDS, without fill. Sign-off's DRC covers the whole filled GDS.
