@@ -85,7 +85,8 @@ $(R21)/vias/vias.tsv: $(R21)/vias/inputs.sha256 $(R21)/eco/$(TOP)_openroad.odb
 
 # CLOCK VIA ARRAYS
 # Each via of the table over its target becomes an array of the same two layers, on metal of its own net
-# where it can, checked against every other shape nearby. The database is read back from the edited DEF.
+# where it can, checked against every other shape nearby. The database is read back from the edited DEF,
+# once by OpenROAD for the checks and sign-off and once by the router, whose database the views read.
 # The windows around every changed via must show no DRC violation that release 2.0's do not.
 CLOCK_VIAS_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   --cell-lef $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
@@ -146,11 +147,6 @@ $(R21)/final/$(TOP).odb: $(R21)/final/inputs.sha256
 	      || exit 1; \
 	  fi
 	@! grep -E 'ODB-0395|RCX-0114' $(R21)/final/order/extract.log
-	DEF_IN=$(CURDIR)/$(R21)/final/$(TOP).def ODB_OUT=$(CURDIR)/$(R21)/final/$(TOP)_openroad.odb openroad -exit -no_init \
-	  -no_splash -threads $(FLOW_THREADS) -log $(R21)/final/def_to_odb_openroad.log flow/def_to_odb.tcl > /dev/null 2>&1 \
-	  || (tail -5 $(R21)/final/def_to_odb_openroad.log; exit 1)
-	signoff run signoff/olifants_2v1.toml --only parasitics --out $(R21)/final/signoff > $(R21)/final/signoff.log 2>&1 \
-	  || (tail -5 $(R21)/final/signoff.log; exit 1)
 	cp $(R21)/eco/$(TOP).sdc $(R21)/final/$(TOP).sdc
 	GDS_DEF=$(R21)/final/$(TOP).def GDS_OUT=$(R21)/final/$(TOP)_cells.gds $(PYTHON_EXE) flow/stream_gds.py \
 	  > $(R21)/final/stream.log 2>&1 || (tail -5 $(R21)/final/stream.log; exit 1)
@@ -165,6 +161,14 @@ $(R21)/final/$(TOP).odb: $(R21)/final/inputs.sha256
 	  > $(R21)/final/drc.log 2>&1 || (tail -5 $(R21)/final/drc.log; exit 1)
 	python3 flow/layer_diff.py --before $(R21)/eco/$(TOP).def --after $(R21)/final/$(TOP).def \
 	  --report $(R21)/final/layers.rpt > /dev/null
+	DEF_IN=$(CURDIR)/$(R21)/final/$(TOP).def ODB_OUT=$(CURDIR)/$(R21)/final/$(TOP).odb \
+	  $(call LAYOUT_RUN,$(FLOW_THREADS),flow/def_to_odb.tcl,$(R21)/final/def_to_odb_router.log) > /dev/null 2>&1 \
+	  || (tail -5 $(R21)/final/def_to_odb_router.log; exit 1)
+	DEF_IN=$(CURDIR)/$(R21)/final/$(TOP).def ODB_OUT=$(CURDIR)/$(R21)/final/$(TOP)_openroad.odb openroad -exit -no_init \
+	  -no_splash -threads $(FLOW_THREADS) -log $(R21)/final/def_to_odb_openroad.log flow/def_to_odb.tcl > /dev/null 2>&1 \
+	  || (tail -5 $(R21)/final/def_to_odb_openroad.log; exit 1)
+	signoff run signoff/olifants_2v1.toml --only parasitics --out $(R21)/final/signoff > $(R21)/final/signoff.log 2>&1 \
+	  || (tail -5 $(R21)/final/signoff.log; exit 1)
 	@grep -E '^(Via[0-9]:|clock vias)' $(R21)/final/clock_vias.log
 	@tail -1 $(R21)/final/check.log; tail -1 $(R21)/final/drc.log; head -3 $(R21)/final/layers.rpt
 
