@@ -747,9 +747,12 @@ class Stage:
         self.report = []
         self.new_vias = {}
         self.via_swaps = {}
+        self.moves = {}
+        self.pad_patches = []
         self.extensions = defaultdict(list)
         self.comp_boxes = defaultdict(list)
         self.kept_pads = 0
+        self.new_wires = 0
 
     def say(self, text=""):
         print(text)
@@ -1034,19 +1037,47 @@ class Stage:
         high = max(cell.box[2] for cell in run)
         return run, (low, high)
 
-    def routes(self, layer, start, end):
-        """Straight or L-shaped wires of a layer's default width between two points."""
+    @staticmethod
+    def routes(start, meet, centre):
+        """Straight or L-shaped paths from start to meet, each continued to the array's centre."""
+        if start[0] == meet[0] or start[1] == meet[1]:
+            options = [[start, meet, centre]]
+        else:
+            options = [[start, (meet[0], start[1]), meet, centre], [start, (start[0], meet[1]), meet, centre]]
+        paths = []
+        for points in options:
+            path = []
+            for point in points:
+                if path and point == path[-1]:
+                    continue
+                if len(path) >= 2 and any(path[-2][axis] == path[-1][axis] == point[axis]
+                                          and min(path[-2][1 - axis], point[1 - axis]) <= path[-1][1 - axis]
+                                          <= max(path[-2][1 - axis], point[1 - axis]) for axis in (0, 1)):
+                    path[-1] = point
+                    continue
+                path.append(point)
+            paths.append(path)
+        return paths
+
+    def path_rects(self, layer, points):
+        """The rectangles of a path of the layer's default width."""
         half = self.tech.layers[layer]["width"] // 2
+        if len(points) == 1:
+            (x, y), = points
+            return [(x - half, y - half, x + half, y + half)]
+        return [(min(a[0], b[0]) - half, min(a[1], b[1]) - half, max(a[0], b[0]) + half, max(a[1], b[1]) + half)
+                for a, b in zip(points, points[1:])]
 
-        def wire(a, b):
-            return (min(a[0], b[0]) - half, min(a[1], b[1]) - half, max(a[0], b[0]) + half, max(a[1], b[1]) + half)
-
-        if start == end:
-            return [[]]
-        if start[0] == end[0] or start[1] == end[1]:
-            return [[wire(start, end)]]
-        return [[wire(start, (end[0], start[1])), wire((end[0], start[1]), end)],
-                [wire(start, (start[0], end[1])), wire((start[0], end[1]), end)]]
+    def stroke(self, layer, rect):
+        """Points of a straight path of the layer's default width along the rectangle's long side and through
+        its centre, or None where the rectangle is no longer than that width."""
+        half = self.tech.layers[layer]["width"] // 2
+        centre = ((rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2)
+        if rect[2] - rect[0] >= rect[3] - rect[1]:
+            points = [(rect[0] + half, centre[1]), (rect[2] - half, centre[1])]
+        else:
+            points = [(centre[0], rect[1] + half), (centre[0], rect[3] - half)]
+        return points if max(rect[2] - rect[0], rect[3] - rect[1]) > 2 * half else None
 
     def line_of_cuts(self, cut_layer, count, horizontal, start, center):
         size = self.arrays.cut_size[cut_layer]
@@ -1073,6 +1104,7 @@ class Stage:
         size = self.arrays.cut_size[cut_layer]
         span = count * size + (count - 1) * self.arrays.cut_space[cut_layer]
         end, side = self.arrays.enclosure[cut_layer][0]
+        strip_half = self.tech.layers[below]["width"] // 2
         pin_rects = [item[2] for index, item in self.index.near(below, component.box, 0)
                      if item[3] == ("cell", component.name, pin)]
         targets = []
@@ -1087,7 +1119,7 @@ class Stage:
                 center = (across[0] + across[1]) // 2 // 5 * 5
                 for start in range(low + end, high - end - span + 1, 50):
                     cuts, landings = self.line_of_cuts(cut_layer, count, horizontal, start, center)
-                    targets.append((cuts, landings, [], "pin"))
+                    targets.append((cuts, landings, [], "pin", []))
 
         # over filler
         for direction in (("west", "east") if filler else ()):
@@ -1110,13 +1142,13 @@ class Stage:
                             if start + span + end > fill_span[1]:
                                 continue
                         cuts, landings = self.line_of_cuts(cut_layer, count, True, start, center)
-                        landing = landings[0][1]
-                        strip = ((landing[0], landing[1], bar[0] + size, landing[3]) if direction == "west"
-                                 else (bar[2] - size, landing[1], landing[2], landing[3]))
-                        if (direction == "west" and strip[2] <= strip[0]) or (direction == "east" and strip[2] <= strip[0]):
+                        middle = (cuts[0][0] + cuts[-1][2]) // 2
+                        reach = bar[0] + size - strip_half if direction == "west" else bar[2] - size + strip_half
+                        if (direction == "west" and reach <= middle) or (direction == "east" and reach >= middle):
                             continue
-                        targets.append((cuts, landings, [(below, strip)], f"filler {direction} "
-                                        + "+".join(cell.name for cell in run)))
+                        strip = [(middle, center), (reach, center)]
+                        targets.append((cuts, landings, [(below, rect) for rect in self.path_rects(below, strip)],
+                                        f"filler {direction} " + "+".join(cell.name for cell in run), [(below, strip)]))
 
         def cost(target):
             cuts = target[0]
@@ -1129,7 +1161,7 @@ class Stage:
         over_filler = sorted([target for target in targets if target[2]], key=cost)[:self.arguments.tries]
         problems = defaultdict(int)
         checked = 0
-        for cuts, landings, strips, where in on_pin + over_filler:
+        for cuts, landings, strips, where, strip_paths in on_pin + over_filler:
             checked += 1
             found = self.check_cuts(cut_layer, cuts, ignore)
             for layer, rect in [landings[0]] + strips:
@@ -1142,7 +1174,9 @@ class Stage:
             top = landings[1][1]
             half = self.tech.layers[above]["width"] // 2
             meet = (min(max(x, top[0] + half), top[2] - half), min(max(y, top[1] + half), top[3] - half))
-            for route in self.routes(above, (x, y), meet):
+            centre = ((cuts[0][0] + cuts[-1][2]) // 2, (cuts[0][1] + cuts[-1][3]) // 2)
+            for points in self.routes((x, y), meet, centre):
+                route = self.path_rects(above, points)
                 found = []
                 for rect in [landings[1][1]] + route:
                     found += self.check_metal(net, above, rect, ignore)
@@ -1150,22 +1184,49 @@ class Stage:
                         break
                 if not found:
                     return {"cuts": cuts, "landings": landings, "extensions": strips + [(above, rect) for rect in route],
-                            "where": where}
+                            "where": where, "centre": centre, "paths": [(above, points)] + strip_paths}
                 problems[found[0]] += 1
         causes = sorted(problems, key=lambda text: -problems[text])[:2]
         return {"problems": [f"{len(targets)} places, {checked} tried" + (", first causes: " + "; ".join(causes)
                                                                           if causes else "")]}
 
     def accept_relocation(self, net, occurrence, cut_layer, x, y, choice):
-        name = self.via_name(cut_layer, x, y, choice["cuts"], choice["landings"])
-        line = self.design.nets[net].vias[occurrence][0]
-        self.via_swaps[line] = (self.design.nets[net].vias[occurrence][1], name)
+        # The array gets a path point of its own, at the centre of its cuts, and is joined to the old via's
+        # point by paths, so that odb orders the wire from the driver and the extraction sees it.
+        centre = choice["centre"]
+        name = self.via_name(cut_layer, centre[0], centre[1], choice["cuts"], choice["landings"])
+        line, old = self.design.nets[net].vias[occurrence][:2]
         self.index.removed |= self.via_lookup[(net, occurrence)]
-        self.keep_pads(net, occurrence, choice["extensions"] + choice["landings"])
-        for layer, rect in choice["extensions"] + choice["landings"]:
+        statements = [(layer, points, name if number == 0 else None)
+                      for number, (layer, points) in enumerate(choice["paths"])]
+        self.new_wires += len(statements)
+        # The old via's pads stay where no other metal of the net covers them, because the router's patches
+        # may join other wires through them. Each becomes one centred path of the layer's width, because two
+        # paths side by side close a loop through the pin. Where a wider pad's edges are still needed (Metal1
+        # pads are 0.21 um across), the pad is kept as a patch beside the path, since dropping them left
+        # M1.b notches.
+        kept = []
+        for layer, pad in self.via_pads[(net, occurrence)]:
+            new = [rect for shape_layer, rect in choice["extensions"] + choice["landings"] if shape_layer == layer]
+            old_pad = [index for index, item in self.index.near(layer, pad, 0) if item[3] == ("via", net, occurrence)]
+            self.index.removed |= set(old_pad)
+            own = [item[2] for index, item in self.index.near(layer, pad, 0) if item[0] == net]
+            if not covered(pad, new + own):
+                continue
+            points = self.stroke(layer, pad)
+            if points is None:
+                fail(f"the {layer} pad of {old} on {net} at ({x}, {y}) cannot be drawn as a path")
+            drawn = self.path_rects(layer, points)
+            left = covered(pad, new + own + drawn)
+            if left:
+                self.pad_patches.append((net, layer, x, y, left))
+                self.extensions[net].append((layer, pad))
+            statements.append((layer, points, None))
+            kept += [(layer, pad)] if left else [(layer, rect) for rect in drawn]
+            self.kept_pads += 1
+        self.moves[line] = (net, old, statements)
+        for layer, rect in choice["extensions"] + choice["landings"] + kept:
             self.index.add(net, layer, rect, ("new", net))
-        for layer, rect in choice["extensions"]:
-            self.extensions[net].append((layer, rect))
         for cut in choice["cuts"]:
             self.index.add(net, cut_layer, cut, ("new", net))
         return name
@@ -1351,6 +1412,18 @@ class Stage:
                 for layer, rect in rects:
                     self.say(f"{net:<34} {layer:<7} ({rect[0]} {rect[1]}) ({rect[2]} {rect[3]})")
             self.say("")
+        if self.moves:
+            self.say("PATHS OF MOVED ARRAYS")
+            for net, old, statements in sorted(self.moves.values(), key=lambda move: move[0]):
+                for layer, points, via in statements:
+                    self.say(f"{net:<34} {self.path_text(net, layer, points, via)}")
+            self.say("")
+            self.say("PADS OF MOVED VIAS ALSO KEPT AS PATCHES (area outside their path and other metal)")
+            for net, layer, x, y, left in self.pad_patches:
+                self.say(f"{net:<34} {layer:<7} {x:>9} {y:>9}  {left / 1e6:.4f} um2")
+            if not self.pad_patches:
+                self.say("none")
+            self.say("")
         self.summary = []
         for layer in sorted(per_layer):
             counts = per_layer[layer]
@@ -1364,6 +1437,12 @@ class Stage:
             self.say(line)
 
     # OUTPUT
+    def path_text(self, net, layer, points, via):
+        # Paths of a net with a nondefault rule are tapered to the layer's default width, as they were checked.
+        taper = " TAPER" if self.design.nets[net].rule else ""
+        return (f"NEW {layer}{taper} " + " ".join(f"( {x} {y} )" for x, y in points)
+                + (f" {via}" if via else ""))
+
     def write(self, def_out, plan_out):
         lines = list(self.design.lines)
         for number, (old, new) in self.via_swaps.items():
@@ -1372,6 +1451,28 @@ class Stage:
             if position < 0 or re.search(r"\S", text[position + len(old):].replace(";", "")):
                 fail(f"DEF line {number + 1} does not end in via {old}")
             lines[number] = text[:position] + new + text[position + len(old):]
+
+        # moved arrays
+        for number, (net, old, statements) in self.moves.items():
+            text = lines[number].rstrip()
+            ending = text.endswith(";")
+            body = text[:-1].rstrip() if ending else text
+            position = body.rfind(old)
+            if position < 0 or body[position + len(old):].strip():
+                fail(f"DEF line {number + 1} does not end in via {old}")
+            body = body[:position].rstrip()
+            indent = text[:len(text) - len(text.lstrip())]
+            added = [indent + self.path_text(net, layer, points, via) for layer, points, via in statements]
+            if len(POINT.findall(body)) < 2:
+                # the via's own statement, which goes with it
+                if "+ ROUTED" in body:
+                    added[0] = body.split("+ ROUTED")[0] + "+ ROUTED " + added[0].strip()[len("NEW "):]
+                lines[number] = "\n".join(added)
+            else:
+                lines[number] = body + "\n" + "\n".join(added)
+            if ending:
+                lines[number] += " ;"
+
         for net, rects in self.extensions.items():
             last = self.design.nets[net].last
             text = lines[last].rstrip()
@@ -1431,9 +1532,9 @@ def main():
     stage = Stage(arguments)
     stage.run(rows)
     stage.write(arguments.def_out, arguments.plan)
-    shapes = sum(len(rects) for rects in stage.extensions.values())
-    stage.say(f"clock vias: {len(rows)} table rows, {len(stage.via_swaps)} vias replaced, {shapes - stage.kept_pads} "
-              f"new wire shapes, {stage.kept_pads} pads of replaced vias kept as wire, {stage.elapsed:.0f} s")
+    stage.say(f"clock vias: {len(rows)} table rows, {len(stage.via_swaps) + len(stage.moves)} vias replaced, "
+              f"{stage.new_wires} new wire paths, {stage.kept_pads} pads of replaced vias kept as wire, "
+              f"{stage.elapsed:.0f} s")
     Path(arguments.report).write_text("\n".join(stage.report) + "\n")
 
 

@@ -83,6 +83,9 @@ def compare_vias(before_path, after_path, plan, problems):
     for row in before:
         key = (row["net"], row["cut_layer"], int(row["x"]), int(row["y"]))
         new = after_at.get(key)
+        if key in planned and planned[key]["kind"] == "moved":
+            box = [int(planned[key][name]) for name in ("x0", "y0", "x1", "y1")]
+            new = after_at.get((key[0], key[1], (box[0] + box[2]) // 2, (box[1] + box[3]) // 2))
         if new is None:
             problems.add("database vias lost", str(key))
             continue
