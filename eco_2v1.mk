@@ -177,6 +177,90 @@ $(R21)/final/$(TOP).def $(R21)/final/$(TOP).v: $(R21)/final/$(TOP).odb ;
 .PHONY: r21-vias
 r21-vias: $(R21)/final/$(TOP).odb
 
+# CLOCK VIAS ROUTED AROUND
+# Each via that r21-vias left becomes an array where its own net's metal holds it, and every other signal
+# net whose wire the array crosses is routed again. The router rewrites ROUTED clock nets that it takes for
+# faulty and puts single cuts back, dont_touch or not, so every net but the crossed ones goes to it on FIXED
+# wires, and only the crossed nets' new wires are taken back from its DEF.
+R21_ROUTE := $(R21)/route
+CLOCK_VIAS_ROUTE_INPUTS := flow/clock_vias_route.py flow/clock_vias_route.tcl flow/clock_vias_route_merge.py \
+  flow/clock_vias_route_check.py $(CLOCK_VIAS_INPUTS) flow/extract.tcl
+
+# extra options
+define clock_vias_route_run
+	python3 flow/clock_vias_route.py $(CLOCK_VIAS_LEFS) --def-in $(R21)/final/$(TOP).def --table $(R21)/vias/vias.tsv \
+	  --def-out $(R21_ROUTE)/in.def --def-fixed $(R21_ROUTE)/in_fixed.def --plan $(R21_ROUTE)/plan.tsv \
+	  --report $(R21_ROUTE)/clock_vias_route.rpt --nets $(R21_ROUTE)/reroute_nets.tcl $(1) \
+	  > $(R21_ROUTE)/clock_vias_route.log 2>&1 || (tail -5 $(R21_ROUTE)/clock_vias_route.log; exit 1)
+endef
+
+define clock_vias_route_order
+	@rm -rf $(R21_ROUTE)/order
+	@mkdir -p $(R21_ROUTE)/order
+	cp $(R21_ROUTE)/in.def $(R21_ROUTE)/order/$(TOP).def
+	STAGE_DIR=$(CURDIR)/$(R21_ROUTE)/order openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(R21_ROUTE)/order/extract.log flow/extract.tcl > /dev/null 2>&1 || (tail -5 $(R21_ROUTE)/order/extract.log; exit 1)
+endef
+
+$(R21_ROUTE)/inputs.sha256: $(CLOCK_VIAS_ROUTE_INPUTS) $(R21)/vias/vias.tsv FORCE | $(R21)/final/$(TOP).odb
+	@mkdir -p $(@D)
+	@sha256sum $(CLOCK_VIAS_ROUTE_INPUTS) $(R21)/vias/vias.tsv $(R21)/final/$(TOP).def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A moved array can still leave a net's wire with no order from its driver, or a loop that the
+# electromigration check cannot solve. Such nets keep their vias, as in r21-vias.
+R21_ROUTE_UNORDERED = clknet_leaf_9_clk_free_law_west11738
+
+$(R21_ROUTE)/final/$(TOP).odb: $(R21_ROUTE)/inputs.sha256
+	@rm -rf $(R21_ROUTE)/final $(R21_ROUTE)/drc
+	@mkdir -p $(R21_ROUTE)/final
+	$(call clock_vias_route_run,--unordered $(R21_ROUTE_UNORDERED))
+	$(call clock_vias_route_order)
+	@unordered=$$(sed -n 's/.*ODB-0395\] cannot order \([^ ]*\).*/\1/p' $(R21_ROUTE)/order/extract.log | tr '\n' ' '); \
+	  if [ -n "$$unordered" ]; then \
+	    echo "moved arrays leave these nets unordered, so they stay on their vias: $$unordered"; \
+	    $(call clock_vias_route_run,--unordered $(R21_ROUTE_UNORDERED) $$unordered) || exit 1; \
+	  fi
+	$(call clock_vias_route_order)
+	@! grep -E 'ODB-0395|RCX-0114' $(R21_ROUTE)/order/extract.log
+	DEF_IN=$(CURDIR)/$(R21_ROUTE)/in_fixed.def STAGE_DIR=$(CURDIR)/$(R21_ROUTE) \
+	  REROUTE_NETS=$(CURDIR)/$(R21_ROUTE)/reroute_nets.tcl \
+	  $(call LAYOUT_RUN,$(FLOW_THREADS),flow/clock_vias_route.tcl,$(R21_ROUTE)/route.log) > /dev/null 2>&1 \
+	  || (tail -20 $(R21_ROUTE)/route.log; exit 1)
+	python3 flow/clock_vias_route_merge.py --def-in $(R21_ROUTE)/in.def --def-fixed $(R21_ROUTE)/in_fixed.def \
+	  --routed $(R21_ROUTE)/routed.def --nets $(R21_ROUTE)/reroute_nets.tcl --plan $(R21_ROUTE)/plan.tsv \
+	  --def-out $(R21_ROUTE)/final/in.def --windows $(R21_ROUTE)/windows.tsv > $(R21_ROUTE)/merge.log 2>&1 \
+	  || (tail -5 $(R21_ROUTE)/merge.log; exit 1)
+	$(call clock_vias_views,$(R21_ROUTE)/final)
+	cp $(R21)/final/$(TOP).sdc $(R21_ROUTE)/final/$(TOP).sdc
+	python3 flow/clock_vias_route_check.py --plan $(R21_ROUTE)/plan.tsv --nets $(R21_ROUTE)/reroute_nets.tcl \
+	  --def-before $(R21)/final/$(TOP).def --def-after $(R21_ROUTE)/final/$(TOP).def \
+	  --vias-before $(R21)/final/clock_vias_db.tsv --vias-after $(R21_ROUTE)/final/clock_vias_db.tsv \
+	  --netlist-before $(R21)/final/$(TOP).v --netlist-after $(R21_ROUTE)/final/$(TOP).v \
+	  > $(R21_ROUTE)/check.log 2>&1 || (tail -5 $(R21_ROUTE)/check.log; exit 1)
+	GDS_DEF=$(R21_ROUTE)/final/$(TOP).def GDS_OUT=$(R21_ROUTE)/final/$(TOP)_cells.gds $(PYTHON_EXE) flow/stream_gds.py \
+	  > $(R21_ROUTE)/final/stream.log 2>&1 || (tail -5 $(R21_ROUTE)/final/stream.log; exit 1)
+	$(PYTHON_EXE) flow/clock_vias_drc.py --plan $(R21_ROUTE)/windows.tsv --gds-before $(R21)/final/$(TOP)_cells.gds \
+	  --gds-after $(R21_ROUTE)/final/$(TOP)_cells.gds --run-dir $(R21_ROUTE)/drc --threads $(FLOW_THREADS) \
+	  > $(R21_ROUTE)/drc.log 2>&1 || (tail -5 $(R21_ROUTE)/drc.log; exit 1)
+	python3 flow/layer_diff.py --before $(R21)/final/$(TOP).def --after $(R21_ROUTE)/final/$(TOP).def \
+	  --report $(R21_ROUTE)/final/layers.rpt > /dev/null
+	@grep -E '^(Via[0-9]:|clock vias)' $(R21_ROUTE)/clock_vias_route.log
+	@cat $(R21_ROUTE)/route.rpt; tail -1 $(R21_ROUTE)/check.log; tail -1 $(R21_ROUTE)/drc.log
+
+.PHONY: r21-vias-route
+r21-vias-route: $(R21_ROUTE)/final/$(TOP).odb
+
+# A reroute list without one of the crossed nets must fail the check.
+.PHONY: r21-vias-route-fault
+r21-vias-route-fault: $(R21_ROUTE)/final/$(TOP).odb
+	@mkdir -p $(R21_ROUTE)/fault
+	sed 's/ {[^}]*}//' $(R21_ROUTE)/reroute_nets.tcl > $(R21_ROUTE)/fault/reroute_nets.tcl
+	@! python3 flow/clock_vias_route_check.py --plan $(R21_ROUTE)/plan.tsv --nets $(R21_ROUTE)/fault/reroute_nets.tcl \
+	  --def-before $(R21)/final/$(TOP).def --def-after $(R21_ROUTE)/final/$(TOP).def \
+	  --vias-before $(R21)/final/clock_vias_db.tsv --vias-after $(R21_ROUTE)/final/clock_vias_db.tsv \
+	  --netlist-before $(R21)/final/$(TOP).v --netlist-after $(R21_ROUTE)/final/$(TOP).v
+
 # GDS
 # Fill is redrawn on the metals whose wiring changed in either stage, and every other layer's fill is that
 # of release 2.0.
