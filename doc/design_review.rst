@@ -788,7 +788,10 @@ eased. Bench runs named here are those of the derivative's bench
        the two extractions) each left the ratio above 0.90
        (runs d9a to d9e). Listed miss in ``signoff/pending``.
      - the electromigration check on the release run s12 (0.992, grid
-       0.879); runs d9a to d9e in record r30.
+       0.879); runs d9a to d9e in record r30. Release 2.1's via arrays leave
+       the repeater's output via of ``clk_trunk_west_0`` at 0.992, since no
+       array fits on the pin's bar beside a neighbouring net's Metal2 (runs
+       e6 to e8, record r32): still listed.
    * - D7
      - serious
      - With the logic's current counted (the clock tree, flip-flops and
@@ -803,7 +806,8 @@ eased. Bench runs named here are those of the derivative's bench
        drop of the pass is 0.40%, against 2%.
      - the power integrity check with the MBIST passes
        (``make power-integrity`` on the derivative) and its fault target,
-       on the release run s12.
+       on the release run s12. Release 2.1 moves ``law_east_low`` to the
+       second pass in metal, which closes it (record r32, run s16).
    * - D8
      - serious
      - Found by reasoning, measured by no check: at the project's
@@ -821,8 +825,12 @@ eased. Bench runs named here are those of the derivative's bench
        non-default rule with two cuts on every clock net whose current needs
        it, which the router did not apply to the trunk in run d9a, or more,
        smaller drivers.
-     - no check; the figures are estimates from the extraction of run s12
-       (and of release 1.2), listed in the release notes as a weakness.
+     - the electromigration check now measures every clock net, via by via,
+       on sign-off's slow extraction: release 2.0 has 266 clock net vias
+       over the limit (worst 3.698, the free control branch's driver stack),
+       release 1.2 202 (worst 4.522) and release 1.0 192, listed as known
+       weaknesses of those frozen layouts. Release 2.1's arrays leave 76
+       (runs e8 and s16, record r32): still listed.
    * - D9
      - minor
      - Sign-off's antenna check read a ratio of 204.41 against 200 on the
@@ -832,6 +840,90 @@ eased. Bench runs named here are those of the derivative's bench
        the settings list (``eco_antenna_pins``).
      - the antenna check of the release run s12; the router's check: 1
        violation before the ECO, 0 after (run d8's database).
+
+Findings on release 2.1
+-----------------------
+
+Release 2.1 is a metal-only change on release 2.0's final database that closes
+D7 and takes on D6 and D8. Its plan was read against the requirements alone,
+and these findings changed it before any script was written. The runs named
+are those of the run table (record r32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - A new revision in ``ID`` (0xB640 + TAPS) needs a gate input on bit 6,
+       since the constant is folded into the read logic, and firmware that
+       tests for revision 3 would refuse the part. No release 2.0 part is
+       ever built.
+     - ``ID`` stays 0xB630 + TAPS, and firmware sees no difference.
+     - the bench's register run on the patched RTL (bench 16 of 16,
+       ``make bench-2v1``) and sign-off's bench, gate simulation and
+       equivalence on the final netlist (run s16).
+   * - F2
+     - serious
+     - Clock branch vias at 2.0 to 2.7 times a cut's budget cannot reach the
+       limit with two cuts, and a driver's Metal1 pin may not hold three or
+       four.
+     - Arrays sized to each via's figure (trunk to 0.90, other clock nets to
+       1.0) on the via's own point; a query lists the driver pins that cannot
+       take their array, and those vias stay listed. Arrays moved along the
+       pin or onto Metal1 over filler were joined by patches that sign-off's
+       extraction does not read (run e7), so release 2.1 has none.
+     - the array stage's driver pin list and report (runs e6 to e8), and the
+       electromigration check on every clock net of s16's extraction.
+   * - F3
+     - serious
+     - The model takes each via's current from the capacitance downstream of
+       it, so two separate vias on the same wires each read the full current,
+       and a trunk mended that way still reads 0.992 twice.
+     - Arrays are credited by their cut area. Separate vias share no current
+       in the check, which does not solve the split.
+     - ``make electromigration-split-fault``: the worst trunk via as a
+       two-cut array reads half its ratio, and as two separate one-cut vias
+       each reads the full ratio and fails 0.90.
+   * - F4
+     - minor
+     - A total-current margin bounds no single via or point of the grid: in
+       the second pass three law memories draw about 9.3 mA each through
+       their own supply vias, which the peak workload on lines 0 to 255
+       never loads.
+     - Each MBIST pass gets its own static solve, held to 2% per rail, and
+       electromigration is judged on the functional workload, with MBIST's
+       duty stated (about 0.2 ms at power-up or on request).
+     - ``make power-integrity`` with release 2.1's passes on s16's views,
+       and its two faults.
+   * - F5
+     - minor
+     - Synthesis may merge law_east_low's access, compare or clock gate
+       enables with law_west_low's; left behind, every good die would set
+       ``MBIST_RESULT`` bit 9.
+     - Every pin that depends on the pass is found by its function on release
+       2.0's netlist and rewired; the ECO netlist is proved equal to the
+       patched RTL. The query found the four access registers' D pins alone,
+       with nothing merged, and one pin was rewired.
+     - the ECO's plan (run e6); sign-off's equivalence of the final netlist
+       with the synthesized patched RTL (s16); MBIST on the final netlist,
+       clean and with each memory stuck alone (``make mbist-each``).
+   * - F6
+     - minor
+     - A reset during MBIST drops ``BIST_EN`` in a cycle in which the
+       memories under test are accessed, against their switch-over rule, in
+       every release.
+     - Kept as it is. The specification states it (Olifants-RBF interface,
+       section Requests that meet, and the Resets table), and what the
+       memories of the pass hold afterwards.
+     - ``make mbist-reset`` on the final netlist: a reset in each pass shows
+       exactly that pass's memories accessed as ``BIST_EN`` falls, and a
+       whole run after it passes; the bench's reset in each pass.
 
 Questions from the Olifants-RBF-512 tests
 -----------------------------------------

@@ -353,11 +353,15 @@ memories. Firmware that loads every law word again after such a reset, as
 above, sees no difference.
 
 Release 2.1 differs from release 2.0 in metal alone, so its pads, pins and bond
-pad centres are those of release 2.0 (the Olifants-RBF-512 pad list). Its
-registers are release 2.0's as well. Some of its clock nets' vias, the trunk's among them, become
-multi-cut arrays, which changes no function. Its timing and sign-off figures
-are not given here yet. Until a later note gives them, a board for release 2.1
-is designed to release 2.0's figures (section Lockstep of four chips).
+pad centres are those of release 2.0 (the Olifants-RBF-512 pad list), and
+``make r21-pad-list-check`` finds that list in release 2.1's final database.
+Its registers are release 2.0's as well. Some of its clock nets' vias, the
+trunk's among them, become multi-cut arrays, which changes no function. Its
+lockstep zones in run s16 lie within 0.01 ns of release 2.0's (``rst_n`` 1.72
+to 2.11 ns at slow, margins 0.89, 1.12 and 1.20 ns for ``rst_n``, ``trig`` and
+``adc_clk``), and its read latency (128.31 ns) and clock tree (3.015 ns
+insertion) are release 2.0's, so a board designed to release 2.0's figures
+(section Lockstep of four chips) serves release 2.1.
 
 Test
 ----

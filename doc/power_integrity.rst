@@ -233,6 +233,34 @@ Each law macro draws 9.25 mA, with 2.6 to 3.4 mV at its VDD pins. The solve
 takes the pad cells' inner path and the package as ideal, and each metal
 layer's resistance as the technology LEF's single value.
 
+Release 2.1
+-----------
+
+Release 2.1 tests ``law_east_low`` in the second MBIST pass. Its grid and its
+peak workload are release 2.0's, since only signal and clock wiring changed.
+Its passes in their own solves, from run s16's views and the project's check
+on its final netlist:
+
+=================================== ======= ======= ======= ======= ======= ========= =========
+pass                                SRAM    logic   core    solve   limit   VDD drop  VSS drop
+                                    (mA)    (mA)    (mA)    (mA)    (mA)    (%)       (%)
+=================================== ======= ======= ======= ======= ======= ========= =========
+1: buffers and ``law_west_low`` (9)  25.64   9.57    35.21   35.25   42.51   0.297     0.268
+2: the other three law memories      28.58   9.33    37.92   37.92   42.51   0.343     0.297
+=================================== ======= ======= ======= ======= ======= ========= =========
+
+Both passes lie under 1.25 times the peak's core current, and the worst drop,
+0.343% on VDD in the second pass at the east law branch's clock buffer, is a
+sixth of the 2% limit. The second pass loads the east half of the law strip,
+and each of its law macros sees 3.1 to 4.1 mV at its VDD pins.
+
+The electromigration check of release 2.1 on s16's views reads the grid as
+release 2.0 (0.879 at the west law memory's Via4 array), the trunk at 0.992
+and 76 other clock net vias over the limit, against 266 in release 2.0. The
+trunk's worst is the repeater's output via of ``clk_trunk_west_0``, for which
+no array fits on the pin, and the worst other via is the free control
+branch's driver stack at 3.698. Both stay listed (record r32).
+
 Via ratings
 -----------
 

@@ -241,9 +241,10 @@ Each row of ``signoff/pending`` is written out here.
   branch's driver stack), where release 2.0 has 266. An array there would
   touch another net's metal or leave the driver pin's bar, and an array moved
   along the pin was joined by patches that sign-off's extraction does not read
-  (runs e6 to e8, record r32). Moving the neighbouring wires with the router,
-  and writing a moved array's join as routed wire, are the attempts still to
-  make.
+  (runs e6 to e8, record r32). Two later attempts in scratch builds, moved
+  arrays joined by routed wire (e9: 38 vias over 1.0) and the router moving
+  the nets that an array crosses (e10: trunk 0.861, 9 over 1.0, one Metal2
+  spacing violation left), are not signed off and not in release 2.1.
 - ``olifants_2v1:routing:top_layer``, the tool row of every release.
 
 - ``olifants_512_power_integrity``: release 2.0's first MBIST pass draws

@@ -134,6 +134,35 @@ root's Via2 to Via4 (3.6 to 3.7) and the law branches' Via2 stacks (2.2 to 2.5)
 are boxed in by neighbouring nets on Metal2 to Metal5. Each is listed in
 ``build/r21/final/clock_vias.rpt`` with the rule that stopped it.
 
+Further attempts on the vias left
+---------------------------------
+
+Two attempts ran in scratch builds after e8, and neither is in release 2.1's
+layout, since s16 was signing e8's off by then.
+
+- Run e9 writes a moved array as a via of its own on the routed path, joined
+  by Metal2 and Metal1 path segments in place of patches. Sign-off's
+  extraction then passes, and 39 driver vias are fixed by moves: 38 clock net
+  vias stay over 1.0 against e8's 76, with the trunk at 0.992, whose pin bar
+  has no free place at all (53 places tried). The stage keeps this form of the
+  move, and release 2.1 runs it with ``--no-relocate``, whose output is byte
+  for byte e8's.
+- Run e10 (``make r21-vias-route``) lets an array cross another signal net's
+  wire, routes the crossed nets again with every other net fixed, and takes
+  back only their new wires. The router otherwise puts single cuts back on
+  clock nets that it takes for faulty. On e7's layout it placed 31 more arrays
+  and rerouted 30 nets: the trunk repeater's via went onto its pin's long bar
+  (0.992 to 0.861, the trunk's worst), the free control root's stack to 0.92
+  and the law branches' stacks under 0.85, leaving 9 clock net vias over 1.0
+  (worst 2.753). It left one Metal2 spacing violation against a net that was
+  not rerouted (M2.b in the kit's window check, router DRC 1), which
+  rerouting that net too cleared in the router's check, and it costs the
+  rerouted nets up to 66 ps of setup (11.80 ns left) and 50 ps of hold
+  (1.129 ns left).
+
+Both together, with the spacing fix, are the next change's candidate. They
+need a full sign-off run, which this record does not hold.
+
 Not done
 --------
 

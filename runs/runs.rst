@@ -957,6 +957,31 @@ progress" ran on scripts between the two commits named.
      - 0 new in the windows
      - 42,339
      - 645,291
+   * - e9
+     - 278a01c (scratch build)
+     - release 2.1 arrays with moved arrays joined by routed Metal2 and Metal1
+       paths: 235 replaced, 39 of them moved; sign-off's extraction passes;
+       38 clock net vias over 1.0, trunk 0.992; window DRC 0 new
+     - 
+     - 
+     - 
+     - 0
+     - 0 new in the windows
+     - 42,339
+     - 645,291
+   * - e10
+     - cdeb917 (scratch build, on e7's layout)
+     - routed ECO after the arrays: 31 more arrays, 30 crossed signal nets
+       routed again with every other net fixed; trunk 0.861, 9 clock net vias
+       over 1.0; setup on rerouted nets down by up to 66 ps, WNS by 4 ps
+     - 
+     - 
+     - 
+     - 0
+     - 1 (router, Metal2 spacing to a net not rerouted), 1 new in the
+       windows (M2.b)
+     - 42,339
+     - 645,291
 
 Records of the runs that decided something:
 
@@ -989,4 +1014,4 @@ Records of the runs that decided something:
 - ``r31_signoff_s13.rst``: run s13, ``make signoff`` of all four
   configurations to its verdict table, and the release run v4.
 - ``r32_release_2v1.rst``: release 2.1 in metal on release 2.0, runs e6 to
-  e8 and its sign-off runs s14 to s16.
+  e10 and its sign-off runs s14 to s16.
