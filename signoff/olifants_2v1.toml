@@ -44,20 +44,21 @@ max = 100
 
 # FAULTS
 # Each own check runs on a copy of the build with one fault planted in a view of release 2.1 that it reads,
-# with the derivative's flow settings. Where a check takes parasitics, the copy gives it the flow's
+# with the derivative's flow settings. The copy lacks release 2.0's large files, so a check that takes the
+# final netlist keeps the database as it is (make -o), since its stage rule would otherwise reach for them. Where a check takes parasitics, the copy gives it the flow's
 # own extraction of the final layout. Electromigration reads sign-off's current files from the run that
 # SIGNOFF_VIEWS names, as for release 1.0.
 [[fault]]
 name = "scan_chain_bypass"
-build = "make scan-shift-plant BUILD=$build CHECK_NETLIST=$build/r21/final/olifants.v SCAN_CHAIN_LIST=$build/d512/global/scan_chains.txt SCAN_FAULT_NETLIST=$build/r21/final/olifants.v"
-command = "make scan-shift BUILD=$build CHECK_NETLIST=$build/r21/final/olifants.v SCAN_CHAIN_LIST=$build/d512/global/scan_chains.txt"
+build = "make scan-shift-plant BUILD=$build CHECK_NETLIST=$build/r21/final/olifants.v SCAN_CHAIN_LIST=$build/d512/global/scan_chains.txt SCAN_FAULT_NETLIST=$build/r21/final/olifants.v -o $build/r21/final/olifants.odb"
+command = "make scan-shift BUILD=$build CHECK_NETLIST=$build/r21/final/olifants.v SCAN_CHAIN_LIST=$build/d512/global/scan_chains.txt -o $build/r21/final/olifants.odb"
 says = "FAIL scan shift: 1 chains wrong"
 needs = ["$build/r21/final/olifants.v", "$build/d512/global/scan_chains.txt"]
 
 [[fault]]
 name = "output_register_without_reset"
 build = "python3 tests/faults/tie_pin.py $build/r21/final/olifants.v 'u_core.u_out_link.out_data[0]$_DFF_PN0_' RESET_B 1"
-command = "make reset-check BUILD=$build CHECK_NETLIST=$build/r21/final/olifants.v"
+command = "make reset-check BUILD=$build CHECK_NETLIST=$build/r21/final/olifants.v -o $build/r21/final/olifants.odb"
 says = "FAIL reset check: 2 unknown outputs"
 needs = ["$build/r21/final/olifants.v"]
 
@@ -65,14 +66,14 @@ needs = ["$build/r21/final/olifants.v"]
 [[fault]]
 name = "stuck_law_read_data_bit"
 build = "python3 tests/faults/tie_pin.py $build/r21/final/olifants.v 'u_core.u_law_east_low.u_sram.read_data[3]$_DFF_PN0_' D 0"
-command = "make mbist BUILD=$build CHECK_NETLIST=$build/r21/final/olifants.v MBIST_DEFINES='+define+OLIFANTS_512 +define+OLIFANTS_2V1'"
+command = "make mbist BUILD=$build CHECK_NETLIST=$build/r21/final/olifants.v MBIST_DEFINES='+define+OLIFANTS_512 +define+OLIFANTS_2V1' -o $build/r21/final/olifants.odb"
 says = "MBIST_RESULT 0200, MBIST_FAIL 1"
 needs = ["$build/r21/final/olifants.v"]
 
 [[fault]]
 name = "long_link_wire"
 build = "python3 tests/faults/lengthen_net.py $build/r21/final/olifants.spef 'u_pad_s35_out_data7.g_driver.u_cell/c2p' 100"
-command = "make latency BUILD=$build FLOW_VARIANT=512 CHECK_NETLIST=$build/r21/final/olifants.v CHECK_SPEF=$build/r21/final/olifants.spef"
+command = "make latency BUILD=$build FLOW_VARIANT=512 CHECK_NETLIST=$build/r21/final/olifants.v CHECK_SPEF=$build/r21/final/olifants.spef -o $build/r21/final/olifants.odb"
 says = "FAIL latency"
 needs = ["$build/r21/final/olifants.v", "$build/r21/final/olifants.spef"]
 
