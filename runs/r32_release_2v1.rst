@@ -134,6 +134,54 @@ root's Via2 to Via4 (3.6 to 3.7) and the law branches' Via2 stacks (2.2 to 2.5)
 are boxed in by neighbouring nets on Metal2 to Metal5. Each is listed in
 ``build/r21/final/clock_vias.rpt`` with the rule that stopped it.
 
+Sign-off, run s16
+-----------------
+
+Run s16 is ``make signoff SIGNOFF_RELEASES=2v1 SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8`` on a checkout of ffc2cc3 whose build held every stage up to
+date but the via stage, which it ran again (e8's layout). It read SIGNOFF FAIL
+with 29 checks passed, the routing check's ``top_layer`` tool row open and
+the faults check at 4 of 8: the four faults whose check takes the final
+netlist could not run clean, because the fault copy lacks release 2.0's large
+files and the via stage's rule reached for them. DRC with the kit's extra
+rules passed in 8,394 s, LVS 27 of 27, antennas, equivalence with the patched
+RTL, frozen (11 of 11), slack (setup +0.164 ns, hold +0.049 ns), mutants
+(29 of 30 and 19 of 20) and coverage among the rest. The configuration's
+faults now keep the database as it is (``make -o``), and run s16f
+(``signoff run --only faults``) passed 8 of 8.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8394 s
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR faults       4 of 8 items passed, 91 s
+   SIGNOFF FAIL olifants_2v1 (not signed off): 29 passed; failed: faults; open: routing; not applicable: rebuilt, levels, record
+   PASS  faults       8 of 8 items passed, 86 s   (run s16f)
+
+The own checks on s16's views, run from the same checkout while its DRC ran
+(``make own-checks RELEASE=2v1``):
+
+.. code-block:: text
+
+   PASS scan shift: 8 chains, 1155 cycles, no reset during shift
+   PASS reset check: no control output unknown after reset (random start)
+   PASS MBIST: twelve memories in release 2.1's two passes, MBIST_RESULT 0000
+   PASS latency: 128.31 ns against 130.0 ns (12.83 of 13 cycles)
+   PASS clock tree: insertion 3.015 ns against 3.5 ns, skew 0.379 ns against 0.6 ns over 3953 register and memory clock pins
+   FAIL electromigration: worst ratio 3.698 of 60% of the LEF limit, trunk 0.992 over 0.90, branch 3.698 over 1.00
+   PASS power integrity: static drop 0.398% at 1.25 times peak against 2.0% per rail, MBIST core 37.92 mA against 42.51 mA and its worst static drop 0.343% in its own solve
+   PASS every check of the floorplan
+   PASS lockstep windows: every zone clear of its board window by 0.89 ns or more
+   mbist-each: MBIST_RESULT 0001, 0002, ... 0800, one bit for each memory stuck alone (0200 for law_east_low)
+   mbist-reset: BIST_EN falls with BIST_MEN high on exactly the pass's memories, and a whole run after each reset passes
+
+With the metal fill in the extraction as a ground net (``make fill-timing
+FILL_BUILD=build/r21``), every view keeps positive slack: setup +0.143 ns and
+hold +0.060 ns at fast, +0.726 ns and +0.090 ns at slow. ``make r21-views``
+wrote the hand-off views (GDS, LEF, netlists, Liberty for both modes at three
+corners, SPEF), and ``make r21-pad-list-check`` found the derivative's pad
+list in the final database.
+
 Further attempts on the vias left
 ---------------------------------
 
@@ -160,8 +208,16 @@ layout, since s16 was signing e8's off by then.
   rerouted nets up to 66 ps of setup (11.80 ns left) and 50 ps of hold
   (1.129 ns left).
 
-Both together, with the spacing fix, are the next change's candidate. They
-need a full sign-off run, which this record does not hold.
+Run e11 chains both in a scratch build: the array stage with moves, then the
+routed ECO, with the neighbour net of e10's spacing violation routed again in
+a second round (router DRC 0, antennas 0 after jumpers). Sign-off's extraction
+passes, the trunk's worst is 0.861 and 8 clock net vias stay over 1.0 (worst
+2.753, a driver whose own Metal1 obstruction leaves no place), with setup on
+the rerouted nets down by at most 73 ps and the design's WNS unchanged. The
+kit's deck in the windows found 2 new M2.d violations whose cause was not
+traced. The repository's recipe does not yet chain the two stages (it needs
+the array stage's plan and the neighbour nets). e11 is the next change's
+candidate and needs a full sign-off run, which this record does not hold.
 
 Not done
 --------

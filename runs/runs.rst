@@ -982,6 +982,44 @@ progress" ran on scripts between the two commits named.
        windows (M2.b)
      - 42,339
      - 645,291
+   * - s16
+     - ffc2cc3
+     - release 2.1, ``make signoff SIGNOFF_RELEASES=2v1 SIGNOFF_ARGS=--record``
+       on e8's layout: FAIL, 29 passed, ``top_layer`` tool row open, faults 4
+       of 8 (the fault copy lacked release 2.0's large files); DRC with the
+       kit's extra rules, LVS 27 of 27, antennas, equiv, frozen, mutants and
+       coverage pass; record written; own checks on its views pass but
+       electromigration (trunk 0.992, 76 vias over 1.0)
+     - +0.164 func fast
+     - 0
+     - +0.049 fast
+     - 0
+     - 0 (KLayout, with the kit's extra rules)
+     - 42,339
+     - 645,291
+   * - s16f
+     - 8b904ab and the fault fix
+     - release 2.1, ``signoff run --only faults`` after the faults keep the
+       database (``make -o``): 8 of 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,339
+     - 
+   * - e11
+     - cdeb917 (scratch build, glue scripts outside the repository)
+     - release 2.1 arrays with moves, then the routed ECO in two rounds (31
+       nets rerouted): trunk 0.861, 8 clock net vias over 1.0, sign-off
+       extraction passes; setup on rerouted nets down by up to 73 ps
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router), 2 new M2.d in the windows
+     - 42,339
+     - 645,291
 
 Records of the runs that decided something:
 
@@ -1014,4 +1052,4 @@ Records of the runs that decided something:
 - ``r31_signoff_s13.rst``: run s13, ``make signoff`` of all four
   configurations to its verdict table, and the release run v4.
 - ``r32_release_2v1.rst``: release 2.1 in metal on release 2.0, runs e6 to
-  e10 and its sign-off runs s14 to s16.
+  e11 and its sign-off runs s14 to s16f.
