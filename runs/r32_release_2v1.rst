@@ -159,7 +159,10 @@ faults now keep the database as it is (``make -o``), and run s16f
    PASS  faults       8 of 8 items passed, 86 s   (run s16f)
 
 The own checks on s16's views, run from the same checkout while its DRC ran
-(``make own-checks RELEASE=2v1``):
+(``make own-checks RELEASE=2v1``), and again by the target itself after the
+sign-off run, with the same verdict lines. The target took 168 minutes in
+all, the via stage's rerun included, and ended in an error on the sign-off
+verdict and on electromigration:
 
 .. code-block:: text
 
