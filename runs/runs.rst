@@ -1020,6 +1020,20 @@ progress" ran on scripts between the two commits named.
      - 0 (router), 2 new M2.d in the windows
      - 42,339
      - 645,291
+   * - v5
+     - acf4a70 (s16's build)
+     - release 2.1, ``signoff run --release``: FAIL on the ``top_layer`` tool
+       row and on faults 8 of 9, 30 passed, DRC, LVS and record 18 of 18
+       among them; the release-only fault's clean run failed, since the run
+       was started without ``SIGNOFF_VIEWS`` (no current files) and its check
+       judged the trunk at 0.90, which release 2.1 misses
+     - +0.164 func fast
+     - 0
+     - +0.049 fast
+     - 0
+     - 0 (KLayout, without the kit's extra rules)
+     - 42,339
+     - 645,291
 
 Records of the runs that decided something:
 
@@ -1052,4 +1066,4 @@ Records of the runs that decided something:
 - ``r31_signoff_s13.rst``: run s13, ``make signoff`` of all four
   configurations to its verdict table, and the release run v4.
 - ``r32_release_2v1.rst``: release 2.1 in metal on release 2.0, runs e6 to
-  e11 and its sign-off runs s14 to s16f.
+  e11, its sign-off runs s14 to s16f and its release run v5.

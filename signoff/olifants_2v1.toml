@@ -87,7 +87,7 @@ needs = ["$build/r21/final/olifants_openroad.odb", "$build/r21/final/olifants.sp
 [[fault]]
 name = "long_clock_trunk"
 build = "python3 tests/faults/lengthen_net.py $build/r21/final/olifants.spef 'u_pad_n07_clk_core.u_cell/p2c' 100"
-command = "make electromigration BUILD=$build FLOW_VARIANT=512 EM_CLOCK_JUDGE=all CLOCK_DB=$build/r21/final/olifants_openroad.odb CLOCK_SPEF=$build/r21/final/olifants.spef"
+command = "make electromigration BUILD=$build FLOW_VARIANT=512 CLOCK_DB=$build/r21/final/olifants_openroad.odb CLOCK_SPEF=$build/r21/final/olifants.spef"
 says = "FAIL electromigration"
 needs = ["$build/r21/final/olifants_openroad.odb", "$build/r21/final/olifants.spef"]
 release = true
