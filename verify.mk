@@ -499,8 +499,25 @@ SIGNOFF_INPUTS_1v2 := r12-synth $(BUILD)/r12/final/$(TOP).spef r12-frozen-check
 SIGNOFF_INPUTS_512 := $(BUILD)/d512/final/$(TOP).spef
 SIGNOFF_INPUTS_2v1 := r21-synth $(BUILD)/r21/final/$(TOP).spef r21-frozen-check
 
+# The two lines of releases share no stage: releases 1.0, 1.1 and 1.2 build in $(BUILD), $(BUILD)/r11 and
+# $(BUILD)/r12, release 2.0 and release 2.1 in $(BUILD)/d512 and $(BUILD)/r21. Each line is brought up to
+# date by a make of its own, side by side, since each release of a line starts from the one before it. The
+# logs are in $(SIGNOFF_OUT)/lines.
+.PHONY: release-lines
+LINE_LOGS := $(SIGNOFF_OUT)/lines
+release-lines:
+	@mkdir -p $(LINE_LOGS)
+	@$(MAKE) --no-print-directory gds r11-gds r12-gds > $(LINE_LOGS)/line_1.log 2>&1 & first=$$!; \
+	  $(MAKE) --no-print-directory d512-gds r21-gds > $(LINE_LOGS)/line_2.log 2>&1; second=$$?; \
+	  wait $$first; first=$$?; \
+	  echo "release line 1.0 to 1.2: exit status $$first, release line 2.0 to 2.1: exit status $$second"; \
+	  test $$first = 0 || tail -20 $(LINE_LOGS)/line_1.log; test $$second = 0 || tail -20 $(LINE_LOGS)/line_2.log; \
+	  test $$first = 0 -a $$second = 0
+
 # The derivative's flow targets come from its own make include.
-signoff: gds r11-gds r12-gds d512-gds r21-gds $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_INPUTS_$(release)))
+signoff: release-lines
+	@$(MAKE) --no-print-directory gds r11-gds r12-gds d512-gds r21-gds \
+	  $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_INPUTS_$(release)))
 	@test -n "$(SIGNOFF_RELEASES)" -a -z "$(filter-out $(RELEASES),$(SIGNOFF_RELEASES))" \
 	  || { echo "FAIL signoff: SIGNOFF_RELEASES must name some of $(RELEASES)"; exit 1; }
 	@rm -rf $(OWN_CHECK_LOGS)
