@@ -42,13 +42,14 @@ MASK_ECO_CHANGED := 'u_core\.u_adder_tree\.pair\[.*' 'u_core\.u_spi_regs\.miso_s
 
 .PHONY: r11-eco
 
-# Release 1.0's files are hashed into the stamp but are no prerequisites, so that make never remakes them here.
+# Release 1.0's files are hashed into the stamp and are order-only prerequisites: a missing one is made first
+# (from an empty build folder the stamp needs them all), and a newer one makes nothing here by its date.
 MASK_ECO_INPUTS := eco.mk $(R11)/synth/$(TOP).v flow/mask_eco.py flow/mask_eco.tcl $(wildcard flow/spare_cells.tcl) flow/reports.tcl \
   flow/scenes.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc
 MASK_ECO_RELEASE := $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef \
   $(BUILD)/global/scan_chains.txt
 
-$(R11)/eco/inputs.sha256: $(MASK_ECO_INPUTS) FORCE
+$(R11)/eco/inputs.sha256: $(MASK_ECO_INPUTS) FORCE | $(MASK_ECO_RELEASE)
 	@mkdir -p $(@D)
 	@sha256sum $(MASK_ECO_INPUTS) $(MASK_ECO_RELEASE) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -67,11 +67,12 @@ r21-eco: $(R21)/eco/$(TOP).odb
 # Sign-off's slow extraction of the rewired database gives every clock net via its current, from the
 # capacitance downstream of it, and the cuts that it needs: 0.90 of the budget on the trunk, 1.0 elsewhere.
 # The check's verdict on this database is not the point here, so only its table and figures are required.
+# The configuration reads release 2.1's design file, so the patched sources come first.
 R21_SIGNOFF_PARASITICS := $(R21)/vias/signoff
 $(eval $(call stamp,r21/vias,$(R21)/eco/$(TOP).def signoff/olifants_2v1.toml signoff/olifants_2v1_frozen.toml \
   signoff/olifants_512.limits.toml signoff/olifants_chip.toml signoff/electromigration.tcl signoff/electromigration.py))
 
-$(R21)/vias/vias.tsv: $(R21)/vias/inputs.sha256 $(R21)/eco/$(TOP)_openroad.odb
+$(R21)/vias/vias.tsv: $(R21)/vias/inputs.sha256 $(R21)/eco/$(TOP)_openroad.odb | $(R21_SRC)/design.json
 	signoff run signoff/olifants_2v1.toml --only parasitics -D stage=eco --out $(R21_SIGNOFF_PARASITICS) \
 	  > $(R21)/vias/signoff.log 2>&1 || (tail -5 $(R21)/vias/signoff.log; exit 1)
 	$(MAKE) --no-print-directory electromigration-shapes FLOW_VARIANT=512 CLOCK_DB=$(R21)/eco/$(TOP)_openroad.odb \
