@@ -76,7 +76,7 @@ $(R21)/vias/vias.tsv: $(R21)/vias/inputs.sha256 $(R21)/eco/$(TOP)_openroad.odb |
 	signoff run signoff/olifants_2v1.toml --only parasitics -D stage=eco --out $(R21_SIGNOFF_PARASITICS) \
 	  > $(R21)/vias/signoff.log 2>&1 || (tail -5 $(R21)/vias/signoff.log; exit 1)
 	$(MAKE) --no-print-directory electromigration-shapes FLOW_VARIANT=512 CLOCK_DB=$(R21)/eco/$(TOP)_openroad.odb \
-	  EM_DIR=$(R21)/vias
+	  CLOCK_SPEF=$(R21_SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef EM_DIR=$(R21)/vias
 	python3 signoff/electromigration.py --lef $(TECH_LEF) --spef $(R21_SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef \
 	  --nets $(EM_NETS) --shapes $(R21)/vias/shapes.txt --skip-grid --judge all --vias $@.new > $(R21)/vias/vias.log 2>&1; \
 	  grep -q '^FIGURE em_clock_branch_ratio_max' $(R21)/vias/vias.log && test -s $@.new \
