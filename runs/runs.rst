@@ -1017,7 +1017,8 @@ progress" ran on scripts between the two commits named.
      - 
      - 
      - 0
-     - 0 (router), 2 new M2.d in the windows
+     - 0 (router), 2 new M2.d in the windows, both pieces that a window's
+       edge cut from longer Metal2 wires (record r33)
      - 42,339
      - 645,291
    * - v5
@@ -1034,6 +1035,21 @@ progress" ran on scripts between the two commits named.
      - 0 (KLayout, without the kit's extra rules)
      - 42,339
      - 645,291
+   * - b1
+     - 1d5d48c to cbae19f (clean checkout, empty build folder)
+     - ``make release-lines``, the two release lines side by side: stopped
+       three times for want of a file (release 1.1's ECO stamp before release
+       1.0's extraction; release 2.1's via table before its patched sources
+       and then before release 1.0's sign-off extraction), each fixed in the
+       rules and continued; all five releases then equal to the development
+       build byte for byte (GDS apart from record dates)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records of the runs that decided something:
 
