@@ -56,7 +56,10 @@ Releases
   (record r32). Its run length, ``MBIST_RESULT`` bits and ``ID`` are release
   2.0's. ``make r21-gds`` and ``make r21-views`` build it under
   ``build/r21``, and ``make compare-2v1-2v0`` proves release 2.0's netlist
-  equal to release 2.1's RTL but for that one access line.
+  equal to release 2.1's RTL but for that one access line. Release 2.1 is
+  commit cbae19f, signed in run s17 from an empty build folder (record r33);
+  its layout is run e8's, byte for byte that of ffc2cc3, which s16 signed but
+  whose ``make`` could not build it from an empty folder.
 
 Release 1.2 is the one to hand off for a tapeout of the 256-line chip, and
 release 2.1 for the 512-line derivative, with the misses listed below. Release
@@ -244,8 +247,14 @@ Each row of ``signoff/pending`` is written out here.
   (runs e6 to e8, record r32). Two later attempts in scratch builds, moved
   arrays joined by routed wire (e9: 38 vias over 1.0) and the router moving
   the nets that an array crosses (e10: trunk 0.861, 9 over 1.0, one Metal2
-  spacing violation left), are not signed off and not in release 2.1.
-- ``olifants_2v1:routing:top_layer``, the tool row of every release.
+  spacing violation left), are not signed off and not in release 2.1. Run
+  e11 chains the two (trunk 0.861, 8 over 1.0, worst 2.753, router DRC 0);
+  its two window markers are pieces that the window's edge cut from longer
+  Metal2 wires (record r33). It is the next change's candidate, not signed
+  off.
+- ``olifants_2v1:routing:top_layer``, the tool row of every release, tried
+  again in s17 and v6 with signoff 1.6d. Release 2.1's release run v6 fails on
+  it alone (31 passed, faults 9 of 9, record 18 of 18; record r33).
 
 - ``olifants_512_power_integrity``: release 2.0's first MBIST pass draws
   42.56 mA (34.84 mA in the SRAMs, 7.71 mA in the logic) against 42.51 mA,

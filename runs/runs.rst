@@ -1050,6 +1050,44 @@ progress" ran on scripts between the two commits named.
      - 
      - 
      - 
+   * - s17
+     - cbae19f (clean checkout, empty build folder)
+     - ``make signoff SIGNOFF_ARGS=--record`` (223 minutes): release 2.1,
+       SIGNOFF OPEN on the ``top_layer`` tool row alone, 30 passed, DRC with
+       the kit's extra rules, LVS 27 of 27, faults 8 of 8, record equal to
+       s16's; every own check passes but electromigration (trunk 0.992, a
+       listed miss); all five releases equal to the development build byte
+       for byte
+     - +0.164 func fast
+     - 0
+     - +0.049 fast
+     - 0
+     - 0 (KLayout, with the kit's extra rules)
+     - 42,339
+     - 645,291
+   * - s17
+     - cbae19f
+     - the same run: release 1.2, SIGNOFF OPEN on the ``top_layer`` tool row
+       alone, 29 passed, record equal to s7's; every own check passes
+     - +0.156 func fast
+     - 0
+     - +0.065 fast
+     - 0
+     - 0 (KLayout, with the kit's extra rules)
+     - 40,808
+     - 615,689
+   * - v6
+     - cbae19f (s17's build)
+     - release 2.1, ``signoff run --release`` with its own ``SIGNOFF_VIEWS``:
+       FAIL on the ``top_layer`` tool row alone, which a release run allows
+       nothing open for; 31 passed, faults 9 of 9, record 18 of 18
+     - +0.164 func fast
+     - 0
+     - +0.049 fast
+     - 0
+     - 0 (KLayout, without the kit's extra rules)
+     - 42,339
+     - 645,291
 
 Records of the runs that decided something:
 
@@ -1083,3 +1121,5 @@ Records of the runs that decided something:
   configurations to its verdict table, and the release run v4.
 - ``r32_release_2v1.rst``: release 2.1 in metal on release 2.0, runs e6 to
   e11, its sign-off runs s14 to s16f and its release run v5.
+- ``r33_signoff_s17.rst``: run b1, ``make signoff`` from an empty build
+  folder (s17), release 2.1's release run v6 and its hand-off views.
