@@ -791,7 +791,7 @@ eased. Bench runs named here are those of the derivative's bench
        0.879); runs d9a to d9e in record r30. Release 2.1's via arrays leave
        the repeater's output via of ``clk_trunk_west_0`` at 0.992, since no
        array fits on the pin's bar beside a neighbouring net's Metal2 (runs
-       e6 to e8, record r32): still listed.
+       e6 to e8, record r32), and s17 reads the same: still listed.
    * - D7
      - serious
      - With the logic's current counted (the clock tree, flip-flops and
@@ -807,7 +807,7 @@ eased. Bench runs named here are those of the derivative's bench
      - the power integrity check with the MBIST passes
        (``make power-integrity`` on the derivative) and its fault target,
        on the release run s12. Release 2.1 moves ``law_east_low`` to the
-       second pass in metal, which closes it (record r32, run s16).
+       second pass in metal, which closes it (record r32, runs s16 and s17).
    * - D8
      - serious
      - Found by reasoning, measured by no check: at the project's
@@ -830,7 +830,7 @@ eased. Bench runs named here are those of the derivative's bench
        over the limit (worst 3.698, the free control branch's driver stack),
        release 1.2 202 (worst 4.522) and release 1.0 192, listed as known
        weaknesses of those frozen layouts. Release 2.1's arrays leave 76
-       (runs e8 and s16, record r32): still listed.
+       (runs e8, s16 and s17, records r32 and r33): still listed.
    * - D9
      - minor
      - Sign-off's antenna check read a ratio of 204.41 against 200 on the

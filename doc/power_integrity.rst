@@ -259,7 +259,9 @@ release 2.0 (0.879 at the west law memory's Via4 array), the trunk at 0.992
 and 76 other clock net vias over the limit, against 266 in release 2.0. The
 trunk's worst is the repeater's output via of ``clk_trunk_west_0``, for which
 no array fits on the pin, and the worst other via is the free control
-branch's driver stack at 3.698. Both stay listed (record r32).
+branch's driver stack at 3.698. Both stay listed (record r32). Run s17,
+``make signoff`` from an empty build folder, read the same figures for both
+passes, the grid and the clock vias on its own views (record r33).
 
 Via ratings
 -----------
