@@ -70,7 +70,8 @@ Power-up and reset
 3. Keep ``rst_n`` low for at least the minimum length below with both clocks
    running, and release it in the lockstep window.
 4. Raise ``spi_cs_n`` before the first frame. The SPI slave arms only after it
-   has seen ``spi_cs_n`` high, from the fourth core cycle after the release.
+   has seen ``spi_cs_n`` high at the second rising ``clk_core`` edge after the
+   release of the core reset or later (the fourth after ``rst_n`` rises).
 5. Wait until ``STATUS`` bit 3 reads 0 (at most 100 ns after ``rst_n`` rises),
    then clear ``FLAGS``, because the first slots after a reset can set
    ``UNDERFLOW``.
@@ -172,7 +173,9 @@ one slot early or late. Its sums are then one sample (40 ns) off for every
 firing until its next reset, and the flags stay clear. The host can see it in
 a calibration firing on a known reflector, where one chip's partial sum
 arrives one sample away from those of the other three. Moving ``adc_clk`` into
-the window and resetting the chip (or writing ``CTRL.ADC_RESET``) clears it. A
+the window and resetting the chip (or writing ``CTRL.ADC_RESET``) clears it.
+After ``UNDERFLOW`` outside a reset, write ``CTRL.ADC_RESET`` to 1 and then to
+0 to bring the chip back into step. A
 ``rst_n`` release outside its window can shift that chip's phase counter by
 one core cycle, and its bytes then leave one cycle (10 ns) apart from the
 others.
@@ -297,7 +300,9 @@ longer figures:
    * - MBIST
      - release 1.2
      - Olifants-RBF-512
-   * - run, from the cycle after the request
+   * - run, from the second cycle after the cycle in which the ``COMMAND``
+       write takes effect; the chip is busy from the cycle after that one to
+       the run's last cycle
      - 10,250 cycles (102.5 us)
      - 20,490 cycles (204.9 us)
    * - ``MBIST_DONE`` and ``irq``, from the cycle of the starting write's 24th
@@ -405,7 +410,9 @@ release 1.1, 1,115 cycles (run s6).
 
 MBIST runs in normal operation, with ``test_mode`` at 0. Write
 ``COMMAND.MBIST_START`` while the chip is idle. The run takes 10,250 core
-cycles (102.5 us), and ``MBIST_DONE`` and ``irq`` rise 10,257 cycles after the
+cycles (102.5 us) from the second cycle after the one in which the write takes
+effect, the chip is busy from the cycle after that one to the run's last cycle,
+and ``MBIST_DONE`` and ``irq`` rise 10,257 cycles after the
 cycle of the 24th ``spi_sclk`` edge of the starting write, give or take the SPI
 synchronizer's cycle (run s4 read 10,256). ``STATUS`` bit 2 is 1 while it runs.
 ``MBIST_RESULT`` then names each failed memory, and ``MBIST_FAIL`` is set for

@@ -41,7 +41,8 @@ pad. Outputs use the 30 mA pad on the output link and the 16 mA pad elsewhere.
      - in
      - south
      - own
-     - ADC link clock, 50 MHz, frequency-locked to ``clk_core``/2
+     - ADC link clock, 50 MHz, frequency-locked to ``clk_core``/2, duty cycle
+       50% (timed with 0.6 ns of setup uncertainty and no other duty allowance)
    * - ``adc_frame``
      - in
      - south
@@ -221,7 +222,9 @@ sampling zone of the Olifants-RBF integration notes, section Lockstep of four
 chips, counted back from the next rising ``clk_core`` edge, and those notes
 give it by corner.
 Once chosen, the distance holds while the f1 edge drifts within
-(T - 140 ns, T - 40 ns).
+(T - 140 ns, T - 40 ns). After a slot without a word outside a reset, later
+words can be taken one slot earlier than the start-up rule gives, until
+``ADC_RESET`` or ``rst_n`` restores the start-up distance.
 
 Once the FIFO has delivered its first word after a reset, a slot in which it
 is empty sets ``UNDERFLOW``. During a firing a slot without a word also sets
@@ -444,10 +447,13 @@ decided in the cycle that begins at the second rising ``clk_core`` edge after
 it (within the synchronizer's window around that edge, either of two
 neighbouring cycles). A pulse that spans one rising edge can be seen, and a
 pulse of at least 50 ns always is. The edge detector's history resets to 1,
-so a ``trig`` held high through a reset starts nothing.
+so a ``trig`` held high through a reset starts nothing. A rise that reaches
+the first synchronizer stage no later than the first rising ``clk_core`` edge
+after the release of the core reset counts as held high through the reset: it
+starts nothing and sets no flag.
 A rising edge is accepted only if the chip is idle: no firing, law load or
-MBIST, and neither the core nor the ADC domain in reset. Otherwise it is
-ignored and sets ``TRIG_IGNORED``.
+MBIST, and the ADC domain not in reset. Otherwise it is ignored and sets
+``TRIG_IGNORED``. While the core is in reset a rise does nothing.
 
 At an accepted edge ``LINE_PAIR``, ``FIRE_LEN`` and ``ELEMENT_MASK`` are
 latched: the firing uses the values that the registers hold in the cycle of the
@@ -465,7 +471,10 @@ the last sum has left before another trigger is accepted.
 
 The channel buffers are written in every slot, firing or not. A slot whose
 FIFO word is missing writes 0, so read and write positions stay aligned
-through an ADC-domain reset. ``STATUS`` bit 3 is 1 from the assertion of
+through an ADC-domain reset. The sample written in the first phase 1 at or
+after the cycle in which a write that sets ``ADC_RESET`` takes effect is 0, and
+during a firing ``UNDERFLOW`` is set from the first slot whose phase 0 is at or
+after that cycle. ``STATUS`` bit 3 is 1 from the assertion of
 ``rst_n`` or ``ADC_RESET`` until both FIFO sides are released and the write
 side's release has been synchronized into ``clk_core``, and triggers are
 ignored while it is 1. It falls at most 100 ns after ``rst_n`` rises or after
@@ -486,12 +495,14 @@ data bit 15 of a read at the ninth rising edge and bit 0 at the 24th.
 ``spi_miso`` is 0 before the data bits and the pad is off while ``spi_cs_n`` is
 high. A write takes effect after the 24th rising edge. A frame cut short by
 ``spi_cs_n`` does nothing, and bits after the 24th are ignored. After a reset
-the slave arms only once it has seen ``spi_cs_n`` high, from the fourth core
-cycle after the release on (a frame is taken if ``spi_cs_n`` is still high at
-the fourth rising ``clk_core`` edge after ``rst_n`` rises), so a reset released
-in the middle of a frame ignores the rest of that frame. SPI clock high and low
-times must each be at least 40 ns, and ``spi_cs_n`` must be high for at least
-80 ns between frames.
+the slave arms only once it has seen ``spi_cs_n`` high: a frame is taken if
+``spi_cs_n`` is still high at the second rising ``clk_core`` edge after the
+release of the core reset (the fourth after ``rst_n`` rises at the pin), so a
+reset released in the middle of a frame ignores the rest of that frame. SPI
+clock high and low times must each be at least 40 ns, and ``spi_cs_n`` must be
+high for at least 80 ns between frames. ``spi_cs_n`` must fall at least 40 ns
+before the first rising ``spi_sclk`` edge of a frame and rise at least 40 ns
+after its last rising edge.
 
 Registers
 ---------
@@ -599,21 +610,27 @@ or more. Where they read 3 or more, a dropped element's range events set no
 flag either, so firmware that drops an element need not keep its law words in
 range.
 
-``STATUS`` bits 0 and 1 rise in the cycle after an accepted trigger edge. Bit 1
-falls at the end of slot L+3 and bit 0 at the end of the busy time. Bit 4 is 1
-while a law access waits. A flag is set in the cycle after its event, and
-``irq`` follows the flags in the same cycle. A write of ``IRQ_MASK`` reaches
-``irq`` one cycle after it takes effect, because ``irq`` is registered from
-the flags' next value and the mask as it stands. In every cycle ``irq`` is
-therefore 1 exactly when some bit of ``FLAGS`` is 1 and the same bit of
-``IRQ_MASK`` was 1 in the cycle before. ``MBIST_RESULT`` reads 0 while MBIST
-runs and holds its value until the next start.
+``STATUS`` bits 0 and 1 read 1 from the cycle after an accepted trigger edge.
+Bit 1 falls at the end of slot L+3 and bit 0 at the end of the busy time. Bit 4
+is 1 while a law access waits. A flag reads 1 from the second cycle after its
+event, and ``irq`` rises in that cycle if the flag's ``IRQ_MASK`` bit is 1. The
+event's cycle is, for an ignored trigger, the cycle in which it is decided; for
+a refused ``MBIST_START``, ``LAW_WRITE`` or ``LAW_READ``, the cycle in which
+its ``COMMAND`` write takes effect; for ``UNDERFLOW``, phase 0 of the slot
+without a word; for ``MBIST_DONE``, the run's last cycle; and for ``RANGE``, as
+in section Range events. A write of ``IRQ_MASK`` reaches ``irq`` one cycle
+after it takes effect, because ``irq`` is registered from the flags' next value
+and the mask as it stands. In every cycle ``irq`` is therefore 1 exactly when
+some bit of ``FLAGS`` is 1 and the same bit of ``IRQ_MASK`` was 1 in the cycle
+before. ``MBIST_RESULT`` reads 0 while MBIST runs and holds its value until the
+next start.
 
-An SPI write takes effect at the fourth rising ``clk_core`` edge after the
-24th rising ``spi_sclk`` edge at the pin. A read returns the register as it was
-when the eighth rising ``spi_sclk`` edge was synchronized. ``spi_miso`` moves at
-the third rising ``clk_core`` edge after each rising ``spi_sclk`` edge, and is 0
-after bit 0.
+An SPI write takes effect at the fourth rising ``clk_core`` edge after the 24th
+rising ``spi_sclk`` edge at the pin. A read returns the register as it stands
+in the cycle that begins at the second rising ``clk_core`` edge after the
+eighth rising ``spi_sclk`` edge at the pin. ``spi_miso`` moves at the third
+rising ``clk_core`` edge after each rising ``spi_sclk`` edge, and is 0 after
+bit 0.
 
 Requests that meet
 ------------------
@@ -644,7 +661,9 @@ Requests that meet
    * - ``rst_n`` falling soon after a ``LAW_WRITE``
      - the word is written whole if ``rst_n`` falls 6 or more core cycles after
        the 24th ``spi_sclk`` edge, and the old word stays whole if it falls
-       earlier
+       earlier. A write that waits for a law load is written whole if ``rst_n``
+       falls after the cycle in which it is done, and is lost, with the old word
+       whole, if ``rst_n`` falls earlier
    * - ``LAW_WRITE`` or ``LAW_READ`` during MBIST
      - refused, memory unchanged, ``LAW_REFUSED`` set
    * - ``LAW_WRITE`` and ``LAW_READ`` in one ``COMMAND`` write
@@ -670,7 +689,8 @@ Requests that meet
        whole test from its first pass and rewrites every word
    * - ``ELEMENT_MASK`` written during MBIST
      - written at once, MBIST unaffected; applies to the next firing
-   * - trigger during a firing, a law load, MBIST or a reset
+   * - trigger during a firing, a law load, MBIST or with the ADC domain in
+       reset (``STATUS`` bit 3)
      - ignored, ``TRIG_IGNORED`` set
    * - ``MBIST_START`` while not idle (a firing, a law load, MBIST, or the ADC
        domain in reset)
@@ -729,10 +749,12 @@ down r1 w0; up r0) on all ten memories at once through their BIST ports, with
 word-wide solid data. The two-port buffers are written through port A and read
 through port B. Before the switch to the BIST ports and after the switch back,
 the enables of both sets of ports are low for one cycle on each side of the
-``BIST_EN`` change. The run takes 10,250 core cycles from the cycle after the request, set by the
-law memories, and ``MBIST_DONE`` and ``irq`` rise 10,257 cycles after the
-cycle of the 24th ``spi_sclk`` edge of the starting write (give or take the
-SPI synchronizer's cycle).
+``BIST_EN`` change. The request is the cycle in which the ``COMMAND`` write
+takes effect. The run takes 10,250 core cycles, set by the law memories, from
+the second cycle after the request, and the chip is busy from the cycle after
+the request to the run's last cycle. ``MBIST_DONE`` and ``irq`` rise 10,257
+cycles after the cycle of the 24th ``spi_sclk`` edge of the starting write
+(give or take the SPI synchronizer's cycle).
 
 Olifants-RBF-512 runs the same March C- in two passes, so that no more than
 ten memories are accessed at once. All twelve memories are switched to their
@@ -740,8 +762,9 @@ BIST ports before the first pass and back after the second, with the same
 switch-over, and a memory that is not under test in a pass is not enabled.
 The channel buffers finish halfway through the first pass. The second pass
 begins in the cycle after the last operation of the first. The run takes
-20,490 core cycles from the cycle after the request, and ``MBIST_DONE`` and
-``irq`` rise 20,497 cycles after the cycle of the 24th ``spi_sclk`` edge of
+20,490 core cycles from the second cycle after the request, the chip is busy
+from the cycle after the request to the run's last cycle, and ``MBIST_DONE``
+and ``irq`` rise 20,497 cycles after the cycle of the 24th ``spi_sclk`` edge of
 the starting write (give or take the SPI synchronizer's cycle). Through both
 passes a law access is refused and a trigger is ignored, as during release
 1.2's run.
@@ -785,7 +808,9 @@ Resets
      - clears
      - keeps
    * - ``rst_n`` low
-     - 100 ns, with both clocks running
+     - 100 ns, with both clocks running; ``adc_clk`` may stop, or restart at
+       another phase, only while ``rst_n`` is low, and runs for those 100 ns
+       before the release
      - every register; ``out_clk``, ``out_frame`` and ``out_data`` are held at 0
      - memory contents, except a word written in the cycle in which ``rst_n``
        falls and, during MBIST, the memories accessed in that cycle (section
@@ -797,8 +822,10 @@ Resets
        ``UNDERFLOW`` while words are missing)
 
 ``rst_n`` asserts at once and is released in each clock domain by a two-flop
-reset synchronizer. ``out_data`` and ``out_frame`` clear at once. ``out_clk``
-stops low at the next falling ``clk_core`` edge, without a pulse shorter than a
+reset synchronizer. The core reset is released at the second rising
+``clk_core`` edge after ``rst_n`` rises at the pin, and the cycle that begins
+at that edge is the first core cycle after the release and phase 0.
+``out_data`` and ``out_frame`` clear at once. ``out_clk`` stops low at the next falling ``clk_core`` edge, without a pulse shorter than a
 ``clk_core`` half period, and first rises again in the middle of the first
 core cycle after the release. It rises at the falling ``clk_core`` edges in
 the middle of phases 0 and 2, plus the delay line (two delay cells, about 1.1

@@ -79,7 +79,7 @@ L+4+N+3         last busy slot for ``FIRE_LEN`` = N, one slot after the last
                 byte has left
 =============== ===============================================================
 
-The bytes of sample n are launched 11 to 14 edges after the start of its slot,
+The bytes of sample n are launched 12 to 15 edges after the start of its slot,
 so they fill the four phases of slot L+7+n, with both high bytes in
 phases 0 and 2.
 

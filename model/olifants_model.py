@@ -148,7 +148,7 @@ class LawMemories:
         return sorted({self.memory(element, 2 * k + line) for element in range(CHANNELS) for line in range(LINES)})
 
     def mbist_cycles(self):
-        """MBIST run from the cycle after the request: one March pass per law memory pair."""
+        """MBIST run from the second cycle after the request: one March pass per law memory pair."""
         words = 1 << 10
         passes = self.memories // 2
         return 2 * SWITCH_CYCLES + passes * MARCH_OPERATIONS * words
