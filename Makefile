@@ -123,11 +123,13 @@ $(BUILD)/%/$(TOP).spef: $(BUILD)/%/$(TOP).odb flow/extract.tcl
 # One OpenROAD session for each view, as sign-off times them
 TIMING_VIEWS := func.slow func.fast shift.slow shift.fast
 TIMING_STAGE ?= cts
-$(BUILD)/%/timing.rpt: $(BUILD)/%/$(TOP).odb flow/timing_report.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS)
+TIMING_SDC := constraints/func.sdc constraints/shift.sdc constraints/clear_arcs_func.sdc constraints/clear_arcs_shift.sdc
+$(BUILD)/%/timing.rpt: $(BUILD)/%/$(TOP).odb flow/timing_report.tcl $(TIMING_SDC) $(SETTINGS)
 	@rm -f $@
 	@for view in $(TIMING_VIEWS); do \
 	  mode=$${view%.*}; corner=$${view#*.}; \
 	  STAGE_DIR=$(CURDIR)/$(@D) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    REPORT_CLEAR_SDC=$(CURDIR)/constraints/clear_arcs_$$mode.sdc \
 	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(@D)/timing_$${mode}_$${corner}.log \
 	    flow/timing_report.tcl > /dev/null 2>&1 || { tail -5 $(@D)/timing_$${mode}_$${corner}.log; exit 1; }; \
 	  cat $(@D)/timing_$${mode}_$${corner}.rpt >> $@; \

@@ -60,11 +60,11 @@ $(FILL_DIR)/$(TOP)_%.spef: $(FILL_DIR)/$(TOP).spef
 	@grep -q '^\*C_UNIT $(VIEW_CAPACITANCE_$*) PF$$' $@ || (echo "$<: no capacitance unit of 1 PF"; rm -f $@; exit 1)
 
 .PHONY: fill-timing
-fill-timing: $(foreach corner,$(FILL_CORNERS),$(FILL_DIR)/$(TOP)_$(corner).spef) flow/timing_report.tcl
+fill-timing: $(foreach corner,$(FILL_CORNERS),$(FILL_DIR)/$(TOP)_$(corner).spef) flow/timing_report.tcl $(TIMING_SDC)
 	@rm -f $(FILL_DIR)/fill_timing.rpt
 	@for mode in func shift; do for corner in $(FILL_CORNERS); do \
 	  STAGE_DIR=$(CURDIR)/$(FILL_DIR) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc \
-	    REPORT_SPEF=$(CURDIR)/$(FILL_DIR)/$(TOP)_$$corner.spef \
+	    REPORT_CLEAR_SDC=$(CURDIR)/constraints/clear_arcs_$$mode.sdc REPORT_SPEF=$(CURDIR)/$(FILL_DIR)/$(TOP)_$$corner.spef \
 	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(FILL_DIR)/timing_$${mode}_$${corner}.log \
 	    flow/timing_report.tcl > /dev/null 2>&1 || { tail -5 $(FILL_DIR)/timing_$${mode}_$${corner}.log; exit 1; }; \
 	  cat $(FILL_DIR)/timing_$${mode}_$${corner}.rpt >> $(FILL_DIR)/fill_timing.rpt; \

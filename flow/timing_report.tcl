@@ -20,6 +20,7 @@ foreach lib [set ${corner}_libs] {
 read_def $::env(STAGE_DIR)/olifants.def
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
+read_sdc $::env(REPORT_CLEAR_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
@@ -64,6 +65,30 @@ report_checks -path_delay min -to [all_outputs] -group_path_count 3 -format full
 report_checks -path_delay min -from [all_inputs] -group_path_count 3 -format full_clock_expanded -digits 3 > $::env(STAGE_DIR)/inputs_${mode}_${corner}.rpt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $::env(STAGE_DIR)/setup_${mode}_${corner}.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $::env(STAGE_DIR)/hold_${mode}_${corner}.rpt
+
+# ADC RESET
+# Paths from the ADC_RESET bit through the clear of the FIFO read side's reset synchronizer, one for each endpoint
+if {$mode eq "func"} {
+  set adc_reset_register [get_cells u_core.u_spi_regs.adc_reset*]
+  set read_reset [get_pins u_core.u_sample_fifo.u_read_reset.second_stage*/Q]
+  set adc_reset_report $::env(STAGE_DIR)/adc_reset_${mode}_${corner}.rpt
+  report_checks -path_delay max -from $adc_reset_register -through $read_reset -group_path_count 1000 -endpoint_path_count 1 \
+    -format end -digits 3 > $adc_reset_report
+  report_checks -path_delay min -from $adc_reset_register -through $read_reset -group_path_count 1000 -endpoint_path_count 1 \
+    -format end -digits 3 >> $adc_reset_report
+  report_checks -path_delay max -from $adc_reset_register -through $read_reset -digits 3 >> $adc_reset_report
+  set line "ADC_RESET through the read side's reset:"
+  foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -from $adc_reset_register -through $read_reset -path_delay $delay -group_path_count 1000 \
+      -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "no $kind path from ADC_RESET through the read side's reset"
+    }
+    set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+    append line [format " %s %.3f ns over %d endpoints" $kind $worst [llength $paths]]
+  }
+  puts $report $line
+}
 
 # DESIGN RULES
 with_output_to_variable rules {

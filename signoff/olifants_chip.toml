@@ -7,11 +7,11 @@ to_ns = "workload_end_ns"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/clear_arcs_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/clear_arcs_shift.sdc"]
 
 # CORNERS
 [[corner]]
@@ -101,8 +101,9 @@ reason = "FIFO words are read only after the synchronized write pointer shows th
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_spi_regs.adc_reset*"]
+to = ["u_core.u_core_reset.*", "u_core.u_adc_reset.*", "u_core.u_sample_fifo.u_write_reset.*", "u_core.u_sample_fifo.u_read_reset.*"]
 modes = ["func"]
-reason = "The pin and the ADC_RESET bit assert at once and are released by a reset synchronizer in each domain."
+reason = "rst_n clears the reset synchronizers of every domain at once, and the ADC_RESET bit those of the ADC domain. Each synchronizer releases its domain on its own clock."
 
 [[crossing]]
 scheme = "other"
