@@ -8,7 +8,8 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES ?= func
 VIEW_PREFIX = $(if $(filter-out func,$(VIEW_MODES)),$(1)_)
 VIEW_NAMES := $(foreach mode,$(VIEW_MODES),$(addprefix $(call VIEW_PREFIX,$(mode)),$(VIEW_CORNERS)))
-VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v func.sdc shift.sdc pad_list.rst \
+VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v func.sdc shift.sdc clear_arcs_func.sdc clear_arcs_shift.sdc \
+  pad_list.rst \
   $(foreach name,$(VIEW_NAMES),$(TOP)_$(name).lib) $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef)
 PAD_LIST := doc/pad_list.rst
 

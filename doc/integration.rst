@@ -450,8 +450,10 @@ out of date.
    * - ``olifants_slow.spef``, ``olifants_typ.spef``, ``olifants_fast.spef``
      - parasitics of the final layout at the slow (capacitance times 1.12),
        typical and fast (times 0.88) extraction corners
-   * - ``func.sdc``, ``shift.sdc``
-     - constraints of both modes, as signed off
+   * - ``func.sdc``, ``shift.sdc``, ``clear_arcs_func.sdc``,
+       ``clear_arcs_shift.sdc``
+     - constraints of both modes, as signed off; each clear-arc file is read
+       after its mode's file
    * - ``pad_list.rst``
      - the Olifants-RBF pad list
 
