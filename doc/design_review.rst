@@ -316,7 +316,8 @@ Findings on the plan
 Second reading
 --------------
 
-A second reading of the fixed plan found three more faults.
+A second reading of the fixed plan found three more faults, and a reading of
+the constraints against the RTL a fourth (S4).
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +358,23 @@ A second reading of the fixed plan found three more faults.
        offsets, the same cycle included). The trigger wins from the same cycle
        on and sets ``MBIST_REFUSED``, and an MBIST start one cycle earlier
        wins.
+   * - S4
+     - serious
+     - Setting ``CTRL.ADC_RESET`` reaches ``adc_in_reset``, ``UNDERFLOW``'s
+       event register and the channel buffers' write data in the next core
+       cycle through the clears of the FIFO read side, and timing followed no
+       clear arc, so these paths were reported only from the synchronizer's
+       clock. A late arrival can start a firing on the previous firing's
+       values or lose a trigger without ``TRIG_IGNORED``.
+     - Timing follows the read side's clear arcs in mode func and every clear
+       arc in mode shift (the plan, section Clocks, modes and resets), in
+       sign-off and in the flow's timing reports. Both released layouts meet
+       it unchanged in sign-off. Release 2.1 misses it with the metal fill as
+       a grounded net, a listed miss that needs cells the metal-only release
+       cannot change.
+     - sign-off timing of releases 1.2 and 2.1, run s18 (record r34): the
+       worst path from the bit is release 2.1's into ``UNDERFLOW``, +0.067 ns
+       at slow, and -0.336 ns there with the grounded fill (run t5)
 
 Findings on release 1.1
 -----------------------

@@ -202,6 +202,33 @@ which is the 100 ns of the interface. Three ``clk_core`` cycles after the same
 synchronizer take 70 ns and fit inside it. ``ADC_RESET`` needs the same 100 ns,
 and any SPI write that clears it comes far later.
 
+Setting ``ADC_RESET`` clears the FIFO read side's reset synchronizer in the
+same core cycle, and through ``read_rst_n`` the change reaches registers that
+keep running: ``adc_in_reset`` into the firing control and ``STATUS``, the
+``UNDERFLOW`` event register, and the channel buffers' write data. These are
+single-cycle ``clk_core`` paths through clear arcs, which timing does not
+follow by default. In mode func, timing therefore follows the clear arcs of
+the read side's synchronizer and of the registers that it clears. Every other
+clear arc stays disabled: ``rst_n`` asserts with no clock relation, and in the
+ADC domain ``ADC_RESET`` reaches only registers that the same reset holds and
+the scan lockup latches, which mode func does not use. Three false paths
+remain, each with its proof:
+
+- from ``rst_n`` through any register output, since the pin is asynchronous
+  and each domain's release passes its synchronizer
+- from the read side's synchronizer through its clears into ``clk_core``. Its
+  output register loads the first stage, whose input is a constant 1, so at a
+  clock edge the output can only rise. It falls only through its own clear,
+  and a rising clear passes no clear arc.
+- from the ``ADC_RESET`` register to the data pins of the read side. Every
+  such path passes a clear of the read side, which holds each of these
+  registers from the same core cycle for as long as the bit is 1 (at least
+  100 ns). The release comes from the synchronizer's clock edge and is timed.
+
+Mode shift follows every clear arc, since the tester drives ``rst_n`` against
+``scan_clk`` straight to every clear. A FIFO word register then clears into a
+lockup latch while the latch is open, and the latch borrows the time.
+
 Port timing
 -----------
 
