@@ -1088,6 +1088,95 @@ progress" ran on scripts between the two commits named.
      - 0 (KLayout, without the kit's extra rules)
      - 42,339
      - 645,291
+   * - b2
+     - 9ed033a (a new machine, empty build folder)
+     - ``make release-lines``: all five releases to their GDS in 31 minutes
+       39 s; not compared with an earlier build, which did not survive the
+       machine's replacement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - c1
+     - 55bb93e and constraints not committed
+     - releases 1.2 and 2.1, ``signoff run --only timing,crossings,record``
+       with every clear arc followed and false paths for what the ADC reset
+       holds: slack passes, constrained fails (the false paths take the bound
+       off 994 crossing paths), record differs (record r34)
+     - 0.000 shift slow (1.2), +0.067 func slow (2.1)
+     - 0
+     - +0.065 fast (1.2), +0.049 fast (2.1)
+     - 
+     - 
+     - 
+     - 
+   * - c2
+     - 748dfa6
+     - the same on both releases with the read side's clear arcs alone:
+       every timing check and crossings pass; record differs in exceptions
+       (15 against 11) and excepted endpoints; ADC_RESET through the read
+       side's reset +0.067 ns (2.1, slow, into ``UNDERFLOW``) and +1.027 ns
+       (1.2, slow)
+     - 0.000 shift slow (1.2, a lockup latch borrowing 1.64 ns), +0.067 func
+       slow (2.1)
+     - 0
+     - +0.065 fast (1.2), +0.049 fast (2.1)
+     - 
+     - 
+     - 40,808 / 42,339
+     - 615,689 / 645,291
+   * - t4
+     - 748dfa6 (b2's build)
+     - release 1.2, ``make fill-timing FILL_BUILD=build/r12`` with the clear
+       arcs, then ``make r12-views``: ADC_RESET paths +0.825 ns at slow
+     - 0.000 shift slow, +0.038 func slow
+     - 0
+     - +0.016 shift slow
+     - 
+     - 
+     - 40,808
+     - 615,689
+   * - t5
+     - 748dfa6 (b2's build)
+     - release 2.1, ``make fill-timing FILL_BUILD=build/r21`` with the clear
+       arcs, then ``make r21-views`` and ``make r21-pad-list-check``:
+       **miss** at slow, ADC_RESET into ``UNDERFLOW`` -0.336 ns with the metal
+       fill as a grounded net (listed in ``signoff/pending``)
+     - -0.336 func slow
+     - -0.34
+     - +0.060 fast
+     - 
+     - 
+     - 42,339
+     - 645,291
+   * - s18
+     - 748dfa6 (b2's build)
+     - ``make signoff SIGNOFF_ARGS=--record`` with the clear-arc timing:
+       release 2.1, SIGNOFF OPEN on the ``top_layer`` tool row alone, 30
+       passed, DRC with the kit's extra rules (10,363 s), LVS 27 of 27, faults
+       8 of 8; record changed in setup slack, exceptions and excepted
+       endpoints alone; own checks as in s17
+     - +0.067 func slow (``ADC_RESET`` into ``UNDERFLOW``)
+     - 0
+     - +0.049 fast
+     - 0
+     - 0 (KLayout, with the kit's extra rules)
+     - 42,339
+     - 645,291
+   * - s18
+     - 748dfa6
+     - the same run: release 1.2, SIGNOFF OPEN on the ``top_layer`` tool row
+       alone, 29 passed
+     - 0.000 shift slow (a lockup latch borrowing 1.64 ns); func +0.156 fast
+     - 0
+     - +0.065 fast
+     - 0
+     - 0 (KLayout, with the kit's extra rules)
+     - 40,808
+     - 615,689
 
 Records of the runs that decided something:
 
@@ -1123,3 +1212,5 @@ Records of the runs that decided something:
   e11, its sign-off runs s14 to s16f and its release run v5.
 - ``r33_signoff_s17.rst``: run b1, ``make signoff`` from an empty build
   folder (s17), release 2.1's release run v6 and its hand-off views.
+- ``r34_clear_arcs.rst``: the ADC_RESET paths through the read side's clears,
+  runs c1, c2, t4, t5 and s18.
