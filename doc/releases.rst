@@ -61,6 +61,10 @@ Releases
   its layout is run e8's, byte for byte that of ffc2cc3, which s16 signed but
   whose ``make`` could not build it from an empty folder.
 
+Run s18 signed releases 1.2 and 2.1 again at 748dfa6, with timing through the
+clear arcs by which ``ADC_RESET`` reaches the core and with their layouts
+unchanged (record r34).
+
 Release 1.2 is the one to hand off for a tapeout of the 256-line chip, and
 release 2.1 for the 512-line derivative, with the misses listed below. Release
 1.2 carries the range flag that
@@ -238,6 +242,13 @@ Open items
 
 Each row of ``signoff/pending`` is written out here.
 
+- ``olifants_2v1_fill_timing``: with the metal fill in the extraction as a
+  grounded net, release 2.1's path from the ``ADC_RESET`` register through
+  the read side's reset into ``UNDERFLOW`` misses setup by 0.336 ns at slow
+  (run t5). Sign-off, which reads no fill, passes it by +0.067 ns (s18). The
+  delay lies in the ``read_rst_n`` buffer tree, and the metal-only release
+  may not resize or add cells, so no fix was tried (record r34).
+
 - ``olifants_2v1_electromigration``: release 2.1's clock via arrays leave
   the trunk repeater's output via on ``clk_trunk_west_0`` at 0.992 against
   0.90, and 76 other clock net vias over 1.0 (worst 3.698, the free control
@@ -309,6 +320,12 @@ Where a record is named, it gives the details.
   it spreads a net's wire capacitance by length. The process specification
   rates these vias 27.7 times higher than our reading of the LEF (Olifants-RBF
   power integrity notes, section Via ratings).
+- Timing follows the clear arcs of the FIFO read side from 748dfa6 on, in
+  sign-off and the flow's timing reports, but not in the layout stages, whose
+  repair therefore never saw these paths. Releases 1.0 to 2.0 were not timed
+  again with them. In release 1.2's shift mode a FIFO word register clears
+  into an open lockup latch at slow, which borrows 1.64 ns, so its setup
+  reads 0.000 ns (record r34).
 - Release 1.0 is signed off without its metal fill in the extraction. With the
   fill taken as grounded, its link hold at slow falls to -0.102 ns and one
   synchronizer's shift hold to -0.103 ns (record r25). Release 1.1 fixes it.
